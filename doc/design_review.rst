@@ -1,0 +1,203 @@
+.. ==============================================================
+.. design_review.rst   review findings of the specification
+.. ==============================================================
+
+=============
+Design Review
+=============
+
+1 Findings
+==========
+
+The specification was reviewed before any design work, against the
+requirements alone, by reviewers who worked concrete cases through it.
+Every finding came with a failing case, and the specification was then
+fixed. The table below keeps the result. Sections are those of the engine
+specification (Spec) and of the Interface Specification (Interface).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Home cell (3,3,3). In shell 1 the row y = 3, z = 3 read as one
+       range [start[218], start[221]) scores the home cell again, and the
+       duplicates push out the true 15th and 16th neighbours.
+     - Serious
+     - A row that crosses the inner cube gives two single-cell ranges
+       (Spec 3.2).
+     - ``test=homecell``, ``test=random``, the model's self-test
+   * - DR-02
+     - The offset memory ends at start[511]. The end of cell 511 wraps to
+       start[0] = 0, so points clamped into cell (7,7,7) are lost.
+     - Serious
+     - The offset broadcast ends with the tile's point total, kept as
+       start[512] (Spec 2.1, 7).
+     - ``test=edges`` with all 1,024 points in cell 511
+   * - DR-03
+     - A batch drains slot 0 of a single-port heap SRAM while the next
+       batch inserts into slot 1 of the same SRAM in the same cycle.
+     - Serious
+     - The insert has priority and the drain waits. ``res_valid`` and
+       ``out_valid`` may drop inside a query (Interface 8).
+     - ``test=backpressure``, assertion of one heap SRAM request per cycle
+   * - DR-04
+     - Timed to the end of the tile, added points also cost ingest and
+       scatter, so ideal hardware reads 0.50 on the build figure and at
+       most 0.94 on the stream figure.
+     - Serious
+     - Both figures are timed from the ``in_last`` handshake, over tile
+       pairs that differ only where the figure needs, with visits from the
+       model (Spec 11.3).
+     - ``test=workload``
+   * - DR-05
+     - A START for the next tile while the partitions still search
+       changes K and the shift under their remaining batches. A clk_reg
+       reset can also repeat a START.
+     - Serious
+     - START is taken only while idle, otherwise it sets ERROR, and each
+       partition latches ``cfg_`` for the tile (Spec 5, 7; Interface 8,
+       9.4).
+     - ``test=registers``, ``test=reset_reg``
+   * - DR-06
+     - With a synchronizer of plain flops, ``in_ready`` stays high for two
+       or three cycles after ``rst_core_n`` falls and takes beats that are
+       lost, and registers behind a closed clock gate never see the reset.
+     - Serious
+     - ``reset_sync`` asserts asynchronously, the synchronized reset gates
+       every handshake and SRAM enable and forces the clock gates on
+       (Spec 8.3). Since R2-01 the logic sees the reset at the second
+       edge, and beats taken before it belong to the cleared tile
+       (Interface 9.1).
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min``,
+       four-state reset simulation
+   * - DR-07
+     - A clk_core reset in the middle of a register read clears the core
+       side of the handshake, so the master sees an acknowledge with data
+       that no register held, or a stale second acknowledge.
+     - Serious
+     - The core half of the handshake is reset from ``rst_reg_n``. A
+       pending access is held and performed once after the release
+       (Spec 6, 8.3; Interface 9.4).
+     - ``test=reset_core``
+   * - DR-08
+     - After a clk_core reset in mid-ingest the next tile's counts add to
+       the old ones, the prefix sum passes 1,024 and the scatter overwrites
+       sorted points.
+     - Serious
+     - The counts memory is cleared after every reset and before each
+       tile, with ``in_ready`` low meanwhile (Spec 2.1, 6).
+     - ``test=reset_core``, a reset in mid-ingest followed by a full tile
+   * - DR-09
+     - At about 1.8 W/mm2 (2.4 W/mm2 over the point SRAMs) with feeds at a
+       50 um bump pitch, the engine grid drops 2.5 to 3%, above its former
+       2.0% share, while a partition drops about 0.2%.
+     - Serious
+     - The 3% is shared as 0.5% in a partition and 2.5% in the engine.
+       Bump pads are modelled as feed areas, and each partition rail gets
+       about 330 via cuts (Spec 9.4, 10.5).
+     - Sign-off power and IR at both levels
+   * - DR-10
+     - Two balanced trees of 530 ps read 48 ps of skew with 5% OCV on flat
+       SS timing, so the 100 ps target had no defined measure or margin.
+     - Serious
+     - Skew is the arrival spread without derates at each corner, split
+       into 50 ps inside a partition and 50 ps for the engine's balance
+       (Spec 8.1).
+     - Skew and insertion script on flat timing
+   * - DR-11
+     - The first row of a shell needs two offset words read one after the
+       other, which makes the offset-read-to-accept depth ten cycles.
+     - Minor
+     - Both words are read during the shell-end wait (Spec 10.4).
+     - Assertion of the offset-read-to-accept depth
+   * - DR-12
+     - The drain labels a finished batch's records with the query tags of
+       the batch loaded after it.
+     - Minor
+     - A tag is held for each slot and lane (Interface 10).
+     - ``test=backpressure``, ``test=workload``
+   * - DR-13
+     - K = 0 hangs the consumer of ``out_``, and K = 17 overruns a heap
+       slot.
+     - Minor
+     - A K write outside 1 to 16 changes nothing and sets ERROR (Spec 5;
+       Interface 6.2).
+     - ``test=registers``
+   * - DR-14
+     - The capture cycle of scan was timed in no mode.
+     - Minor
+     - The shift mode holds ``test_mode`` at 1 and leaves ``scan_en``
+       free, clock gates take ``scan_en`` alone, and a capture pulses one
+       clock at a time (Spec 8.4).
+     - Shift-mode timing in sign-off, scan shift simulation
+   * - DR-15
+     - A scan flop that drives 200 um of M6 across a partition gives a
+       slew of 440 ps.
+     - Minor
+     - M6 is named for the crossing, with BUFx12f-class drivers at the
+       engine region's edges (Spec 9.1, 9.2).
+     - Sign-off electrical checks and flat timing at the engine
+   * - DR-16
+     - The SRAM timing views are typical only, and every SRAM input needs
+       about 50 ps of hold.
+     - Minor
+     - Sign-off derates the views by 10% (240 ps at SS), and each pin
+       channel keeps room for hold buffers (Spec 10.3).
+     - Early sign-off of the placed partition, sign-off timing
+   * - DR-17
+     - A throughput bound of 0.95 passes a stream that loses one cycle in
+       twenty.
+     - Minor
+     - The bound is 0.98 in the engine's limits (Spec 11.3).
+     - ``test=workload``
+   * - DR-18
+     - The cell limits of 54,000 and 36,000 were read as relaxing the size
+       estimates.
+     - Not adopted
+     - The limit is a ceiling on synthesis at twice each level's estimate,
+       because synthesis settings alone move the count by half. The
+       estimate is met through LANES at the first synthesis, and each
+       level's count is reported against 27,000 and 18,000.
+     - Cell count of the first synthesis at each level
+
+2 Second review
+===============
+
+A second review of the fixed specification raised the two cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Settled by
+     - Covered by
+   * - R2-01
+     - A reset asserted asynchronously into synchronous logic that is
+       still running. A ``reset_sync`` output that asserts mid-cycle into
+       flops with synchronous reset can upset the core half of the
+       handshake during a write when ``rst_reg_n`` falls, and a clk_reg
+       edge can clear the held address and data while the strobe is high.
+     - Serious
+     - The asynchronous-assert stages of ``reset_sync`` are followed by
+       two plain flops, so the logic sees assertion and release on its own
+       clock edge. The held address and data have no reset (Spec 6, 8.3).
+     - ``test=reset_reg``, ``test=reset_min``
+   * - R2-02
+     - With the planned insertion delay of about 530 ps counted against
+       the 560 ps output budget from the clock at the port, almost no time
+       remains for the result outputs.
+     - Serious
+     - Port budgets are counted from the mean clock arrival at the
+       registers, to which the constraints reference the port delays, so
+       the insertion delay is not charged to a port. Registers on port
+       paths lie within 30 ps of the mean arrival (Spec 8.1).
+     - Flat timing and port skew checks after the clock tree

@@ -1,0 +1,524 @@
+.. ==============================================================
+.. interface.rst   ports, registers and handshakes of knn_engine
+.. ==============================================================
+
+=======================
+Interface Specification
+=======================
+
+1 Operation
+===========
+
+``knn_engine`` takes one tile of points and queries at a time on its
+64-bit ingest stream ``in_``, finds the K nearest points of every query
+by squared Euclidean distance, and returns K records for each query on its
+64-bit result stream ``out_``. The grid origin, the cell shift and K are
+set through a register port on its own clock, and a write to START begins
+each tile. The search is defined in the engine specification, sections 2
+and 3. The records depend only on the points, the queries and K. The
+origin and the cell shift steer the search and change its time, never its
+result, so a testbench can check every record against a brute-force
+search, as a multiset for each query because their order is free.
+
+2 Clocks and ports
+==================
+
+2.1 Clocks
+----------
+
+The engine has two clocks, asynchronous to each other with any phase.
+
+============  =============  ===========================================
+Clock         Frequency      Serves
+============  =============  ===========================================
+``clk_core``  800 MHz        streams, registers, search
+``clk_reg``   100 MHz max    register port handshake
+============  =============  ===========================================
+
+The registers are held in the clk_core domain, so a register access only
+completes while clk_core runs. Every port is sampled and launched on the
+rising edge of its clock.
+
+2.2 Ports
+---------
+
+The engine's ports are listed below.
+
+=================  =====  =====  =========  ===============================================
+Port               Dir    Width  Clock      Function
+=================  =====  =====  =========  ===============================================
+``clk_core``       in     1                 core clock
+``clk_reg``        in     1                 register port clock
+``rst_core_n``     in     1      async      clk_core domain reset, active low
+``rst_reg_n``      in     1      async      clk_reg domain reset, active low
+``in_valid``       in     1      clk_core   ingest beat valid
+``in_ready``       out    1      clk_core   ingest beat accepted when both are high
+``in_data``        in     64     clk_core   beat, section 3.2
+``in_query``       in     1      clk_core   1 for a query beat, 0 for a point beat
+``in_last``        in     1      clk_core   last beat of the tile
+``out_valid``      out    1      clk_core   record valid
+``out_ready``      in     1      clk_core   record accepted when both are high
+``out_data``       out    64     clk_core   record, section 4.2
+``out_last``       out    1      clk_core   last record of a query
+``reg_req``        in     1      clk_reg    four-phase request
+``reg_ack``        out    1      clk_reg    four-phase acknowledge
+``reg_we``         in     1      clk_reg    1 for a write
+``reg_addr``       in     12     clk_reg    byte address
+``reg_wdata``      in     32     clk_reg    write data
+``reg_rdata``      out    32     clk_reg    read data, valid while ``reg_ack`` is high
+``scan_en``        in     1                 scan shift enable, clock gate test enable
+``test_mode``      in     1                 reset synchronizer bypass
+``scan_in``        in     40                scan chain inputs
+``scan_out``       out    40                scan chain outputs
+=================  =====  =====  =========  ===============================================
+
+No output depends combinationally on an input. The control outputs hold the values below while the
+synchronized reset of their domain is asserted (section 9.1).
+
+=============  =======
+Output         Value
+=============  =======
+``in_ready``   0
+``out_valid``  0
+``out_last``   0
+``reg_ack``    0
+=============  =======
+
+``out_data`` and ``reg_rdata`` are free while ``out_valid`` or ``reg_ack``
+is low.
+
+2.3 Port timing
+---------------
+
+The budgets below are the time that the logic outside the engine uses in
+each cycle. They are counted from the mean clock arrival at the engine's
+registers, so the clock insertion delay is not charged to them.
+
+=======================================================  =========  =============  ============
+Ports                                                    Clock      Input delay    Output delay
+=======================================================  =========  =============  ============
+``in_valid``, ``in_data``, ``in_query``, ``in_last``     clk_core   500 ps
+``out_ready``                                            clk_core   500 ps
+``in_ready``, ``out_valid``, ``out_data``, ``out_last``  clk_core                  560 ps
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``     clk_reg    4.5 ns
+``reg_ack``, ``reg_rdata``                               clk_reg                   4.5 ns
+=======================================================  =========  =============  ============
+
+The resets are asynchronous and carry no budget. ``scan_en`` and
+``test_mode`` are static in functional operation.
+
+3 Ingest stream
+===============
+
+3.1 Handshake
+-------------
+
+A beat transfers on a rising edge of clk_core at which ``in_valid`` and
+``in_ready`` are both high. The source holds ``in_valid``, ``in_data``,
+``in_query`` and ``in_last`` until the transfer, and may leave
+``in_valid`` low between beats for any number of cycles. The source must
+not wait for ``in_ready`` before it raises ``in_valid``.
+
+``in_ready`` is high in every cycle of the ingest phase, which runs from
+the end of the counts clear after START until the beat with ``in_last``
+has transferred. The ingest never back-pressures, so a source that offers
+a beat in every cycle transfers one beat per cycle. ``in_ready`` is low
+from the edge at which the ``in_last`` beat transfers, and low at every
+other time.
+
+3.2 Beats
+---------
+
+Every beat carries data, the one with ``in_last`` included. The fields of
+``in_data`` are listed below.
+
+=========  =====  ==================================================
+Bits       Width  Field
+=========  =====  ==================================================
+[15:0]     16     x, unsigned
+[31:16]    16     y, unsigned
+[47:32]    16     z, unsigned
+[63:48]    16     query tag (``in_query`` = 1), ignored for a point
+=========  =====  ==================================================
+
+Points and queries may be interleaved in any order. A point's index is
+its arrival order among the points of the tile, from 0. A query's tag is
+copied into each of its records. Tags need not be unique, but a testbench
+that matches records to queries by tag should give every query of a tile
+its own tag.
+
+3.3 Limits and overflow
+-----------------------
+
+A tile holds at most 1,024 points and 256 queries. Points after the
+1,024th and queries after the 256th are accepted and dropped. The first
+dropped point sets STATUS.POINT_OVERFLOW and the first dropped query sets
+STATUS.QUERY_OVERFLOW. Ingest goes on until ``in_last`` in either case,
+also when ``in_last`` comes on a dropped beat. The tile's records are then
+those of the first 256 queries against the first 1,024 points, and a
+dropped query produces no record.
+
+4 Result stream
+===============
+
+4.1 Handshake
+-------------
+
+A record transfers on a rising edge of clk_core at which ``out_valid``
+and ``out_ready`` are both high. Once ``out_valid`` is high, it stays high
+and ``out_data`` and ``out_last`` stay constant until the transfer. The
+only exception is a reset of clk_core, which withdraws an offered record
+(section 9.2). ``out_ready`` may be low for any number of cycles. Records
+are then held in the partitions and none is lost.
+
+4.2 Record format
+-----------------
+
+The fields of a record on ``out_data`` are listed below.
+
+=========  =====  ==========================================
+Bits       Width  Field
+=========  =====  ==========================================
+[15:0]     16     query tag
+[25:16]    10     point index
+[59:26]    34     squared distance
+[60]       1      record valid
+[63:61]    3      0
+=========  =====  ==========================================
+
+The squared distance is ``dx*dx + dy*dy + dz*dz`` on the 16-bit
+coordinates. The K records of a query hold the K smallest keys
+``{distance, point index}`` of the tile, so ties are broken by the lower
+point index and no point index appears twice in one query's records.
+
+4.3 Record order
+----------------
+
+The records of one query are contiguous. Once the first record of a query
+has transferred, the following transfers are the rest of that query's
+records, and ``out_last`` is 1 on exactly the K-th. The order of the
+records within a query is free, and so is the order of the queries.
+``out_valid`` may be low for any number of cycles between two records of
+one query and between queries.
+
+4.4 Fewer than K points
+-----------------------
+
+If the tile holds N points with N < K, each query's records are its N
+points with record valid = 1 and K - N records with record valid = 0,
+point index 0, distance 0 and the query's own tag. The invalid records may
+stand anywhere among the K. A tile with no points gives K invalid records
+for every query.
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+An access is a four-phase handshake on clk_reg.
+
+#. The master drives ``reg_we``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and raises ``reg_req`` in the same or a later cycle.
+   It holds all four until it sees ``reg_ack`` high.
+#. The engine performs the access exactly once, then raises ``reg_ack``.
+   For a read, ``reg_rdata`` holds the value read while ``reg_ack`` is
+   high.
+#. The master drops ``reg_req``. The engine then drops ``reg_ack``.
+#. The master may raise ``reg_req`` for the next access in the first
+   cycle in which it sees ``reg_ack`` low.
+
+An access is performed in the clk_core domain. Accesses are performed one
+at a time in the order of the handshakes, so no two accesses meet.
+
+5.2 Timing
+----------
+
+The bounds below hold while clk_core runs and neither reset is asserted.
+They are counted in clk_reg cycles from the first rising edge of clk_reg
+at which the master's change is seen.
+
+=====================================  =========================
+Event                                  Bound
+=====================================  =========================
+``reg_req`` high to ``reg_ack`` high   at most 6 clk_reg cycles
+``reg_req`` low to ``reg_ack`` low     at most 6 clk_reg cycles
+=====================================  =========================
+
+A register write has taken effect, and a START has been performed, before
+``reg_ack`` rises.
+
+6 Registers
+===========
+
+6.1 Map
+-------
+
+Registers are 32 bits wide at word-aligned byte addresses. The map is
+listed below. Reset values apply after a reset of clk_core.
+
+========  ============  ======  ========  ==============================================
+Address   Name          Access  Reset     Fields
+========  ============  ======  ========  ==============================================
+0x000     ORIGIN_X      RW      0         [15:0] grid origin on x
+0x004     ORIGIN_Y      RW      0         [15:0] grid origin on y
+0x008     ORIGIN_Z      RW      0         [15:0] grid origin on z
+0x00C     CELL_SHIFT    RW      0         [3:0] cell size is 2^CELL_SHIFT
+0x010     K             RW      16        [4:0] neighbours per query, 1 to 16
+0x014     START         W       0         [0] write 1 to start a tile
+0x018     STATUS        R/W1C   0         section 6.3
+========  ============  ======  ========  ==============================================
+
+6.2 Writes and reads
+--------------------
+
+Bits outside a register's fields read 0 and are ignored on write.
+Every other address, including one with ``reg_addr[1:0]`` not 0, reads 0
+and ignores writes without setting ERROR. START reads 0.
+
+Writes to ORIGIN_X, ORIGIN_Y, ORIGIN_Z, CELL_SHIFT and K take effect in
+the register at once, and a read returns the new value. A tile uses the
+values held when its START is performed, that is the result of every
+write acknowledged before START's ``reg_req`` rises.
+
+A write to K takes the whole 32-bit word as the value. A value from 1 to
+16 is stored. Any other value, for example 0, 17 or 0x110, leaves K
+unchanged and sets STATUS.ERROR.
+
+A write with bit 0 set to START while BUSY is 0 starts a tile. While BUSY
+is 1 it has no effect and sets STATUS.ERROR. A write with bit 0 clear has
+no effect.
+
+6.3 STATUS
+----------
+
+The fields of STATUS are listed below.
+
+=====  ================  ======  ========================================================
+Bit    Name              Access  Function
+=====  ================  ======  ========================================================
+0      BUSY              R       1 from an accepted START until the tile ends
+1      ERROR             W1C     sticky, set by a refused START or K write
+2      POINT_OVERFLOW    R       the tile had more than 1,024 points, cleared at START
+3      QUERY_OVERFLOW    R       the tile had more than 256 queries, cleared at START
+4      DONE              R       a tile has ended since the last START, cleared at START
+=====  ================  ======  ========================================================
+
+Writing 1 to bit 1 clears ERROR. Writes to the other bits have no effect.
+An accepted START sets BUSY and clears POINT_OVERFLOW, QUERY_OVERFLOW and
+DONE, and leaves ERROR as it is. BUSY falls and DONE rises together, at
+most 16 clk_core cycles after the tile ends (section 7.1).
+
+7 Tile sequence
+===============
+
+7.1 Normal tile
+---------------
+
+A tile goes through the steps below, as seen at the ports.
+
+#. The master writes the configuration, then 1 to START. BUSY is 1 before
+   START's ``reg_ack`` rises.
+#. ``in_ready`` rises at most 300 clk_core cycles after START's
+   ``reg_ack`` rises, once the counts memory has been cleared.
+#. The source sends the tile's beats, the last with ``in_last``.
+#. Records appear on ``out_`` once the build has sorted the points and
+   queries (the engine specification, section 2.1). No bound is set on
+   the search time, which depends on the tile.
+#. The tile ends at the transfer of the last record of its last query.
+   A STATUS read whose ``reg_req`` rises 16 clk_core cycles or more after
+   that transfer returns BUSY = 0 and DONE = 1.
+
+7.2 Empty tiles
+---------------
+
+A tile with no query produces no record and ends after its build, and
+BUSY then falls by itself. A tile with no point produces K invalid
+records for each query (section 4.4). A tile holds at least one beat, so
+it never lacks both.
+
+8 Requests that meet
+====================
+
+Where two requests can meet on one register, stream or memory, the
+outcome is listed below. Where the outcome depends on an order that the
+engine leaves free, the row says so and the testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - START written while BUSY is 1
+     - Refused. The running tile is not affected, ERROR is set and the
+       write is acknowledged as usual.
+   * - START whose ``reg_req`` rises at the end of a tile, before BUSY
+       has fallen
+     - The order is free. START is accepted if it is performed after BUSY
+       has fallen, and refused with ERROR otherwise. ERROR and BUSY show
+       which.
+   * - Configuration write while BUSY is 1
+     - The register takes the new value and a read returns it. The
+       running tile keeps the configuration captured at its START, and
+       the next START uses the new value.
+   * - K written with a value outside 1 to 16
+     - K is unchanged and ERROR is set, whether the engine is busy or
+       idle.
+   * - ERROR set and cleared at once
+     - Cannot happen. ERROR is set only by register writes, which are
+       performed one at a time.
+   * - START accepted while ERROR is 1
+     - The tile starts and ERROR stays 1.
+   * - Beat offered while ``in_ready`` is low (idle, counts clear, build,
+       search, reset)
+     - Not taken. The source holds it.
+   * - Beats past 1,024 points or 256 queries
+     - Accepted and dropped, with the overflow bits set (section 3.3).
+   * - Insert and drain on one heap SRAM (a finished batch drains from
+       the slot of a lane while the next batch inserts into the same
+       lane)
+     - The insert has priority and the drain waits for a cycle with no
+       insert access. ``out_valid`` may therefore drop between two
+       records of one query. The drain resumes at the latest when the
+       inserting batch's walk ends.
+   * - Records of several partitions ready at once
+     - One query at a time is forwarded. Records of two queries never
+       interleave, and the order of queries is free.
+   * - ``out_ready`` low for a long time
+     - The partitions stall once their heap slots are full. No record is
+       lost, and BUSY stays 1, so the next tile cannot start.
+   * - Next tile's scatter against the running tile's search
+     - Cannot happen, because START is refused while BUSY is 1.
+   * - Register access during a reset of either domain
+     - Section 9.4.
+
+9 Resets
+========
+
+9.1 Synchronization and minimum lengths
+---------------------------------------
+
+Each reset pin is asynchronous and active low, and may fall at any time.
+Inside its own domain the synchronized reset is asserted from the second
+rising clock edge after the pin falls, and released at the fourth rising
+clock edge after the pin rises. The domain's control outputs are forced
+to the values of section 2.2 from the second edge on. A beat or record
+that transfers at the first or second edge after the pin falls belongs to
+the tile that the reset clears.
+
+The reset pins must stay low for at least the lengths below. Both clocks
+must run during either reset, because the clk_core half of the register
+handshake is reset from ``rst_reg_n``. A shorter pulse is outside this
+specification.
+
+==============  ==========================  =======
+Pin             Minimum low time            Time
+==============  ==========================  =======
+``rst_core_n``  4 clk_core cycles           5 ns
+``rst_reg_n``   2 clk_reg cycles            20 ns
+==============  ==========================  =======
+
+The two resets may overlap in any way. Each then acts as if it were alone.
+
+9.2 Reset of clk_core alone
+---------------------------
+
+A reset of clk_core alone has the effects below.
+
+* The tile in progress is abandoned. ``in_ready`` is low and beats are not
+  taken. An offered record is withdrawn, ``out_valid`` falls without a
+  transfer, and the rest of the tile's records never appear.
+* The partitions are cleared.
+* ORIGIN_X, ORIGIN_Y, ORIGIN_Z, CELL_SHIFT and K return to their reset
+  values and STATUS reads 0.
+* After the release the counts memory is cleared and the engine is idle.
+  A START may be written at any time after the release, and the bound of
+  section 7.1 then holds.
+* The register handshake is not reset. A pending access is held and
+  performed once after the release (section 9.4).
+
+The clk_reg domain is not affected.
+
+9.3 Reset of clk_reg alone
+--------------------------
+
+A reset of clk_reg alone clears the clk_reg half of the register port and
+the clk_core half of its handshake. ``reg_ack`` is low while it is
+asserted. The registers, the tile in progress and both streams are not
+affected. The master may drop ``reg_req`` at any time during the reset.
+A request that is high when the reset is released is taken as a new
+access at the first rising edge after the release.
+
+9.4 Register accesses across resets
+-----------------------------------
+
+The outcome of an access that overlaps a reset is listed below. The held
+address and data of the handshake have no reset, so a write that is
+performed always writes the whole word that the master drove.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Access not yet performed when a clk_core reset takes effect
+     - Held, and performed exactly once after the release, on the reset
+       values. ``reg_ack`` rises at most 6 clk_reg cycles after the
+       release.
+   * - Access performed before a clk_core reset takes effect
+     - Completes with one ``reg_ack``. A written register is then
+       cleared by the reset.
+   * - Either of the two rows above, as the master sees it
+     - The order is free. A read returns the value before the reset or
+       the reset value. After a write the register holds the written
+       value or its reset value. A START may start a tile after the
+       reset, with the reset configuration. Every access is acknowledged
+       exactly once.
+   * - Write whose handshake is cut off by a clk_reg reset
+     - Performed once or not at all before the reset. If the master keeps
+       ``reg_req`` high through the reset or repeats the access, it is
+       performed again after the release, so it can be performed twice.
+       A repeated START is then refused and sets ERROR. A repeated
+       configuration write or W1C leaves the same state as a single one.
+   * - Read cut off by a clk_reg reset
+     - No side effect. A repeated read returns the current value.
+   * - Access started in the first clk_reg cycle after either reset is
+       released
+     - Performed normally within the bounds of section 5.2.
+
+9.5 Test mode
+-------------
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, and each
+reset pin acts directly on its domain. Functional operation holds
+``test_mode`` and ``scan_en`` at 0.
+
+10 Partition interface
+======================
+
+The ports of ``knn_search`` are listed in the engine specification,
+section 7. The engine's testbench reaches them only through the engine.
+They follow the rules below.
+
+* ``sc_`` has no ready. A partition takes a beat in every cycle in which
+  ``sc_valid`` is high.
+* ``qry_`` and ``res_`` follow the handshake rules of ``in_`` and
+  ``out_``. ``qry_ready`` is low while the partition cannot take a batch.
+* ``res_`` follows the record order of section 4.3. ``res_valid`` may
+  drop between two records of one query while an insert holds the heap
+  SRAM.
+* Every record carries the tag of its own query, held for each heap slot
+  and lane, so records keep their tags while later batches load.
+* A partition's ``rst_n`` is the engine's synchronized clk_core reset,
+  and ``res_valid`` and ``qry_ready`` are low while it is asserted.
+
+11 Test ports
+=============
+
+``scan_en`` shifts the scan chains and enables every clock gate. The
+chains are inserted after synthesis, so in the RTL ``scan_in`` is unused
+and ``scan_out`` is 0. Chains 0 to 7 run through the engine and 8 to 39
+through ``u_search0`` to ``u_search3``, eight chains each. In the shift
+mode both clocks run at 100 MHz with ``test_mode`` at 1.
