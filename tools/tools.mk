@@ -1,0 +1,40 @@
+# ==============================================================
+#  tools.mk   tool commands, versions and thread counts
+# ==============================================================
+
+THREADS := 8
+
+# ---------------------------------------------------------------
+#  Synthesis
+# ---------------------------------------------------------------
+SYNTH         := gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Reference of the RTL without scan_out, for proofs of a netlist with
+# stitched chains: $(1) top, $(2) black boxes, $(3) Liberty files,
+# $(4) reference, $(5) sources
+synth_reference = gatesyn ref --threads $(THREADS) --top $(1) $(2:%=--blackbox %) $(3:%=--lib %) \
+  --remove-port scan_out --findings $(4:.v=.found) -o $(4) $(5)
+
+# ---------------------------------------------------------------
+#  Placement and routing
+# ---------------------------------------------------------------
+PNR         := laypnr -exit -no_splash -threads $(THREADS)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# ---------------------------------------------------------------
+#  Simulation
+# ---------------------------------------------------------------
+SIM         := poppy sim
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# ---------------------------------------------------------------
+#  Equivalence
+# ---------------------------------------------------------------
+EQUIV_JOB     := $(PYTHON) tools/eqcheck_job.py --threads $(THREADS)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# The checker runs in the real job folder, since it refuses paths
+# through the build link: $(1) job folder
+equiv = cd "$$(realpath $(1))" && eqcheck --config job.yaml > equiv.log 2>&1 \
+  || { tail -5 equiv.log; exit 1; }; tail -1 equiv.log
