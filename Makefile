@@ -1,0 +1,200 @@
+# ==============================================================
+#  Makefile   kNN engine build from kit set-up to placement
+# ==============================================================
+
+PYTHON ?= python3
+
+include tools/tools.mk
+
+TECH_DIR := build/tech
+LEVELS   := knn_search knn_engine
+STAGES   := 1_floorplan 2_scan_swap 3_pdn 4_gplace 5_scan_stitch 6_dplace
+CORNERS  := SS TT FF
+MIN_RVT  := 30
+
+STAMP := $(PYTHON) scripts/stamp.py
+
+.PHONY: all setup synth layout abstract check check-vt check-vt-selftest \
+        equiv equiv-synth equiv-place signoff-early ci clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Each tool run takes THREADS cores of its own
+.NOTPARALLEL:
+
+all: setup synth layout check-vt
+
+# ---------------------------------------------------------------
+#  Technology set-up
+# ---------------------------------------------------------------
+setup: $(TECH_DIR)/manifest.json
+
+build/tech.sha: FORCE
+	@$(STAMP) $@ setup/asap7_setup.py --text "$(FLOW_HOME)"
+
+$(TECH_DIR)/manifest.json: build/tech.sha
+	$(PYTHON) setup/asap7_setup.py --out $(TECH_DIR)
+
+# ---------------------------------------------------------------
+#  RTL file lists
+# ---------------------------------------------------------------
+# The design files name the RTL, with patterns, in reading order
+design_files = $(shell $(PYTHON) -c 'import glob, json, sys; \
+  print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' \
+  designs/$(1).json 2>/dev/null)
+
+COMMON_RTL := rtl/common/knn_pkg.sv $(filter-out %/knn_pkg.sv,$(wildcard rtl/common/*.sv))
+
+RTL_knn_search := $(or $(call design_files,knn_search),\
+  $(COMMON_RTL) $(wildcard rtl/search/*.sv))
+RTL_knn_engine := $(or $(call design_files,knn_engine),\
+  $(COMMON_RTL) $(wildcard rtl/search/*.sv) $(wildcard rtl/engine/*.sv))
+
+# The engine sees each partition as a black box of its RTL ports
+BLACKBOXES_knn_search :=
+BLACKBOXES_knn_engine := knn_search
+
+# ---------------------------------------------------------------
+#  Synthesis
+# ---------------------------------------------------------------
+synth: $(LEVELS:%=build/%/synth.v)
+
+build/%/synth.sha: FORCE | $(TECH_DIR)/manifest.json
+	@$(STAMP) $@ tools/synth.tcl constraints/$*.sdc $(TECH_DIR)/manifest.tcl $(RTL_$*) \
+	  --text "$(SYNTH_VERSION)" --text "$(BLACKBOXES_$*)"
+
+build/%/synth.v: build/%/synth.sha
+	@mkdir -p build/$*/logs
+	LEVEL=$* BUILD_DIR=build/$* TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	  $(SYNTH) > build/$*/logs/synth.log 2>&1 || { tail -30 build/$*/logs/synth.log; exit 1; }
+	@grep -h "FLOW-04[0-2]" build/$*/logs/synth.log
+
+# ---------------------------------------------------------------
+#  Layout stages
+# ---------------------------------------------------------------
+# Every stage reads the level's settings, the shared flow procedures,
+# the constraints and the technology manifest besides its own script.
+FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(LEVELS:%=flow/%.tcl) flow/abstract.tcl,\
+                $(wildcard flow/*.tcl))
+ABSTRACT_DIR   := build/knn_search/abstract
+ABSTRACT_STAGE := 6_dplace
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/knn_search.lef $(CORNERS:%=$(ABSTRACT_DIR)/knn_search_%.lib)
+
+STAGE_INPUTS_knn_search := constraints/knn_search.sdc $(TECH_DIR)/manifest.json
+STAGE_INPUTS_knn_engine := constraints/knn_engine.sdc $(TECH_DIR)/manifest.json $(ABSTRACT_VIEWS)
+
+layout: $(LEVELS:%=build/%/6_dplace.odb)
+
+define run_pnr
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) TECH_DIR=$(TECH_DIR) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(3) \
+	  $(PNR) flow/$(2).tcl > build/$(1)/logs/$(2)$(4).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/$(2)$(4).log; exit 1; }
+endef
+
+# $(1) level, $(2) stage, $(3) result of the stage before
+define stage_rules
+build/$(1)/$(2).sha: FORCE | build/$(1)/$(3) $$(STAGE_INPUTS_$(1))
+	@$$(STAMP) $$@ flow/$(2).tcl flow/$(1).tcl $$(FLOW_HELPERS) build/$(1)/$(3) $$(STAGE_INPUTS_$(1)) \
+	  --text "$$(PNR_VERSION)"
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sha
+	$$(call run_pnr,$(1),$(2))
+endef
+
+PREVIOUS_1_floorplan   := synth.v
+PREVIOUS_2_scan_swap   := 1_floorplan.odb
+PREVIOUS_3_pdn         := 2_scan_swap.odb
+PREVIOUS_4_gplace      := 3_pdn.odb
+PREVIOUS_5_scan_stitch := 4_gplace.odb
+PREVIOUS_6_dplace      := 5_scan_stitch.odb
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
+  $(eval $(call stage_rules,$(level),$(stage),$(PREVIOUS_$(stage))))))
+
+# ---------------------------------------------------------------
+#  Partition views
+# ---------------------------------------------------------------
+# One session for each corner, one after the other, because a session
+# with several corners gives every view the slow clock-to-output. The
+# LEF comes with the slow corner.
+abstract: $(ABSTRACT_VIEWS)
+
+$(ABSTRACT_DIR)/%.sha: FORCE | build/knn_search/$(ABSTRACT_STAGE).odb
+	@mkdir -p $(ABSTRACT_DIR)
+	@$(STAMP) $@ flow/abstract.tcl flow/knn_search.tcl $(FLOW_HELPERS) build/knn_search/$(ABSTRACT_STAGE).odb \
+	  constraints/knn_search.sdc constraints/knn_search_views.sdc $(TECH_DIR)/manifest.json \
+	  --text "$(PNR_VERSION)" --text "$*"
+
+$(ABSTRACT_DIR)/knn_search_%.lib: $(ABSTRACT_DIR)/%.sha
+	$(call run_pnr,knn_search,abstract,CORNER=$* ABSTRACT_DB=build/knn_search/$(ABSTRACT_STAGE).odb,_$*)
+
+$(ABSTRACT_DIR)/knn_search.lef: $(ABSTRACT_DIR)/knn_search_SS.lib
+$(ABSTRACT_DIR)/TT.sha: | $(ABSTRACT_DIR)/knn_search_SS.lib
+$(ABSTRACT_DIR)/FF.sha: | $(ABSTRACT_DIR)/knn_search_TT.lib
+
+# ---------------------------------------------------------------
+#  Equivalence
+# ---------------------------------------------------------------
+CLOCKS_knn_search := --clock clk_core
+CLOCKS_knn_engine := --clock clk_core --clock clk_reg
+REFERENCE_LIBS = $(shell $(PYTHON) -c 'import json; m = json.load(open("$(TECH_DIR)/manifest.json")); \
+  print(" ".join(m["liberty"]["SS"] + m["macro_libs"]))')
+
+equiv: equiv-synth
+
+equiv-synth: $(LEVELS:%=build/%/eq_synth/report.json)
+
+build/%/eq_synth/report.json: build/%/synth.v
+	$(EQUIV_JOB) --top $* --reference build/$*/synth_ref.v \
+	  --netlist build/$*/synth.v --stages build/$*/synth_stages $(CLOCKS_$*) --out build/$*/eq_synth
+	$(call equiv,build/$*/eq_synth)
+
+# The placed netlist carries stitched chains, so the reference leaves
+# out scan_out and the proof holds scan_en low.
+equiv-place: $(LEVELS:%=build/%/eq_place/report.json)
+
+build/%/6_dplace.v: build/%/6_dplace.odb
+	LEVEL=$* DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > build/$*/logs/write_netlist.log 2>&1
+
+build/%/place_ref.v: build/%/synth.v
+	$(call synth_reference,$*,$(BLACKBOXES_$*),$(REFERENCE_LIBS),$@,$(RTL_$*)) \
+	  > build/$*/logs/place_ref.log 2>&1
+
+build/%/eq_place/report.json: build/%/6_dplace.v build/%/place_ref.v
+	$(EQUIV_JOB) --top $* --reference build/$*/place_ref.v \
+	  --netlist build/$*/6_dplace.v --scan $(CLOCKS_$*) --out build/$*/eq_place
+	$(call equiv,build/$*/eq_place)
+
+# ---------------------------------------------------------------
+#  Checks
+# ---------------------------------------------------------------
+check: check-vt-selftest check-vt
+
+# Every netlist, placement and GDS at hand, for each level: SLVT
+# fails, and so does an RVT share under MIN_RVT
+VT_VIEWS = $(LEVELS:%=build/%/synth.v) $(wildcard $(LEVELS:%=build/%/6_dplace.def) $(LEVELS:%=build/%/final.gds))
+
+check-vt: synth
+	$(PYTHON) scripts/vt_report.py --min-rvt $(MIN_RVT) --block knn_search $(VT_VIEWS)
+
+check-vt-selftest:
+	@rm -rf build/selftest && mkdir -p build/selftest && cp -r tests/cases/slvt_views build/selftest/
+	! $(PYTHON) scripts/vt_report.py tests/cases/vt_slvt.v
+	! $(PYTHON) scripts/vt_report.py --min-rvt $(MIN_RVT) tests/cases/vt_low_rvt.v
+	$(PYTHON) scripts/vt_report.py --min-rvt $(MIN_RVT) tests/cases/vt_mixed.v
+	! $(PYTHON) setup/asap7_setup.py --check build/selftest/slvt_views
+	@echo "check-vt-selftest: 4 passed, 0 failed"
+
+signoff-early: synth
+	@for level in $(LEVELS); do \
+	  if [ -f signoff/$$level.toml ]; then \
+	    signoff run signoff/$$level.toml --early build/$$level/synth.v || exit 1; \
+	  else echo "signoff-early: no signoff/$$level.toml, so $$level was not checked"; fi; \
+	done
+
+ci: check-vt-selftest equiv-synth check-vt signoff-early
+
+clean:
+	rm -rf $(LEVELS:%=build/%) $(TECH_DIR) build/tech.sha build/selftest

@@ -1,0 +1,141 @@
+# ==============================================================
+#  knn_engine.sdc   engine top level timing constraints
+# ==============================================================
+
+# The mode files set sdc_mode to func or shift first. Read alone, this
+# file is the layout's: functional clocks with scan_en and test_mode
+# left free, so that shift paths get hold repair as well.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+# ---------------------------------------------------------------
+#  Clocks
+# ---------------------------------------------------------------
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1250}]
+set reg_period  10000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ---------------------------------------------------------------
+#  Test mode
+# ---------------------------------------------------------------
+if {$sdc_mode eq "func"} {
+  # Functional mode never shifts, so the scan enable is held low
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode keeps the reset synchronizers in the path
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "shift"} {
+  # Scan shift bypasses the reset synchronizers
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ---------------------------------------------------------------
+#  Port drive and load
+# ---------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------
+#  clk_core interfaces
+# ---------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+
+# Ingest and result streams
+set stream_inputs  [get_ports -filter "direction == input"  {in_* out_*}]
+set stream_outputs [get_ports -filter "direction == output" {in_* out_*}]
+
+set_input_delay  {*}$core_edge -max 500 $stream_inputs
+set_input_delay  {*}$core_edge -min 0   $stream_inputs
+set_output_delay {*}$core_edge -max 560 $stream_outputs
+set_output_delay {*}$core_edge -min 0   $stream_outputs
+
+# Scan chains and enable. Chain 7 holds the clk_reg registers of the
+# register bridge, so its pins are timed on clk_reg below.
+set scan_budget 625
+set reg_chain   7
+
+set scan_inputs  [get_ports scan_en]
+set scan_outputs {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  if {$chain != $reg_chain} {
+    lappend scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+set_input_delay  {*}$core_edge -max $scan_budget $scan_inputs
+set_input_delay  {*}$core_edge -min 0            $scan_inputs
+set_output_delay {*}$core_edge -max $scan_budget $scan_outputs
+set_output_delay {*}$core_edge -min 0            $scan_outputs
+
+# ---------------------------------------------------------------
+#  clk_reg interface
+# ---------------------------------------------------------------
+set reg_edge [at_mean_arrival clk_reg]
+
+# Register port
+set reg_inputs  [get_ports -filter "direction == input"  reg_*]
+set reg_outputs [get_ports -filter "direction == output" reg_*]
+
+set_input_delay  {*}$reg_edge -max 4500 $reg_inputs
+set_input_delay  {*}$reg_edge -min 0    $reg_inputs
+set_output_delay {*}$reg_edge -max 4500 $reg_outputs
+set_output_delay {*}$reg_edge -min 0    $reg_outputs
+
+# Scan chain of the register bridge
+set reg_scan_input  [get_ports "scan_in\[$reg_chain\]"]
+set reg_scan_output [get_ports "scan_out\[$reg_chain\]"]
+
+set_input_delay  {*}$reg_edge -max $scan_budget $reg_scan_input
+set_input_delay  {*}$reg_edge -min 0            $reg_scan_input
+set_output_delay {*}$reg_edge -max $scan_budget $reg_scan_output
+set_output_delay {*}$reg_edge -min 0            $reg_scan_output
+
+# ---------------------------------------------------------------
+#  Clock crossings
+# ---------------------------------------------------------------
+set crossing_bound 1250
+
+# Register requests reach clk_core through two-flop synchronizers, with
+# the access held stable, so one clk_core period bounds the skew
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The clocks are asynchronous, so a hold check across them means nothing
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Acknowledges and read data return through synchronizers the same way
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The clocks are asynchronous, so a hold check across them means nothing
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# ---------------------------------------------------------------
+#  Asynchronous resets
+# ---------------------------------------------------------------
+set reset_ports [get_ports {rst_core_n rst_reg_n}]
+
+# Both resets assert asynchronously into their synchronizers, and in
+# test mode they bypass them, so one clk_core period bounds them
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+# In test mode the clk_reg reset clears reg_ack through the bypass, so
+# that path gets the port's 4500 ps budget on top of the same bound
+set_max_delay [expr {$crossing_bound + 4500}] -ignore_clock_latency -from $reset_ports -to [get_ports reg_ack]
+# An asynchronous reset has no clock to hold against
+set_false_path -hold -from $reset_ports
+
+# ---------------------------------------------------------------
+#  Derates
+# ---------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their delays take 10% each way
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells

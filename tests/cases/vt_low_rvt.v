@@ -1,0 +1,18 @@
+// ==============================================================
+//  vt_low_rvt.v   netlist with 25% RVT, fails at 30%
+// ==============================================================
+
+module vt_low_rvt (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+
+  NAND2x1_ASAP7_75t_R u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_L u_inv1 (.A(n1), .Y(n2));
+  INVx2_ASAP7_75t_L u_inv2 (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_L u_buf (.A(n3), .Y(y));
+  TAPCELL_ASAP7_75t_R u_tap ();
+endmodule

@@ -1,0 +1,16 @@
+// ==============================================================
+//  vt_slvt.v   netlist with one SLVT cell, must fail
+// ==============================================================
+
+module vt_slvt (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+
+  NAND2x1_ASAP7_75t_R u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_L u_inv (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_SL u_buf (.A(n2), .Y(y));
+endmodule
