@@ -175,6 +175,14 @@ module drain
   always_ff @(posedge clk_core) begin
     if (record_take) begin
       res_data_q <= record;
+    end
+  end
+
+  // res_last is a control output, so it leaves reset known
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      res_last_q <= 1'b0;
+    end else if (record_take) begin
       res_last_q <= record_last;
     end
   end
