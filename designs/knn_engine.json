@@ -1,0 +1,70 @@
+{
+  "top": "knn_engine",
+  "files": [
+    "rtl/common/knn_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/search/*.sv",
+    "rtl/engine/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "knn_engine_tb",
+    "files": [
+      "tb/knn_tb_pkg.sv",
+      "tb/knn_engine_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/knn_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "knn_search"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/knn_engine.tcl",
+    "sdc": [
+      "constraints/knn_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

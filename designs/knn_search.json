@@ -1,0 +1,63 @@
+{
+  "top": "knn_search",
+  "files": [
+    "rtl/common/knn_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_sp_256x64.sv",
+    "rtl/common/sram_sp_128x64.sv",
+    "rtl/common/sram_sp_256x32.sv",
+    "rtl/search/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "knn_engine_tb",
+    "files": [
+      "rtl/common/sram_2p_128x64.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/engine/*.sv",
+      "tb/knn_tb_pkg.sv",
+      "tb/knn_engine_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_search0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/knn_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/knn_search.tcl",
+    "sdc": [
+      "constraints/knn_search.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

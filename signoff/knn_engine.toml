@@ -1,0 +1,64 @@
+# ==============================================================
+#  knn_engine.toml   engine top level sign-off configuration
+# ==============================================================
+
+include = "signoff/knn_engine.limits.toml"
+design  = "designs/knn_engine.json"
+
+[files]
+synth = "build/knn_engine/synth.v"
+def   = "build/knn_engine/final.def"
+gds   = "build/knn_engine/final.gds"
+
+# ---------------------------------------------------------------
+#  Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/knn_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/knn_engine_shift.sdc"]
+
+# ---------------------------------------------------------------
+#  Port drive and load
+# ---------------------------------------------------------------
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ---------------------------------------------------------------
+#  Macros
+# ---------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "knn_search"
+lef   = "build/knn_search/abstract/knn_search.lef"
+gds   = "build/knn_search/final.gds"
+lib   = { slow = "build/knn_search/abstract/knn_search_SS.lib", typical = "build/knn_search/abstract/knn_search_TT.lib", fast = "build/knn_search/abstract/knn_search_FF.lib" }
+
+# ---------------------------------------------------------------
+#  Scan, added by the layout flow
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
