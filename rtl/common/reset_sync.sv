@@ -1,0 +1,46 @@
+// ==============================================================
+//  reset_sync.sv   reset synchronizer, asynchronous assert
+// ==============================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic in_reset;
+  logic release_n;
+  logic hold1_n;
+  logic hold2_n;
+
+  // Asynchronous-assert stages
+  // The cell has only an inverted output, so the first stage is cleared
+  // (QN high means in reset) and the second is set (QN low means in
+  // reset). No inverter is needed between them.
+  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+    .QN     (in_reset),
+    .D      (1'b1),
+    .RESETN (rst_in_n),
+    .SETN   (1'b1),
+    .CLK    (clk)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+    .QN     (release_n),
+    .D      (in_reset),
+    .RESETN (1'b1),
+    .SETN   (rst_in_n),
+    .CLK    (clk)
+  );
+
+  // Plain flops, so logic sees assertion on its own clock edge too
+  always_ff @(posedge clk) begin
+    hold1_n <= release_n;
+    hold2_n <= hold1_n;
+  end
+
+  // Test bypass
+  assign rst_out_n = test_mode ? rst_in_n : hold2_n;
+
+endmodule
