@@ -72,6 +72,14 @@ for {set chain 0} {$chain < 40} {incr chain} {
 
 set_input_delay  {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay  {*}$core_edge -min 0            $scan_inputs
+
+# The layout times scan_en at 800 MHz, although it only changes at
+# shift speed, and the partitions' views already spend about 440 ps
+# of it on their own scan enable trees. The layout therefore gives it
+# the whole cycle from the port; the sign-off modes keep 625 ps.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$core_edge -min 0            $scan_outputs
 

@@ -43,7 +43,7 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge    [at_mean_arrival clk_core]
 set port_budget  625
-set reset_budget 400
+set reset_budget [expr {$sdc_mode eq "shift" ? $port_budget : 400}]
 
 # Configuration, scatter, batch load, records and busy
 set core_inputs  [get_ports -filter "direction == input"  {cfg_* sc_* qry_* res_*}]

@@ -24,6 +24,31 @@ sdc  = ["constraints/knn_engine_shift.sdc"]
 # ---------------------------------------------------------------
 #  Port drive and load
 # ---------------------------------------------------------------
+# Shift mode keeps the functional budgets of the locked ports
+[[timing.port]]
+name      = ["in_*", "out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan ports, half a period of their clock
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
