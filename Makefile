@@ -5,6 +5,7 @@
 PYTHON ?= python3
 
 include tools/tools.mk
+include mk/checks.mk
 
 TECH_DIR := build/tech
 LEVELS   := knn_search knn_engine
@@ -15,7 +16,9 @@ MIN_RVT  := 30
 STAMP := $(PYTHON) scripts/stamp.py
 
 .PHONY: all setup synth layout abstract check check-vt check-vt-selftest \
-        equiv equiv-synth equiv-place signoff-early ci clean FORCE
+        equiv equiv-synth equiv-place signoff-early ci clean FORCE \
+        check-placed check-placed-selftest check-floorplan check-floorplan-selftest \
+        signoff-function model-test
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -187,14 +190,62 @@ check-vt-selftest:
 	! $(PYTHON) setup/asap7_setup.py --check build/selftest/slvt_views
 	@echo "check-vt-selftest: 4 passed, 0 failed"
 
-signoff-early: synth
-	@for level in $(LEVELS); do \
-	  if [ -f signoff/$$level.toml ]; then \
-	    signoff run signoff/$$level.toml --early build/$$level/synth.v || exit 1; \
-	  else echo "signoff-early: no signoff/$$level.toml, so $$level was not checked"; fi; \
-	done
+# ---------------------------------------------------------------
+#  Placement gate
+# ---------------------------------------------------------------
+# Unconstrained endpoints, constraints that match nothing, illegal
+# macros and unconnected supplies fail the placed design. The timer
+# only warns of a constraint that matches nothing, so its lines in
+# the log fail the rule as well.
+PLACED_GATE = LEVEL=$(1) TECH_DIR=$(TECH_DIR) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(2) \
+  $(PNR) flow/check_placed.tcl > $(3) 2>&1 && ! grep -E "not found|does nothing" $(3)
 
-ci: check-vt-selftest equiv-synth check-vt signoff-early
+check-placed: build/knn_search/6_dplace.odb
+	$(call PLACED_GATE,knn_search,,build/knn_search/logs/check_placed.log) \
+	  || { grep -E "check_placed|not found|does nothing" build/knn_search/logs/check_placed.log; exit 1; }
+	@grep "check_placed:" build/knn_search/logs/check_placed.log | tail -1
+
+check-placed-selftest: build/knn_search/6_dplace.odb
+	! $(call PLACED_GATE,knn_search,SDC_FILE=tests/cases/placed_bad.sdc,build/knn_search/logs/check_placed_bad.log)
+	@echo "check-placed-selftest: the bad constraint was caught"
+
+# ---------------------------------------------------------------
+#  Floorplan and scan targets
+# ---------------------------------------------------------------
+check-floorplan: build/knn_search/6_dplace.odb
+	$(PYTHON) scripts/check_floorplan.py --level knn_search --def build/knn_search/6_dplace.def
+
+check-floorplan-selftest:
+	$(PYTHON) scripts/check_floorplan.py --level knn_search --def tests/cases/floorplan_bad.def --expect-fail
+
+# ---------------------------------------------------------------
+#  Sign-off
+# ---------------------------------------------------------------
+# The sign-off command is a required tool of its own (signoff help).
+SIGNOFF_J     := 4
+SIGNOFF_CHECK := lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/knn_search.toml --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_search.function
+	signoff run signoff/knn_engine.toml --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_engine.function
+
+# The partition is judged on its placement, the engine on its netlist
+signoff-early: build/knn_search/6_dplace.odb build/knn_engine/synth.v
+	signoff run signoff/knn_search.toml --early build/knn_search/6_dplace.def -j $(SIGNOFF_J) --out build/signoff/knn_search.early
+	signoff run signoff/knn_engine.toml --early build/knn_engine/synth.v -j $(SIGNOFF_J) --out build/signoff/knn_engine.early
+
+# ---------------------------------------------------------------
+#  Model
+# ---------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# ---------------------------------------------------------------
+#  Continuous integration
+# ---------------------------------------------------------------
+ci: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \
+    signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
+    check-placed check-placed-selftest check-floorplan check-vt signoff-early
 
 clean:
 	rm -rf $(LEVELS:%=build/%) $(TECH_DIR) build/tech.sha build/selftest

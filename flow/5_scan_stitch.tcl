@@ -331,4 +331,7 @@ foreach leaf $leaves {
 }
 puts "scan: scan_en tree of $buffers buffers in $level_index levels"
 
+# New buffers join the supply nets
+global_connect
+
 save_stage 5_scan_stitch

@@ -37,4 +37,7 @@ set handle [open $build_dir/6_dplace.rpt a]
 puts $handle [format "%-22s %10s" routability [expr {$routable ? "clean" : "overflow"}]]
 close $handle
 
+# New buffers join the supply nets
+global_connect
+
 save_stage 6_dplace
