@@ -40,7 +40,17 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=workload",
+      "+test=edges",
+      "+test=homecell",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
