@@ -22,6 +22,10 @@ synth_reference = gatesyn ref --threads $(THREADS) --top $(1) $(2:%=--blackbox %
 PNR         := laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# The tree builder trades skew for data slack unless bounded; without a
+# bound it spent 190 ps of skew on data paths in the partition
+CTS_ARGS := -max_skew 40
+
 # ---------------------------------------------------------------
 #  Simulation
 # ---------------------------------------------------------------
