@@ -78,10 +78,9 @@ build/%/synth.v: build/%/synth.sha
 # ---------------------------------------------------------------
 # Every stage reads the level's settings, the shared flow procedures,
 # the constraints and the technology manifest besides its own script.
-FLOW_HELPERS := $(filter-out $(STAGES:%=flow/%.tcl) $(LEVELS:%=flow/%.tcl) flow/abstract.tcl,\
-                $(wildcard flow/*.tcl))
+FLOW_HELPERS := flow/common.tcl
 ABSTRACT_DIR   := build/knn_search/abstract
-ABSTRACT_STAGE := 6_dplace
+ABSTRACT_STAGE := 10_finish
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/knn_search.lef $(CORNERS:%=$(ABSTRACT_DIR)/knn_search_%.lib)
 
 STAGE_INPUTS_knn_search := constraints/knn_search.sdc $(TECH_DIR)/manifest.json
@@ -249,3 +248,8 @@ ci: model-test check-vt-selftest check-floorplan-selftest check-reset check-rese
 
 clean:
 	rm -rf $(LEVELS:%=build/%) $(TECH_DIR) build/tech.sha build/selftest
+
+# ---------------------------------------------------------------
+#  Clock tree, routing and stream
+# ---------------------------------------------------------------
+include mk/backend.mk

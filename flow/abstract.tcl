@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level.tcl
 
 set abstract_dir $build_dir/abstract
-set stage_db [expr {[info exists ::env(ABSTRACT_DB)] ? $::env(ABSTRACT_DB) : [stage_file 6_dplace]}]
+set stage_db [expr {[info exists ::env(ABSTRACT_DB)] ? $::env(ABSTRACT_DB) : [stage_file 10_finish]}]
 set views_sdc $repo_dir/constraints/${level}_views.sdc
 file mkdir $abstract_dir
 
@@ -35,10 +35,17 @@ if {![info exists ::env(CORNER)]} {
   }
 
   # The views' constraints leave out the input drivers, because the
-  # model would add the clock port's driver to every arc
+  # model would add the clock port's driver to every arc. Behind the
+  # tree the port budgets count from the registers' mean arrival.
+  set clock_tree_built [routed]
   read_sdc $views_sdc
   source [dict get [tech_files] rc_script]
-  estimate_parasitics -placement
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file [dict get [tech_files] rcx_rules]
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
   puts "abstract: $corner view written"
 }

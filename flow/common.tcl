@@ -29,6 +29,7 @@ set tap_master        TAPCELL_ASAP7_75t_R
 set tap_distance      25       ;# kit rule is 30 um from a tap
 set row_min_width     14.0     ;# shorter row pieces get no tap
 set side_gap          14.0     ;# least row length beside a macro
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set scan_buffer       BUFx4f_ASAP7_75t_R
 set scan_tree_fanout  24
 # Flops without a scan twin stay out of repair and sizing
@@ -43,7 +44,8 @@ proc tech_files {} {
   global tech_dir kit_dir
   set manifest $tech_dir/manifest.tcl
   if {[file exists $manifest]} {
-    set names {tech_lef cell_lefs macro_lefs macro_libs liberty rc_script tracks scan_twins}
+    set names {tech_lef cell_lefs macro_lefs macro_libs liberty rc_script tracks scan_twins
+               rcx_rules cell_gds klayout_tech}
     return [apply [list {manifest names} {
       source $manifest
       set files {}
@@ -68,15 +70,19 @@ proc tech_files {} {
   }
   set macros {fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64}
   dict create \
-    tech_lef   $kit_dir/lef/asap7_tech_1x_201209.lef \
-    cell_lefs  [list $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                     $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef] \
-    macro_lefs [lmap name $macros {set name $kit_dir/lef/$name.lef}] \
-    macro_libs [lmap name $macros {set name $lib/$name.lib}] \
-    liberty    $liberty \
-    rc_script  $kit_dir/setRC.tcl \
-    tracks     $kit_dir/openRoad/make_tracks.tcl \
-    scan_twins {}
+    tech_lef     $kit_dir/lef/asap7_tech_1x_201209.lef \
+    cell_lefs    [list $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                       $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef] \
+    macro_lefs   [lmap name $macros {set name $kit_dir/lef/$name.lef}] \
+    macro_libs   [lmap name $macros {set name $lib/$name.lib}] \
+    liberty      $liberty \
+    rc_script    $kit_dir/setRC.tcl \
+    tracks       $kit_dir/openRoad/make_tracks.tcl \
+    scan_twins   {} \
+    rcx_rules    $kit_dir/rcx_patterns.rules \
+    cell_gds     [list $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                       $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds] \
+    klayout_tech $kit_dir/KLayout/asap7.lyt
 }
 
 # Hardened partition views, for the engine
@@ -86,17 +92,28 @@ proc partition_views {corner} {
   list $abstract/knn_search.lef $abstract/knn_search_$corner.lib
 }
 
-proc read_libraries {{corner SS}} {
+# With several corners each library is read for its own corner. The
+# SRAM views are typical only and serve every corner.
+proc read_libraries {{corners SS}} {
   global level
   set files [tech_files]
-  foreach lib [dict get $files liberty $corner] {
-    read_liberty $lib
+  set option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib [dict get $files macro_libs] {
-    read_liberty $lib
-  }
-  if {$level eq "knn_engine"} {
-    read_liberty [lindex [partition_views $corner] 1]
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach lib [dict get $files liberty $corner] {
+      read_liberty {*}$option $lib
+    }
+    foreach lib [dict get $files macro_libs] {
+      read_liberty {*}$option $lib
+    }
+    if {$level eq "knn_engine"} {
+      read_liberty {*}$option [lindex [partition_views $corner] 1]
+    }
   }
 }
 
@@ -123,6 +140,9 @@ proc sdc_file {} {
 # ---------------------------------------------------------------
 #  Timing set-up
 # ---------------------------------------------------------------
+# Slow corner for setup, fast corner for hold, from the tree on
+set timing_corners {SS FF}
+
 # Derates and uncertainty come with the constraints
 proc set_timing_margins {} {
   source [dict get [tech_files] rc_script]
@@ -137,10 +157,15 @@ proc stage_file {stage} {
   return $build_dir/$stage.odb
 }
 
-proc open_stage {stage} {
-  read_libraries
+# Behind the tree a stage script sets clock_tree_built first, so that
+# the port budgets count from the registers' mean clock arrival
+proc open_stage {stage {corners SS}} {
+  read_libraries $corners
   read_db [stage_file $stage]
   read_sdc [sdc_file]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_timing_margins
 }
 
@@ -172,6 +197,16 @@ proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# A routed design has wires on its signal nets
+proc routed {} {
+  foreach net [[block_of] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [[block_of] getInsts] {
@@ -196,12 +231,35 @@ proc snap {value pitch} {
   expr {floor($value / $pitch + 1e-6) * $pitch}
 }
 
-# Place a macro by its lower left corner in core coordinates
+# Place a macro by its lower left corner in core coordinates. The
+# macro placer may shift it by part of a pitch, which puts its pins on
+# the routing tracks: the router finds no way into a pin off them. A
+# macro that would stand back to back with one placed before it, on
+# either side, is moved two sites away, because the M4 that covers both
+# is wide metal, which keeps 72 nm of spacing.
 proc put_macro {inst x y orient} {
   global core_box site_width row_height
   set x [expr {[lindex $core_box 0] + [snap $x $site_width]}]
   set y [expr {[lindex $core_box 1] + [snap $y $row_height]}]
-  place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
+  set gap    [expr {2 * $site_width}]
+  set width  [dbu [[$inst getMaster] getWidth]]
+  set height [dbu [[$inst getMaster] getHeight]]
+  foreach other [[block_of] getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock] || ![$other isPlaced]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[dbu [$box yMin]] >= $y + $height || [dbu [$box yMax]] <= $y} {
+      continue
+    }
+    if {abs([dbu [$box xMax]] - $x) < $gap} {
+      set x [expr {[dbu [$box xMax]] + $gap}]
+    } elseif {abs([dbu [$box xMin]] - $x - $width) < $gap} {
+      set x [expr {[dbu [$box xMin]] - $width - $gap}]
+    }
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
 }
 
 proc core_box_um {} {
@@ -249,6 +307,7 @@ proc report_placed {tag} {
   puts $handle [format "%-22s %10.1f" "utilization_pct" $utilization]
   puts $handle [format "%-22s %10.3f" "wns_ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
   puts $handle [format "%-22s %10.3f" "tns_ns" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  puts $handle [format "%-22s %10.3f" "hold_wns_ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
   close $handle
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $report
@@ -257,6 +316,192 @@ proc report_placed {tag} {
   report_design_area >> $report
 
   set handle [open $report]
-  puts [join [lrange [split [read $handle] "\n"] 0 2] "\n"]
+  puts [join [lrange [split [read $handle] "\n"] 0 3] "\n"]
   close $handle
+}
+
+# ---------------------------------------------------------------
+#  Clock tree reports
+# ---------------------------------------------------------------
+# Arrival of a clock's rising edge at a pin, midway between the early
+# and the late figure, in one corner
+proc clock_arrival {pin clock corner} {
+  set option [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text {report_arrival {*}$option -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Registers next to the ports, found through at most a few gates. The
+# scan enable is left out, because it is held in the functional mode.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[block_of] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "scan_en" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found {*}[registers_after $net 8]
+    } else {
+      lappend found {*}[registers_before $net 8]
+    }
+  }
+  lsort -unique $found
+}
+
+proc registers_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$master isSequential] || [$master isBlock]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_after [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_before {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[registers_before [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock sinks of clk_core in one corner: the registers, SRAMs among
+# them, and the partitions' clock pins, each with its arrival
+proc clock_sinks {corner} {
+  set clock clk_core
+  set registers [dict create]
+  set blocks [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set gate 1
+      }
+    }
+    set arrival [clock_arrival $pin $clock $corner]
+    if {$gate || $arrival eq ""} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name $cell]]
+    if {[get_property $cell is_macro] && [get_property $pin name] eq "clk_core"} {
+      dict set blocks $name [list $arrival [get_property $pin slew_max_rise]]
+    } else {
+      dict set registers $name $arrival
+    }
+  }
+  list $registers $blocks
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Insertion inside a partition for a clock pin slew, midway between the
+# early and the late clock tree path of its timing view
+proc partition_insertion {corner slew} {
+  set handle [open [lindex [partition_views $corner] 1]]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk_core")} $text]
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    set pattern [format {lu_table_template\(%s\)[^\}]*index_1\("([^"]*)"\)} $template]
+    regexp $pattern $text -> index
+    lappend times [interpolate [split $index ,] [split $values ,] $slew]
+  }
+  mean $times
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Mean arrival at the partitions' registers less that at the engine's
+# own registers and SRAMs, in the slow corner
+proc partition_offset {} {
+  lassign [clock_sinks SS] registers blocks
+  set partitions {}
+  dict for {name figures} $blocks {
+    lassign $figures arrival slew
+    lappend partitions [expr {$arrival + [partition_insertion SS $slew]}]
+  }
+  expr {[mean $partitions] - [mean [dict values $registers]]}
+}
+
+# Latency of every register, SRAM, partition and port register of
+# clk_core in each corner, and their spread
+proc report_clock_tree {tag corners} {
+  global build_dir level
+  set ports [port_registers]
+  set report $build_dir/${tag}_clock.rpt
+  set handle [open $report w]
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? $corner : ""}]
+    lassign [clock_sinks $scene] registers blocks
+    set times [dict values $registers]
+    set average [mean $times]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set port_offset 0.0
+    set port_count 0
+    foreach name $ports {
+      set name [string map {\\ ""} $name]
+      if {[dict exists $registers $name]} {
+        set port_offset [expr {max($port_offset, abs([dict get $registers $name] - $average))}]
+        incr port_count
+      }
+    }
+    set lines [list \
+      [format "%-4s registers %6d  latency %7.1f to %7.1f ps, mean %7.1f, spread %6.1f" \
+        $corner [llength $times] $low $high $average [expr {$high - $low}]] \
+      [format "%-4s port registers %4d  farthest %6.1f ps from the mean" $corner $port_count $port_offset]]
+    dict for {name figures} $blocks {
+      lassign $figures arrival slew
+      set inside [partition_insertion $corner $slew]
+      lappend lines [format "%-4s %-10s pin %7.1f ps, slew %6.1f, registers %7.1f, %+6.1f from the mean" \
+        $corner $name $arrival $slew [expr {$arrival + $inside}] [expr {$arrival + $inside - $average}]]
+    }
+    foreach line $lines {
+      puts $handle $line
+    }
+    puts [join $lines "\n"]
+  }
+  close $handle
+  report_clock_latency -include_internal_latency >> $report
 }

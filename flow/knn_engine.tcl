@@ -70,3 +70,13 @@ set partition_chains  8        ;# per partition, chains 8 to 39 pass through
 #  Placement
 # ---------------------------------------------------------------
 set place_density     0.60
+
+# ---------------------------------------------------------------
+#  Clock tree and repair
+# ---------------------------------------------------------------
+set port_output_buffer BUFx4f_ASAP7_75t_R
+set clock_delay_cell  BUFx4_ASAP7_75t_R
+set clock_delay_step  30       ;# ps of one delay stage at SS
+set clock_wire_layer  M6       ;# clock estimates, wires over the partitions on M6
+set setup_margin      20       ;# ps kept for routing
+set hold_margin       10       ;# ps, flat timing reads blocks' hold worse

@@ -53,3 +53,12 @@ set scan_chains       8
 #  Placement
 # ---------------------------------------------------------------
 set place_density     0.62
+
+# ---------------------------------------------------------------
+#  Clock tree and repair
+# ---------------------------------------------------------------
+set port_output_buffer BUFx12f_ASAP7_75t_R
+                               ;# drives the engine's long wires from the pins
+set clock_wire_layer  M5       ;# clock estimates, M5 at 19 ohm/um
+set setup_margin      20       ;# ps kept for routing
+set hold_margin       10       ;# ps, flat timing reads blocks' hold worse
