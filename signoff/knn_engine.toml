@@ -2,7 +2,7 @@
 #  knn_engine.toml   engine top level sign-off configuration
 # ==============================================================
 
-include = "signoff/knn_engine.limits.toml"
+include = ["signoff/knn_engine.limits.toml", "signoff/knn_engine_power.toml", "signoff/knn_engine_logic.toml"]
 design  = "designs/knn_engine.json"
 
 [files]

@@ -2,7 +2,7 @@
 #  knn_search.toml   search partition sign-off configuration
 # ==============================================================
 
-include = "signoff/knn_search.limits.toml"
+include = ["signoff/knn_search.limits.toml", "signoff/knn_search_power.toml", "signoff/knn_search_logic.toml"]
 design  = "designs/knn_search.json"
 
 [files]

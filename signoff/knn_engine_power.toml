@@ -1,0 +1,3 @@
+# ==============================================================
+#  knn_engine_power.toml   knn_engine sign-off settings for the power checks
+# ==============================================================
