@@ -253,3 +253,4 @@ clean:
 #  Clock tree, routing and stream
 # ---------------------------------------------------------------
 include mk/backend.mk
+include mk/signoff.mk
