@@ -299,21 +299,21 @@ passes in the four-state simulator, where registers start unknown.
 
 Each seed runs the tiles below, with random origins and cells of 2^S.
 
-================  ========  =======  ==  ==  =============================================
-Tile              Points    Queries  K   S   Traffic
-================  ========  =======  ==  ==  =============================================
-uniform           1,024     256      16  10  ``res_ready`` always high
-k1                600       100      1   9   ``res_ready`` random, gaps on ``sc_``, ``qry_``
-one_cell          1,024     64       16  8   every point in one cell, gaps
-clamped           800       120      7   11  one point in three far outside the grid
-few_points        11        40       16  12  fewer points than K
-no_points         0         13       5   10  every record invalid
-high              500       80       12  15  coordinates near 65,535, 19-bit faces
-duplicates        700       90       16  9   coarse coordinates, equal distances
-stalled           900       200      16  10  ``res_ready`` low for long periods
-random_k          random    random   any any random traffic
-k2, k3            300       50       2,3     replace with one and two children
-================  ========  =======  ==  ==  =============================================
+================  ========  =======  ===  ===  =============================================
+Tile              Points    Queries  K    S    Traffic
+================  ========  =======  ===  ===  =============================================
+uniform           1,024     256      16   10   ``res_ready`` always high
+k1                600       100      1    9    ``res_ready`` random, gaps on ``sc_``, ``qry_``
+one_cell          1,024     64       16   8    every point in one cell, gaps
+clamped           800       120      7    11   one point in three far outside the grid
+few_points        11        40       16   12   fewer points than K
+no_points         0         13       5    10   every record invalid
+high              500       80       12   15   coordinates near 65,535, 19-bit faces
+duplicates        700       90       16   9    coarse coordinates, equal distances
+stalled           900       200      16   10   ``res_ready`` low for long periods
+random_k          random    random   any  any  random traffic
+k2, k3            300       50       2,3       replace with one and two children
+================  ========  =======  ===  ===  =============================================
 
 A quarter of the query coordinates are copied from points, so zero
 distances and ties broken by the index occur. Batches have random sizes
