@@ -83,8 +83,8 @@ ABSTRACT_DIR   := build/knn_search/abstract
 ABSTRACT_STAGE := 10_finish
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/knn_search.lef $(CORNERS:%=$(ABSTRACT_DIR)/knn_search_%.lib)
 
-STAGE_INPUTS_knn_search := constraints/knn_search.sdc $(TECH_DIR)/manifest.json
-STAGE_INPUTS_knn_engine := constraints/knn_engine.sdc $(TECH_DIR)/manifest.json $(ABSTRACT_VIEWS)
+STAGE_INPUTS_knn_search := constraints/knn_search.sdc constraints/knn_search_func.sdc constraints/knn_search_shift.sdc $(TECH_DIR)/manifest.json
+STAGE_INPUTS_knn_engine := constraints/knn_engine.sdc constraints/knn_engine_func.sdc constraints/knn_engine_shift.sdc $(TECH_DIR)/manifest.json $(ABSTRACT_VIEWS)
 
 layout: $(LEVELS:%=build/%/6_dplace.odb)
 

@@ -239,7 +239,8 @@ foreach chain $chains {
   # keeps that wire off the flop's functional net
   set last [lindex $chain end]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  set buffer_net [odb::dbNet_create $block "scan_out_buffer_$index"]
+  # A net apart from its buffer's name, or the written netlist is ambiguous
+  set buffer_net [odb::dbNet_create $block "scan_out_net_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
   $buffer setLocation {*}[$last getLocation]
@@ -305,7 +306,7 @@ while {[llength $leaves] > $scan_tree_fanout} {
   foreach group [split_groups $leaves $scan_tree_fanout] {
     set name "scan_en_tree_${level_index}_$group_index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

@@ -76,8 +76,11 @@ fi
 [ -n "$SIM" ] || { echo "reset_xsim: FAIL, no simulator command" >&2; exit 2; }
 
 threads=${CHECK_THREADS:-4}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$cells" ] || { echo "reset_xsim: FAIL, no kit cell models at $cells" >&2; exit 2; }
+models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cell_files="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+for cells in $cell_files; do
+  [ -f "$cells" ] || { echo "reset_xsim: FAIL, no kit cell models at $cells" >&2; exit 2; }
+done
 
 mkdir -p "$build"
 
@@ -97,7 +100,7 @@ EOF
 
 {
   cat "$build/rtl.f"
-  echo "-v $cells"
+  for cells in $cell_files; do echo "-v $cells"; done
   echo "$repo/tests/reset/reset_xsim_tb.sv"
 } > "$build/engine.f"
 
@@ -123,7 +126,7 @@ run() {
 
 # The kit's models must turn an unknown input into an unknown output
 run kit_cells --threads "$threads" --top kit_cells_tb \
-  "$cells" "$root/rtl/common/reset_sync.sv" "$repo/tests/reset/kit_cells_tb.sv"
+  $cell_files "$root/rtl/common/reset_sync.sv" "$repo/tests/reset/kit_cells_tb.sv"
 
 for lag in $lags; do
   run "engine_lag$lag" --threads "$threads" --top reset_xsim_tb -f "$build/engine.f" "+core_lag=$lag"

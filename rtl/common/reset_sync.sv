@@ -41,6 +41,22 @@ module reset_sync (
   end
 
   // Test bypass
-  assign rst_out_n = test_mode ? rst_in_n : hold2_n;
+  // Built from cells, because a synthesized multiplexer may keep a
+  // redundant term through which the raw reset reaches the logic in
+  // functional mode as well.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (hold2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

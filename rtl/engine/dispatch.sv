@@ -80,7 +80,7 @@ module dispatch (
   // ------------------------------------------------------------
   //  Sequence
   // ------------------------------------------------------------
-  logic [63:0] batch [4];
+  logic [3:0][63:0] batch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
