@@ -28,7 +28,7 @@ if {$level eq "knn_search"} {
 
   # The core straps run over the SRAMs and take their M4 pins
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo 0
-  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 }
 
 if {$level eq "knn_engine"} {
@@ -39,6 +39,12 @@ if {$level eq "knn_engine"} {
   # Rails in the region's rows, M5 and M6 straps over the region, and
   # an M8 and M9 mesh over the whole strip. The core grid leaves the
   # partitions out, so M6 stays free over them.
+  #
+  # M6 and M8 both run horizontally. Where their straps overlap, a via
+  # stack between them leaves an M7 strip far wider than the 0.64 um
+  # that M7 allows, so the M6 pairs sit midway between the M8 pairs at
+  # the same pitch, and the region reaches the mesh through stacks on
+  # its M5 straps instead.
   lassign [engine_region] region_x0 region_y0 region_x1 region_y1
   lassign [core_box_um] core_x0 core_y0 core_x1 core_y1
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -47,16 +53,25 @@ if {$level eq "knn_engine"} {
   add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
     -offset [expr {$region_x0 - $core_x0 + $m5_pitch / 2}] \
     -number_of_straps [expr {int(($region_x1 - $region_x0) / $m5_pitch)}]
+  set m8_offset [expr {$m8_pitch / 2}]
+  set m6_offset [expr {fmod($m8_offset + ($m8_width + $m8_spacing + $m8_pitch \
+    - $m6_width - $m6_spacing) / 2, $m6_pitch)}]
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
-    -offset [expr {$m6_pitch / 2}]
+    -offset $m6_offset
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-    -offset [expr {$m8_pitch / 2}]
+    -offset $m8_offset
+
+  # The bumps of both rails alternate every 25 um, symmetric about the
+  # middle of the strip. The M9 pairs keep to that lattice, so that
+  # every bump covers three straps of its rail.
+  set die_width [dbu [[[block_of] getDieArea] dx]]
+  set m9_offset [expr {fmod($die_width / 2 - $core_x0 - ($m9_width + $m9_spacing) / 2, $m9_pitch)}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
-    -offset [expr {$m9_pitch / 2}]
+    -offset $m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
-  add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m6_m7_cut_pitch -max_rows $region_stack_rows
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
   # Via stacks from the mesh down to the partitions' M5 supply pins.
@@ -84,7 +99,7 @@ if {$level eq "knn_engine"} {
     -max_rows $stack_rows -max_columns 1
 
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fake.*} -halo 0
-  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 }
 
 # M6 straps stay out of the channels between partitions, which carry
@@ -104,6 +119,54 @@ if {$level eq "knn_engine"} {
 }
 
 pdngen
+
+# ---------------------------------------------------------------
+#  SRAM pin vias
+# ---------------------------------------------------------------
+# pdngen fills each 96 nm SRAM supply pin with the via's M4, an even
+# multiple of the 24 nm minimum width, which the kit forbids. The SRAM
+# grids take one row of cuts a pin, so these vias shrink to 72 nm of M4.
+set block [block_of]
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m4_width [$m4 getWidth]
+set replaced [dict create]
+foreach via [$block getVias] {
+  if {[$via getBottomLayer] ne $m4} {
+    continue
+  }
+  set rows {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m4} {
+      set metal $box
+    } elseif {[[$box getTechLayer] getType] eq "CUT"} {
+      lappend rows [$box yMin]
+    }
+  }
+  set height [$metal getDY]
+  if {[llength [lsort -unique $rows]] != 1 || $height % (2 * $m4_width) != 0} {
+    continue
+  }
+  set narrow [odb::dbVia_create $block [format "%s_m4_%d" [$via getName] [expr {$height - $m4_width}]]]
+  foreach box [$via getBoxes] {
+    set inset [expr {$box eq $metal ? $m4_width / 2 : 0}]
+    odb::dbBox_create $narrow [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $inset}] \
+      [$box xMax] [expr {[$box yMax] - $inset}]
+  }
+  dict set replaced $via $narrow
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] && [dict exists $replaced [$wire getBlockVia]]} {
+        lassign [$wire getViaXY] x y
+        set type [$wire getWireShapeType]
+        set via [dict get $replaced [$wire getBlockVia]]
+        odb::dbSBox_destroy $wire
+        odb::dbSBox_create $swire $via $x $y $type
+      }
+    }
+  }
+}
 
 foreach obstruction $channel_blocks {
   odb::dbObstruction_destroy $obstruction

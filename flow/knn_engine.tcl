@@ -47,17 +47,18 @@ set m5_spacing        0.096
 set m5_pitch          10.8
 set m6_width          0.544
 set m6_spacing        0.128
-set m6_pitch          10.8
-set m8_width          1.6
+set m6_pitch          9.6      ;# the M8 pitch, pairs between the M8 pairs
+set m8_width          1.92     ;# M8 and M9 allow at most 2 um
 set m8_spacing        1.0
 set m8_pitch          9.6
-set m9_width          1.6
+set m9_width          1.92
 set m9_spacing        1.0
-set m9_pitch          19.2
+set m9_pitch          6.25     ;# a quarter of the 25 um bump step
 set m8_resistance     8.4e-3
 set m9_resistance     8.9e-3
 set rail_cuts         330      ;# M8 to M5 cuts per partition rail, 28 ohm a single stack
 set m6_m7_cut_pitch   0.078
+set region_stack_rows 5        ;# keeps the M6 landing under 0.64 um
 set m8_m9_cut_pitch   0.114
 
 # ---------------------------------------------------------------

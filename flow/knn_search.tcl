@@ -41,7 +41,7 @@ set rail_width        0.018
 set rail_pitch        0.54
 set strap_width       0.216
 set strap_spacing     0.096
-set strap_pitch       10.8
+set strap_pitch       5.4      ;# two pairs or more in every 15 um row between SRAMs
 set strap_offset      2.0
 
 # ---------------------------------------------------------------
