@@ -34,7 +34,9 @@
   "bench": {
     "top": "knn_engine_tb",
     "files": [
+      "tb/knn_engine_if.sv",
       "tb/knn_tb_pkg.sv",
+      "tb/knn_bench_pkg.sv",
       "tb/knn_engine_tb.sv"
     ],
     "inc": [],
@@ -49,6 +51,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",
+      "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
     ]

@@ -28,7 +28,9 @@
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_sync.sv",
       "rtl/engine/*.sv",
+      "tb/knn_engine_if.sv",
       "tb/knn_tb_pkg.sv",
+      "tb/knn_bench_pkg.sv",
       "tb/knn_engine_tb.sv"
     ],
     "inc": [],
@@ -44,6 +46,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",
+      "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
     ]

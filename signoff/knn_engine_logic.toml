@@ -49,3 +49,4 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["rst_core_n", "rst_reg_n"]
 reason = "test_mode is 1 in the shift mode and routes both reset pins past their synchronizers to every synchronous reset, so the pins act as plain test inputs there"
+

@@ -116,9 +116,15 @@ module count_update #(
   assign old_count = base_word[update_cell[1:0]*16 +: 16];
   assign new_count = {5'd0, old_count[10:0] + 11'd1};
 
+  // Each field is selected by a constant, because a variable part-select
+  // on the left reads back out of range in the netlist form
   always_comb begin
     new_word = base_word;
-    new_word[update_cell[1:0]*16 +: 16] = new_count;
+    for (int field = 0; field < 4; field++) begin
+      if (update_cell[1:0] == 2'(field)) begin
+        new_word[16*field +: 16] = new_count;
+      end
+    end
   end
 
   // ------------------------------------------------------------

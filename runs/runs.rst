@@ -1,0 +1,27 @@
+.. ==============================================================
+.. runs.rst   table of implementation runs
+.. ==============================================================
+
+Run Table
+=========
+
+Each row is one run of the flow or of the sign-off command, in order.
+WNS and hold are at SS and FF respectively, in ps, from the flow's own
+report unless marked (s) for the sign-off command's slack check. The
+record that explains a row is named in the last column.
+
+======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======
+Run     Level        Stage reached   WNS         TNS (ns)  Hold      Overflow   DRC    Area, utilization  Record
+======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======
+1       both         synthesis       +16, +8     0         n/a       n/a        n/a    8,089 / 5,722 um2  001
+2       knn_search   6_dplace        +45         0         n/a       0          n/a    54.7%              002
+3       knn_engine   6_dplace        -38         -0.075    n/a       0          n/a    89.1%              002
+4       knn_search   9_droute        n/a         n/a       n/a       0          stop   n/a                003
+5       knn_search   10_finish       n/a         n/a       n/a       0          3      n/a                003
+6       knn_search   10_finish       +45, +54 s  0         +9.5 s    0          0      55.7%              003
+7       knn_search   10_finish       +53, +66 s  0         +9.3 s    0          0      55.8%, 8,909 um2   003
+8       knn_engine   7_cts           -77         -0.61     n/a       n/a        n/a    n/a                004
+9       knn_engine   10_finish       +62, +89 s  0         +4.5 s    0          1,366  89.4%              004
+10      both         sign-off logic  see 005     n/a       n/a       n/a        n/a    n/a                005
+11      both         10_finish       +54, +119 s 0         +10, +11  0          0      see 006            006
+======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======
