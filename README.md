@@ -15,7 +15,7 @@ macros.
 ## Status
 
 The design is not signed off yet. Both levels are routed to GDS, and the
-figures below come from the layouts built from commit COMMIT_ID, which the
+figures below come from the layouts built from commit f7c0dc1, which the
 run records in `runs/` describe. The sign-off command's full run at each
 level is listed in `signoff/pending` with every check that it has not
 passed.
