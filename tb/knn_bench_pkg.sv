@@ -833,11 +833,16 @@ package knn_bench_pkg;
         @(vif.reg_cb);
     endtask
 
+    // Both resets and the synchronizer bypass are on from time 0, so the
+    // logic is in reset at its first edge whatever state it powers up in.
+    // The bypass ends while the resets are still asserted.
     task power_on_reset();
       #0.2;
       vif.rst_core_n = 1'b0;
       vif.rst_reg_n = 1'b0;
       repeat (4) @(vif.reg_cb);
+      vif.test_mode = 1'b0;
+      repeat (2) @(vif.reg_cb);
       #3.1;
       vif.rst_core_n = 1'b1;
       vif.rst_reg_n = 1'b1;

@@ -6,8 +6,8 @@ interface knn_engine_if;
 
   logic        clk_core   = 1'b0;
   logic        clk_reg    = 1'b0;
-  logic        rst_core_n = 1'b1;
-  logic        rst_reg_n  = 1'b1;
+  logic        rst_core_n = 1'b0;
+  logic        rst_reg_n  = 1'b0;
   logic        in_valid   = 1'b0;
   logic        in_ready;
   logic [63:0] in_data    = '0;
@@ -24,7 +24,7 @@ interface knn_engine_if;
   logic [31:0] reg_wdata  = '0;
   logic [31:0] reg_rdata;
   logic        scan_en    = 1'b0;
-  logic        test_mode  = 1'b0;
+  logic        test_mode  = 1'b1;
   logic [39:0] scan_in    = '0;
   logic [39:0] scan_out;
 
