@@ -205,7 +205,7 @@ check-placed: build/knn_search/6_dplace.odb
 	@grep "check_placed:" build/knn_search/logs/check_placed.log | tail -1
 
 check-placed-selftest: build/knn_search/6_dplace.odb
-	! $(call PLACED_GATE,knn_search,SDC_FILE=tests/cases/placed_bad.sdc,build/knn_search/logs/check_placed_bad.log)
+	! ( $(call PLACED_GATE,knn_search,SDC_FILE=tests/cases/placed_bad.sdc,build/knn_search/logs/check_placed_bad.log) )
 	@echo "check-placed-selftest: the bad constraint was caught"
 
 # ---------------------------------------------------------------
@@ -222,7 +222,7 @@ check-floorplan-selftest:
 # ---------------------------------------------------------------
 # The sign-off command is a required tool of its own (signoff help).
 SIGNOFF_J     := 4
-SIGNOFF_CHECK := lock,design,bench,mutants
+SIGNOFF_CHECK := lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run signoff/knn_search.toml --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_search.function

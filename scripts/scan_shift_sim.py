@@ -520,6 +520,8 @@ def simulator():
 
 
 def simulate(folder, top_level, levels, cell_ports):
+    # The simulator runs inside the folder, so every path is absolute
+    folder = os.path.abspath(folder)
     netlist = os.path.join(folder, "netlist.v")
     with open(netlist, "w") as handle:
         for level in levels:
