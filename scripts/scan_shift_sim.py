@@ -718,6 +718,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(REPO, "build/checks/scan_shift"))
     parser.add_argument("--selftest", action="store_true", help="expect a copy with swapped scan inputs to fail")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
 
     partition_def = args.partition or latest_def("knn_search")
     engine_def = args.engine or latest_def("knn_engine")
