@@ -24,4 +24,6 @@ Run     Level        Stage reached   WNS         TNS (ns)  Hold      Overflow   
 9       knn_engine   10_finish       +62, +89 s  0         +4.5 s    0          1,366  89.4%              004
 10      both         sign-off logic  see 005     n/a       n/a       n/a        n/a    n/a                005
 11      both         10_finish       +54, +119 s 0         +10, +11  0          0      see 006            006
+12      knn_search   sign-off        +65 s       0         +10 s     0          0      55.9%              007
+13      knn_engine   sign-off        +108 s      0         +9 s      0          0      84,594 um2 die     007
 ======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======

@@ -14,20 +14,27 @@ macros.
 
 ## Status
 
-The design is not signed off yet. Both levels are routed to GDS, and the
-figures below come from the layouts built from commit f7c0dc1, which the
-run records in `runs/` describe. The sign-off command's full run at each
-level is listed in `signoff/pending` with every check that it has not
-passed.
+The design is not signed off. Both levels are routed to GDS, and the
+figures below come from the layouts built from commit 280784f. In the
+sign-off command's full runs at that commit, 26 checks passed at the
+partition and 27 at the engine (drc, lvs, slack, clocks, electrical,
+equivalence, rtl, crossings, structure, coverage, mutants, power among
+them). What is still open stands in `signoff/pending` with its figure:
+the engine's VDD drop of 2.545% against 2.5%, the partition's gate-level
+simulation (fixed in the bench afterwards and passing alone, full run not
+repeated), the run record, and the engine's levels check, which waits for
+the partition's PASS. The project's own scripts pass on the routed
+layouts: flat timing in both modes at SS, TT and FF, clock insertion and
+skew, scan shift through all 40 chains, the four-state reset simulation,
+the Vt report and the floorplan and placement gates.
 
-Closed: the specification, reference model, RTL of both levels, the
-testbench with its twelve runs, constraints for both modes, the flow from
-synthesis to GDS and hand-off views at both levels, scan with 40 chains,
-and the project's own checks (flat timing, clock insertion and skew, scan
-shift, four-state reset, Vt mix, floorplan and placement gates).
-
-Open: see `signoff/pending` and the closing section of the newest run
-record. RTL freeze is not declared yet.
+RTL freeze is declared at commit 9f3fa84. Later RTL changes need a reason
+from a report, a review or a failing test, named in the commit message.
+Known weaknesses: five surviving mutants at the partition and four at the
+engine (listed in the sign-off report's notes) only slow the walk or change
+the partition chosen for a batch, and no test bounds each tile's search
+time yet; the SRAM timing views are typical only, so figures on SRAM paths
+are estimates.
 
 ## Targets and results
 
@@ -37,22 +44,24 @@ project's flat timing and clock scripts over the whole strip.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 1.25 ns | setup slack +65 ps (partition), +119 ps (engine), +45 ps flat | sign-off slack; flat timing |
-| Hold, every corner and mode | 0 ps | +10 ps (partition), +11 ps (engine), +7.7 ps flat | sign-off slack; flat timing |
-| Clock insertion at SS | 595 ps | 357 ps latest register | flat clock report |
-| Skew over the strip | 100 ps | 33.7 ps SS | flat clock report |
-| Skew inside a partition | 50 ps | 17.0 ps SS | flat clock report |
-| Partition starting utilization | 54% | 54.7% placed, 55.9% routed | run 002, 003 |
-| Static IR drop, partition | 0.5% | 0.288% VDD, 0.269% VSS | run 006 |
-| Static IR drop, engine | 2.5% | 1.97% VDD, 1.73% VSS (router estimate) | run 006 |
-| RVT share per level | at least 30% | 79.6% partition, 87.4% engine | Vt report |
+| clk_core at SS, 0.63 V, 100 C | 1.25 ns | setup slack +65 ps (partition), +108 ps (engine); +53.6 ps flat | sign-off slack; flat timing |
+| Hold, every corner and mode | 0 ps | +10.3 ps (partition), +9.1 ps (engine); +9.3 ps flat | sign-off slack; flat timing |
+| Clock insertion at SS | 595 ps | 387 ps latest clock pin | flat clock report |
+| Skew over the strip | 100 ps | 33.9 ps at SS | flat clock report |
+| Skew inside a partition | 50 ps | 20.0 ps at SS | flat clock report |
+| Engine registers against the partitions | 50 ps | 5.2 ps at SS | flat clock report |
+| Partition starting utilization | 54% | 54.7% placed, 55.9% routed | run 002; sign-off placement |
+| Static IR drop, partition | 0.5% | 0.288% | sign-off ir |
+| Static IR drop, engine | 2.5% | 2.545% VDD (missed, listed in signoff/pending) | sign-off ir |
+| RVT share per level | at least 30% | 77.0% partition, 87.6% engine's own cells (final GDS) | Vt report |
 | SLVT instances | 0 | 0 in every netlist and GDS | Vt report |
 | Build throughput | 0.98 points per cycle | 1.000 | bench workload |
 | Stream throughput | 0.98 points per cycle | 1.019 | bench workload |
-| Partition instances | about 27,000 | 25,223 synthesized | run 001, sign-off size |
-| Engine own instances | about 18,000 | 8,316 synthesized | run 001 |
-| SRAM macros | 43 | 43 | floorplan check |
-| Strip aspect | 5:1 | 644.7 x 131.2 um (4.9:1) | final DEF |
+| Partition instances | about 27,000 | 25,223 logic cells synthesized, 28,174 placed | sign-off size, placement |
+| Engine own instances | about 18,000 | 8,272 logic cells synthesized, 12,581 placed | sign-off size, placement |
+| SRAM macros | 43 | 43 | floorplan check; sign-off macros |
+| Strip aspect | 5:1 | 644.7 x 131.2 um (4.9:1) | sign-off placement |
+| Power on the workload | | 48.9 mW per partition, 237.4 mW engine with SRAM estimates | sign-off power |
 
 ## Building and testing
 
