@@ -63,6 +63,15 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # ---------------------------------------------------------------
+#  Outline, fixed at RTL freeze
+# ---------------------------------------------------------------
+# 644.672 x 131.22 um: four partitions, two channels and the engine
+# region in a 5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max    = 84600
+
+# ---------------------------------------------------------------
 #  Throughput, from the workload run of the testbench
 # ---------------------------------------------------------------
 [[goal]]

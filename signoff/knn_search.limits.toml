@@ -36,3 +36,12 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# ---------------------------------------------------------------
+#  Outline, fixed at RTL freeze
+# ---------------------------------------------------------------
+# 130.086 x 126.9 um, from the synthesized netlist at the 54% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 16510
