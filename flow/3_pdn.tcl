@@ -61,9 +61,10 @@ if {$level eq "knn_engine"} {
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
     -offset $m8_offset
 
-  # The bumps of both rails alternate every 25 um, symmetric about the
-  # middle of the strip. The M9 pairs keep to that lattice, so that
-  # every bump covers three straps of its rail.
+  # The M9 pairs keep to the bump lattice, symmetric about the middle
+  # of the strip at a quarter of the bump step, so that every pad
+  # covers straps of its rail. bump_sources.tcl finds the feed points
+  # for IR analysis on these straps.
   set die_width [dbu [[[block_of] getDieArea] dx]]
   set m9_offset [expr {fmod($die_width / 2 - $core_x0 - ($m9_width + $m9_spacing) / 2, $m9_pitch)}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \

@@ -38,6 +38,19 @@ set crossing_layer    M6
 set supply_pin_layer  M9
 
 # ---------------------------------------------------------------
+#  Bumps
+# ---------------------------------------------------------------
+# Columns stand symmetric about the middle of the strip, and the rails
+# alternate along each row. The middle row has the rails swapped, so
+# that each rail has a pad within half a step of the lanes' band and
+# of both ends of the strip.
+set bump_size         16.0     ;# pad edge
+set bump_step         25.0     ;# column to column
+set bump_rows         {40.61 65.61 90.61}
+set bump_feed_step    4.0      ;# feed points along a strap under a pad
+set bump_min_straps   2        ;# straps of its rail under every pad
+
+# ---------------------------------------------------------------
 #  Power grid
 # ---------------------------------------------------------------
 set rail_width        0.018
@@ -53,7 +66,7 @@ set m8_spacing        1.0
 set m8_pitch          9.6
 set m9_width          1.92
 set m9_spacing        1.0
-set m9_pitch          6.25     ;# a quarter of the 25 um bump step
+set m9_pitch          [expr {$bump_step / 4}]
 set m8_resistance     8.4e-3
 set m9_resistance     8.9e-3
 set rail_cuts         330      ;# M8 to M5 cuts per partition rail, 28 ohm a single stack

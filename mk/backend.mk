@@ -4,7 +4,7 @@
 
 BACKEND_STAGES := 7_cts 8_groute 9_droute eco 10_finish
 
-.PHONY: backend routed gds pictures
+.PHONY: backend routed gds pictures bump-sources check-bumps
 
 backend: gds pictures
 
@@ -41,6 +41,26 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/final.def build/$(level)/final.v
 # ---------------------------------------------------------------
 # The engine is placed and routed against views of the routed
 # partition (ABSTRACT_STAGE), so its stages follow every change there
+
+# ---------------------------------------------------------------
+#  Bump feed points
+# ---------------------------------------------------------------
+# The IR analysis reads its feed points from a committed file, which
+# is written from the bump settings and the engine's grid. check-bumps
+# stops sign-off when the two have drifted apart.
+BUMP_SOURCES := build/knn_engine/bump_sources.toml
+
+$(BUMP_SOURCES): build/knn_engine/3_pdn.odb flow/bump_sources.tcl flow/common.tcl flow/knn_engine.tcl
+	$(call run_pnr,knn_engine,bump_sources)
+
+bump-sources: $(BUMP_SOURCES)
+	cp $(BUMP_SOURCES) signoff/knn_engine_power.toml
+
+check-bumps: $(BUMP_SOURCES)
+	@cmp -s $(BUMP_SOURCES) signoff/knn_engine_power.toml \
+	  || { diff $(BUMP_SOURCES) signoff/knn_engine_power.toml | head -20; \
+	       echo "check-bumps: signoff/knn_engine_power.toml differs from the grid's bumps (make bump-sources)"; exit 1; }
+	@echo "check-bumps: feed points match the bump settings and the grid"
 
 # ---------------------------------------------------------------
 #  Stream

@@ -123,10 +123,14 @@ SIGNOFF_FREE_GB := 12
 wait_for_memory = for minute in $$(seq 30); do \
   [ $$(free -g | awk '/^Mem:/ {print $$7}') -ge $(SIGNOFF_FREE_GB) ] && break; sleep 60; done
 
-signoff-levels: backend gds
-	signoff run signoff/knn_search.toml -j $(SIGNOFF_THREADS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies
+# the release bars
+SIGNOFF_FLAGS :=
+
+signoff-levels: backend gds check-bumps
+	signoff run signoff/knn_search.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	@$(wait_for_memory)
-	signoff run signoff/knn_engine.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/knn_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Both levels are rebuilt first, and the own scripts follow the
 # sign-off command, one after the other
