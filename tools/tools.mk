@@ -29,7 +29,9 @@ CTS_ARGS := -max_skew 40
 # ---------------------------------------------------------------
 #  Simulation
 # ---------------------------------------------------------------
-SIM         := poppy sim
+# tools/simulate.sh takes the thread count, the top, a file list and
+# plusargs, so that the project's scripts hold no simulator options
+SIM         := $(CURDIR)/tools/simulate.sh
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 # ---------------------------------------------------------------
