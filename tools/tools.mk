@@ -10,6 +10,9 @@ THREADS := 8
 SYNTH         := gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# The size summary lines of a synthesis log: $(1) log
+synth_summary = grep -h "FLOW-04[0-2]" $(1)
+
 # Reference of the RTL without scan_out, for proofs of a netlist with
 # stitched chains: $(1) top, $(2) black boxes, $(3) Liberty files,
 # $(4) reference, $(5) sources
@@ -21,6 +24,9 @@ synth_reference = gatesyn ref --threads $(THREADS) --top $(1) $(2:%=--blackbox %
 # ---------------------------------------------------------------
 PNR         := laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Warnings of the timer for constraints that match nothing
+PNR_SDC_WARNINGS := not found|does nothing
 
 # The tree builder trades skew for data slack unless bounded; without a
 # bound it spent 190 ps of skew on data paths in the partition
