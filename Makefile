@@ -71,7 +71,7 @@ build/%/synth.v: build/%/synth.sha
 	LEVEL=$* BUILD_DIR=build/$* TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
 	  RTL_FILES="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	  $(SYNTH) > build/$*/logs/synth.log 2>&1 || { tail -30 build/$*/logs/synth.log; exit 1; }
-	@grep -h "FLOW-04[0-2]" build/$*/logs/synth.log
+	@$(call synth_summary,build/$*/logs/synth.log)
 
 # ---------------------------------------------------------------
 #  Layout stages
@@ -197,11 +197,11 @@ check-vt-selftest:
 # only warns of a constraint that matches nothing, so its lines in
 # the log fail the rule as well.
 PLACED_GATE = LEVEL=$(1) TECH_DIR=$(TECH_DIR) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(2) \
-  $(PNR) flow/check_placed.tcl > $(3) 2>&1 && ! grep -E "not found|does nothing" $(3)
+  $(PNR) flow/check_placed.tcl > $(3) 2>&1 && ! grep -E "$(PNR_SDC_WARNINGS)" $(3)
 
 check-placed: build/knn_search/6_dplace.odb
 	$(call PLACED_GATE,knn_search,,build/knn_search/logs/check_placed.log) \
-	  || { grep -E "check_placed|not found|does nothing" build/knn_search/logs/check_placed.log; exit 1; }
+	  || { grep -E "check_placed|$(PNR_SDC_WARNINGS)" build/knn_search/logs/check_placed.log; exit 1; }
 	@grep "check_placed:" build/knn_search/logs/check_placed.log | tail -1
 
 check-placed-selftest: build/knn_search/6_dplace.odb

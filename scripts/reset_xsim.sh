@@ -125,11 +125,11 @@ run() {
 }
 
 # The kit's models must turn an unknown input into an unknown output
-run kit_cells --threads "$threads" --top kit_cells_tb \
-  $cell_files "$root/rtl/common/reset_sync.sv" "$repo/tests/reset/kit_cells_tb.sv"
+printf '%s\n' $cell_files "$root/rtl/common/reset_sync.sv" "$repo/tests/reset/kit_cells_tb.sv" > "$build/kit_cells.f"
+run kit_cells "$threads" kit_cells_tb "$build/kit_cells.f"
 
 for lag in $lags; do
-  run "engine_lag$lag" --threads "$threads" --top reset_xsim_tb -f "$build/engine.f" "+core_lag=$lag"
+  run "engine_lag$lag" "$threads" reset_xsim_tb "$build/engine.f" "+core_lag=$lag"
 done
 
 if [ "$failed" -eq 0 ]; then

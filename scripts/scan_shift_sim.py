@@ -538,8 +538,7 @@ def simulate(folder, top_level, levels, cell_ports):
             handle.write("%s\n" % path)
         handle.write("%s\n%s\n%s\n" % (wrappers, netlist, os.path.join(folder, "scan_shift_tb.sv")))
 
-    command = simulator() + ["--threads", str(THREADS), "--top", "scan_shift_tb",
-                             "-f", os.path.join(folder, "files.f")]
+    command = simulator() + [str(THREADS), "scan_shift_tb", os.path.join(folder, "files.f")]
     log = os.path.join(folder, "sim.log")
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=folder)
@@ -728,7 +727,8 @@ def main():
     if args.selftest:
         engine_def = None
     elif not engine_def:
-        print("scan_shift: no stitched engine DEF in build/knn_engine, so the engine level is unchecked")
+        print("scan_shift: FAIL, no stitched engine DEF in build/knn_engine")
+        return 1
 
     try:
         if args.selftest:
