@@ -38,7 +38,11 @@ if {$sdc_mode eq "shift"} {
 # ---------------------------------------------------------------
 #  Port drive and load
 # ---------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because the
+# model would add the clock port's driver to every arc.
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------

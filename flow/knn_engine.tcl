@@ -69,7 +69,7 @@ set m9_spacing        1.0
 set m9_pitch          [expr {$bump_step / 4}]
 set m8_resistance     8.4e-3
 set m9_resistance     8.9e-3
-set rail_cuts         330      ;# M8 to M5 cuts per partition rail, 28 ohm a single stack
+set rail_cuts         340      ;# M8 to M5 cuts per partition rail, 28 ohm a single stack
 set m6_m7_cut_pitch   0.078
 set region_stack_rows 5        ;# keeps the M6 landing under 0.64 um
 set m8_m9_cut_pitch   0.114

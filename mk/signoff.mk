@@ -78,7 +78,7 @@ ENGINE_VIEWS     := $(ENGINE_VIEWS_DIR)/knn_engine.lef $(CORNERS:%=$(ENGINE_VIEW
 engine-views: $(ENGINE_VIEWS)
 
 $(ENGINE_VIEWS_DIR)/knn_engine_%.lib: build/knn_engine/10_finish.odb build/knn_engine/final.spef \
-    $(ABSTRACT_VIEWS) scripts/engine_views.tcl constraints/knn_engine.sdc
+    $(ABSTRACT_VIEWS) scripts/engine_views.tcl constraints/knn_engine.sdc constraints/knn_engine_views.sdc
 	@mkdir -p $(ENGINE_VIEWS_DIR) build/knn_engine/logs
 	CORNER=$* OUT_DIR=$(ENGINE_VIEWS_DIR) TECH_DIR=$(TECH_DIR) $(PNR) scripts/engine_views.tcl \
 	  > build/knn_engine/logs/engine_views_$*.log 2>&1 \

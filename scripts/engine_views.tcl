@@ -35,11 +35,9 @@ if {$corner eq "SS"} {
 #  Timing view
 # ---------------------------------------------------------------
 # The view is timed on the hand-off parasitics, so that it matches the
-# SPEF delivered beside it. The constraints keep their input drivers:
-# the router's model leaves them out of its arcs, and a view written
-# without them came out the same.
+# SPEF delivered beside it
 set clock_tree_built 1
-read_sdc constraints/$level.sdc
+read_sdc constraints/${level}_views.sdc
 set_propagated_clock [all_clocks]
 read_spef build/$level/final.spef
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
