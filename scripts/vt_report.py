@@ -111,11 +111,11 @@ def flatten(modules, name, memo, opaque=()):
 def mix(leaves):
     counts = Counter()
     physical = 0
-    other = 0
+    other = Counter()
     for name, count in leaves.items():
         match = CELL.match(name)
         if not match:
-            other += count
+            other[name] += count
         elif PHYSICAL_ONLY.match(name):
             physical += count
             if match.group(2) == "SL":
@@ -125,13 +125,14 @@ def mix(leaves):
     return counts, physical, other
 
 
-def report(label, leaves, min_rvt):
+def report(view, level, leaves, min_rvt):
     counts, physical, other = mix(leaves)
     logic = sum(counts[flavour] for flavour in FLAVOURS) + counts["SRAM"]
     shares = {flavour: (100.0 * counts[flavour] / logic if logic else 0.0) for flavour in FLAVOURS}
-    print(f"{label:<34} {logic:>8} "
+    print(f"{view:<18} {level:<26} {logic:>8} "
           + " ".join(f"{counts[flavour]:>8} {shares[flavour]:>5.1f}%" for flavour in FLAVOURS)
-          + f" {physical:>8} {other:>6}")
+          + f" {physical:>8} {sum(other.values()):>6}")
+    label = f"{level} ({view})"
     faults = []
     if counts["SL"]:
         faults.append(f"{label}: {counts['SL']} SLVT instances")
@@ -139,7 +140,7 @@ def report(label, leaves, min_rvt):
         faults.append(f"{label}: {counts['SRAM']} instances of the SRAM flavour")
     if min_rvt is not None and logic and shares["R"] < min_rvt:
         faults.append(f"{label}: RVT share {shares['R']:.1f}% is under {min_rvt:g}%")
-    return faults
+    return faults, other
 
 
 def main():
@@ -151,9 +152,11 @@ def main():
     parser.add_argument("--min-rvt", type=float, help="least RVT share in percent at each level")
     arguments = parser.parse_args()
 
-    print(f"{'level':<34} {'cells':>8} " + " ".join(f"{flavour + 'VT':>8} {'share':>6}" for flavour in ("R", "L", "SL"))
+    print(f"{'view':<18} {'level':<26} {'cells':>8} "
+          + " ".join(f"{flavour + 'VT':>8} {'share':>6}" for flavour in FLAVOURS)
           + f" {'physical':>8} {'other':>6}")
     faults = []
+    notes = []
     for path in arguments.files:
         if path.endswith((".gds", ".gds2")):
             modules = read_gds(path)
@@ -161,21 +164,32 @@ def main():
             modules = read_def(path)
         else:
             modules = read_verilog(path)
+        view = path.rsplit("/", 1)[-1]
         names = [arguments.top] if arguments.top else tops(modules)
         names = [name for name in names if name in modules and not CELL.match(name)]
         if not names:
-            faults.append(f"{path}: no top found")
+            faults.append(f"{path}: no top found" + (f" named {arguments.top}" if arguments.top else ""))
             continue
+
+        # A row for the top's own cells, one for each block the file holds
+        # (counted once, not per instance), and one over the whole top
         for top in names:
             blocks = [block for block in arguments.block if block in modules and block != top]
-            label = f"{top} ({path.rsplit('/', 1)[-1]})"
+            rows = [(top, flatten(modules, top, {}, set(blocks)), arguments.min_rvt)]
+            rows += [(block, flatten(modules, block, {}), arguments.min_rvt) for block in blocks]
             if blocks:
-                faults += report(f"{label} all", flatten(modules, top, {}), None)
-                label = f"{top} own"
-            faults += report(label, flatten(modules, top, {}, set(blocks)), arguments.min_rvt)
-            for block in blocks:
-                faults += report(f"{block} each", flatten(modules, block, {}), arguments.min_rvt)
+                rows.append((f"{top} with {', '.join(blocks)}", flatten(modules, top, {}), None))
+            for level, leaves, min_rvt in rows:
+                found, other = report(view, level, leaves, min_rvt)
+                faults += found
+                if other and level in (top, *blocks):
+                    masters = ", ".join(f"{name} x{count}" for name, count in sorted(other.items()))
+                    notes.append(f"{view} {level}: other is {masters}")
 
+    if notes:
+        print()
+        for note in notes:
+            print(note)
     for fault in faults:
         print(f"FAIL {fault}", file=sys.stderr)
     sys.exit(1 if faults else 0)
