@@ -5,6 +5,7 @@
 
 import argparse
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -221,11 +222,110 @@ def write_manifest(out, platform, views, lists):
     (out / "manifest.tcl").write_text("\n".join(lines) + "\n")
 
 
+# ---------------------------------------------------------------
+#  Listing
+# ---------------------------------------------------------------
+
+LIBERTY_CELL = re.compile(rb"^\s*cell\s*\(", re.M)
+LEF_MACRO = re.compile(rb"^MACRO\s+\S+", re.M)
+
+
+def counted(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def liberty_conditions(data):
+    voltage = re.search(rb"nom_voltage\s*:\s*([\d.]+)", data)
+    temperature = re.search(rb"nom_temperature\s*:\s*(-?[\d.]+)", data)
+    if not voltage or not temperature:
+        return "unknown"
+    return f"{float(voltage.group(1)):g} V {float(temperature.group(1)):g} C"
+
+
+def list_views(folder):
+    manifest = json.loads((folder / "manifest.json").read_text())
+
+    # The manifest names files from the project's root; they are looked up
+    # in FOLDER, so that a copied set-up lists the same way
+    def local(path):
+        return folder / Path(path).parent.name / Path(path).name
+
+    views = [("Liberty", corner, path) for corner, paths in manifest["liberty"].items() for path in paths]
+    views += [("SRAM Liberty", "every", path) for path in manifest["macro_libs"]]
+    views += [("LEF", "", path) for path in [manifest["tech_lef"]] + manifest["cell_lefs"] + manifest["macro_lefs"]]
+    views += [("GDS", "", path) for path in manifest["cell_gds"]]
+
+    faults = []
+    rows = []
+    sums = []
+    for kind, corner, path in views:
+        path = local(path)
+        if not path.is_file() or path.stat().st_size == 0:
+            faults.append(f"{path} is missing or empty")
+            continue
+        data = path.read_bytes()
+        sums.append(f"{hashlib.sha256(data).hexdigest()}  {path.parent.name}/{path.name}")
+        if SLVT_NAME.search(path.name) or SLVT_CELL.search(data):
+            faults.append(f"{path} is an SLVT view or names SLVT cells")
+        if kind.endswith("Liberty"):
+            cells = len(LIBERTY_CELL.findall(data))
+            if not cells:
+                faults.append(f"{path} holds no cell")
+            rows.append((kind, corner, path.name, counted(cells, "cell"), liberty_conditions(data)))
+        elif kind == "LEF":
+            macros = len(LEF_MACRO.findall(data))
+            rows.append((kind, corner, path.name, counted(macros, "macro") if macros else "technology", ""))
+        else:
+            rows.append((kind, corner, path.name, f"{len(data)} bytes", ""))
+
+    lists = json.dumps({key: manifest[key] for key in
+                        ("dont_use", "scan_twins", "flops_without_twin", "fill_cells", "tap_cell", "tie_high", "tie_low")})
+    if re.search(r"_ASAP7_75t_SL\b", lists):
+        faults.append("a cell list names SLVT cells")
+
+    print(f"ASAP7 views derived by asap7_setup.py, listed from {folder}")
+    print()
+    width = max(len(row[2]) for row in rows) if rows else 0
+    print(f"{'view':<13} {'corner':<7} {'file':<{width}}  {'content':<12} conditions")
+    for kind, corner, name, content, conditions in rows:
+        print(f"{kind:<13} {corner:<7} {name:<{width}}  {content:<12} {conditions}")
+    print()
+    print("SRAM Liberty views hold one typical corner each and serve SS, TT and FF alike.")
+    print()
+    cell_lists = [
+        ("site", manifest["site"]),
+        ("tap cell", manifest["tap_cell"]),
+        ("tie high", manifest["tie_high"][0]),
+        ("tie low", manifest["tie_low"][0]),
+        ("fill cells", " ".join(manifest["fill_cells"])),
+        ("don't use", " ".join(manifest["dont_use"])),
+        ("no scan twin", " ".join(manifest["flops_without_twin"])),
+    ]
+    cell_lists += [("scan twin", f"{flop} {twin}") for flop, twin in manifest["scan_twins"].items()]
+    for name, value in cell_lists:
+        print(f"{name:<13} {value}")
+    print()
+    slvt = [fault for fault in faults if "SLVT" in fault]
+    print(f"SLVT: {len(slvt)} of the {len(views)} views and the cell lists name an SLVT view or cell")
+    print()
+    print("Checksums of the views (sha256sum -c in the set-up folder):")
+    for line in sums:
+        print(line)
+
+    for fault in faults:
+        print(f"asap7_setup: FAIL {fault}", file=sys.stderr)
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive the RVT and LVT views of ASAP7.")
     parser.add_argument("--out", default="build/tech", help="folder for the views")
     parser.add_argument("--check", metavar="FOLDER", help="only remove and look for SLVT views in FOLDER")
+    parser.add_argument("--list", metavar="FOLDER", help="only list the views that FOLDER's manifest names")
     arguments = parser.parse_args()
+
+    if arguments.list:
+        sys.exit(list_views(Path(arguments.list)))
 
     if arguments.check:
         removed, left = remove_slvt(Path(arguments.check))
