@@ -3,7 +3,7 @@
 # ==============================================================
 
 .PHONY: flat-timing flat-timing-selftest clock-report clock-report-selftest \
-        handoff engine-views signoff signoff-levels
+        handoff handoff-selftest engine-views signoff signoff-levels
 
 FLAT_DIR     := build/flat_timing
 FLAT_MODES   := func shift
@@ -89,27 +89,73 @@ $(ENGINE_VIEWS_DIR)/knn_engine.lef: $(ENGINE_VIEWS_DIR)/knn_engine_SS.lib
 # ---------------------------------------------------------------
 #  Hand-off
 # ---------------------------------------------------------------
-# Copies, not links, so that a later build leaves the hand-off as it was
+# Copies, not links, so that a later build leaves the hand-off as it was.
+# Each level's copies are checked before their checksums are written: a
+# view that is missing, empty or of another design, or an abstract whose
+# pins differ from the final DEF, fails the target and leaves no
+# SHA256SUMS behind.
 HANDOFF_DIR := build/handoff
 
 HANDOFF_VIEWS_knn_search := $(ABSTRACT_VIEWS)
 HANDOFF_VIEWS_knn_engine := $(ENGINE_VIEWS)
 
-define handoff_rule
-handoff: $(HANDOFF_DIR)/$(1)/SHA256SUMS
+handoff: $(LEVELS:%=$(HANDOFF_DIR)/%/SHA256SUMS) $(HANDOFF_DIR)/tech/SHA256SUMS $(HANDOFF_DIR)/vt_report.txt
 
-$(HANDOFF_DIR)/$(1)/SHA256SUMS: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
-    $$(HANDOFF_VIEWS_$(1)) $(wildcard constraints/$(1)*.sdc)
+define handoff_rule
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def \
+    $$(HANDOFF_VIEWS_$(1)) $(wildcard constraints/$(1)*.sdc) scripts/check_handoff.py $(TECH_DIR)/manifest.json
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
 	cp build/$(1)/final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp build/$(1)/final.v    $(HANDOFF_DIR)/$(1)/$(1).v
 	cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $$(HANDOFF_VIEWS_$(1)) $(wildcard constraints/$(1)*.sdc) $(HANDOFF_DIR)/$(1)/
+	$(PYTHON) scripts/check_handoff.py --level $(1) --tech-dir $(TECH_DIR) --def build/$(1)/final.def \
+	  $(HANDOFF_DIR)/$(1) > $(HANDOFF_DIR)/$(1)/check.log
+	@tail -1 $(HANDOFF_DIR)/$(1)/check.log
 	cd $(HANDOFF_DIR)/$(1) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
-	@ls $(HANDOFF_DIR)/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+# Technology set-up script and the listing of the views it derives
+$(HANDOFF_DIR)/tech/SHA256SUMS: $(TECH_DIR)/manifest.json setup/asap7_setup.py
+	rm -rf $(HANDOFF_DIR)/tech && mkdir -p $(HANDOFF_DIR)/tech
+	cp setup/asap7_setup.py $(HANDOFF_DIR)/tech/
+	$(PYTHON) setup/asap7_setup.py --list $(TECH_DIR) > $(HANDOFF_DIR)/tech/manifest.txt
+	@grep "^SLVT:" $(HANDOFF_DIR)/tech/manifest.txt
+	cd $(HANDOFF_DIR)/tech && sha256sum asap7_setup.py manifest.txt > SHA256SUMS
+
+# Vt mix of the netlist and GDS copied for each level
+HANDOFF_VT_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).gds)
+
+$(HANDOFF_DIR)/vt_report.txt: $(LEVELS:%=$(HANDOFF_DIR)/%/SHA256SUMS) scripts/vt_report.py
+	$(PYTHON) scripts/vt_report.py --min-rvt $(MIN_RVT) --block knn_search $(HANDOFF_VT_VIEWS) > $@
+	@cat $@
+
+# Each bad copy holds the good views of the engine but one, which must
+# fail the check
+HANDOFF_SELFTEST := build/selftest/handoff
+
+handoff_case = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$(1) \
+  && cp -s $(abspath $(HANDOFF_DIR)/knn_engine)/*.* $(HANDOFF_SELFTEST)/$(1)/ \
+  && rm $(HANDOFF_SELFTEST)/$(1)/$(2)
+handoff_check = ! $(PYTHON) scripts/check_handoff.py --level knn_engine --tech-dir $(TECH_DIR) \
+  --def build/knn_engine/final.def $(HANDOFF_SELFTEST)/$(1) > $(HANDOFF_SELFTEST)/$(1).log 2>&1
+
+handoff-selftest: $(HANDOFF_DIR)/knn_engine/SHA256SUMS
+	$(call handoff_case,empty,knn_engine_TT.lib) && touch $(HANDOFF_SELFTEST)/empty/knn_engine_TT.lib
+	$(call handoff_check,empty)
+	$(call handoff_case,no_cell,knn_engine_SS.lib) && echo "library (knn_engine_SS) { }" > $(HANDOFF_SELFTEST)/no_cell/knn_engine_SS.lib
+	$(call handoff_check,no_cell)
+	$(call handoff_case,no_top,knn_engine.gds) && ln -s $(abspath $(HANDOFF_DIR)/knn_search/knn_search.gds) $(HANDOFF_SELFTEST)/no_top/knn_engine.gds
+	$(call handoff_check,no_top)
+	$(call handoff_case,missing,knn_engine.spef)
+	$(call handoff_check,missing)
+	$(call handoff_case,stale_lef,knn_engine.lef) && sed -e "s/\<clk_core\>/clk_swap/" -e "s/\<clk_reg\>/clk_core/" \
+	  -e "s/\<clk_swap\>/clk_reg/" $(HANDOFF_DIR)/knn_engine/knn_engine.lef > $(HANDOFF_SELFTEST)/stale_lef/knn_engine.lef
+	$(call handoff_check,stale_lef)
+	@grep -h "FAIL" $(HANDOFF_SELFTEST)/*.log
+	@echo "handoff-selftest: 5 passed, 0 failed"
 
 # ---------------------------------------------------------------
 #  Sign-off
