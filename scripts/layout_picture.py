@@ -11,9 +11,12 @@ the partition abstract added for the engine.
 import argparse
 import os
 import re
+import struct
 import subprocess
 import sys
 import tempfile
+import zlib
+from collections import Counter
 from pathlib import Path
 
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
@@ -43,6 +46,117 @@ def design_name(def_path):
     return ""
 
 
+# ---------------------------------------------------------------
+#  Groups and marks
+# ---------------------------------------------------------------
+# The viewer's module view colours modules in the order they are made:
+# orange, yellow, green, purple, mint, crimson, cyan, light blue, blue.
+# Groups take yellow onwards, and the cells of no group are put in the
+# ninth, a dark blue that keeps the groups readable.
+REST_COLOUR = 8
+
+
+def group_script(groups, rest):
+    script = ["set block [ord::get_db_block]", "set modules {}"]
+    count = max(len(groups) + 1, REST_COLOUR + 1 if rest else 0)
+    script += [f"for {{set index 0}} {{$index < {count}}} {{incr index}} {{",
+               "  lappend modules [odb::dbModule_create $block \"group$index\"]",
+               "}",
+               "set patterns {" + " ".join("{" + pattern + "}" for pattern in groups) + "}",
+               "foreach inst [$block getInsts] {",
+               "  set name [string map {\\\\ {}} [$inst getName]]",
+               "  set master [$inst getMaster]",
+               "  set group {}",
+               "  foreach pattern $patterns module [lrange $modules 1 end] {",
+               "    if {$pattern ne {} && [regexp -- $pattern $name]} { set group $module; break }",
+               "  }",
+               "  if {$group ne {}} {",
+               "    $group addInst $inst",
+               ]
+    if rest:
+        script += ["  } elseif {![$master isBlock] && [$master getType] ne \"CORE_WELLTAP\"} {",
+                   f"    [lindex $modules {REST_COLOUR}] addInst $inst"]
+    script += ["  }", "}"]
+    return script
+
+
+# A placement blockage is drawn hatched, which is all that a mark needs
+def mark_script(marks):
+    script = ["set dbu [[ord::get_db_block] getDbUnitsPerMicron]"] if marks else []
+    for mark in marks:
+        corners = " ".join(f"[expr {{round({value} * $dbu)}}]" for value in mark)
+        script.append(f"odb::dbBlockage_create [ord::get_db_block] {corners}")
+    return script
+
+
+# ---------------------------------------------------------------
+#  Indexed PNG
+# ---------------------------------------------------------------
+
+def read_png(path):
+    data = Path(path).read_bytes()
+    position = 8
+    packed = b""
+    while position < len(data):
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        body = data[position + 8:position + 8 + length]
+        if kind == b"IHDR":
+            width, height, depth, colour = struct.unpack(">IIBB", body[:10])
+            if depth != 8 or colour not in (2, 6):
+                raise ValueError(f"{path}: only 8-bit RGB or RGBA is read")
+        elif kind == b"IDAT":
+            packed += body
+        position += 12 + length
+    raw = zlib.decompress(packed)
+    step = 4 if colour == 6 else 3
+    stride = width * step
+    pixels = []
+    above = bytearray(stride)
+    for row in range(height):
+        start = row * (stride + 1)
+        kind = raw[start]
+        line = bytearray(raw[start + 1:start + 1 + stride])
+        for index in range(stride):
+            left = line[index - step] if index >= step else 0
+            up = above[index]
+            corner = above[index - step] if index >= step else 0
+            if kind == 1:
+                line[index] = (line[index] + left) & 255
+            elif kind == 2:
+                line[index] = (line[index] + up) & 255
+            elif kind == 3:
+                line[index] = (line[index] + (left + up) // 2) & 255
+            elif kind == 4:
+                guess = left + up - corner
+                near = min((abs(guess - left), 0, left), (abs(guess - up), 1, up), (abs(guess - corner), 2, corner))
+                line[index] = (line[index] + near[2]) & 255
+        pixels.append([bytes(line[index:index + 3]) for index in range(0, stride, step)])
+        above = line
+    return width, height, pixels
+
+
+def write_indexed(path, width, height, pixels):
+    """Rewrite as a PNG of at most 256 colours, the rarest mapped to the nearest kept."""
+    frequency = Counter(colour for line in pixels for colour in line)
+    palette = [colour for colour, _ in frequency.most_common(256)]
+    index = {colour: number for number, colour in enumerate(palette)}
+    for colour in frequency:
+        if colour not in index:
+            index[colour] = min(range(len(palette)),
+                                key=lambda number: sum((a - b) ** 2 for a, b in zip(colour, palette[number])))
+    raw = b"".join(b"\0" + bytes(index[colour] for colour in line) for line in pixels)
+
+    def chunk(kind, body):
+        return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
+
+    png = b"\x89PNG\r\n\x1a\n"
+    png += chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0))
+    png += chunk(b"PLTE", b"".join(palette))
+    png += chunk(b"IDAT", zlib.compress(raw, 9))
+    png += chunk(b"IEND", b"")
+    Path(path).write_bytes(png)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -52,6 +166,14 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--area", type=float, nargs=4, metavar="UM",
                         help="window to draw, in microns")
+    parser.add_argument("--group", action="append", default=[], metavar="REGEX",
+                        help="instances whose names match, drawn in a colour of their own")
+    parser.add_argument("--rest", action="store_true",
+                        help="with --group, draw the other standard cells in one dark colour")
+    parser.add_argument("--mark", type=float, nargs=4, action="append", default=[], metavar="UM",
+                        help="rectangle to hatch, in microns")
+    parser.add_argument("--indexed", action="store_true",
+                        help="write a PNG of at most 256 colours, a quarter of the size or less")
     args = parser.parse_args()
 
     lefs = args.lef or manifest_lefs(args.tech_dir)
@@ -70,8 +192,15 @@ def main():
         "    foreach bterm [$net getBTerms] { odb::dbBTerm_destroy $bterm }",
         "  }",
         "}",
+    ]
+    if args.group:
+        script += group_script(args.group, args.rest)
+    script += mark_script(args.mark)
+    script += [
         f"save_image -width {args.width}"
         + (" -area {%g %g %g %g}" % tuple(args.area) if args.area else "")
+        + (" -display_option {Misc/Module\\ view true} -display_option {Misc/Instances/Names false}"
+           if args.group else "")
         + f" {args.png_file}",
         "exit",
     ]
@@ -86,6 +215,8 @@ def main():
     if result.returncode != 0 or not Path(args.png_file).exists():
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
         return 1
+    if args.indexed:
+        write_indexed(args.png_file, *read_png(args.png_file))
     print(args.png_file)
     return 0
 
