@@ -9,115 +9,125 @@ Integration Notes
 1 Block
 =======
 
-``knn_engine`` is delivered as one hard block in ASAP7, a strip of
-644.672 x 131.22 um that holds the engine region and four ``knn_search``
-partitions. It runs on ``clk_core`` at 800 MHz and ``clk_reg`` at up to
-100 MHz, and is supplied by VDD and VSS on M9. Its function, ports and
-registers are defined in the Interface Specification. The figures below
-come from the routed layouts and their flat timing.
+``knn_engine`` is delivered as one hard block in ASAP7 that finds the K
+nearest points of each query of a tile. It is a strip of
+644.672 x 131.22 um (run 13) that holds the engine region between four
+``knn_search`` partitions, built from RVT and LVT cells only. It runs on
+``clk_core`` at 800 MHz and ``clk_reg`` at up to 100 MHz, and is supplied
+by VDD and VSS at 0.7 V. Its ports, registers and behaviour are defined
+in the Interface Specification. Each measured figure below names the
+run of the Run Table that made it.
 
 2 Hand-off views
 ================
 
 ``make handoff`` copies the views of each level into
-``build/handoff/<level>/`` and lists their checksums in ``SHA256SUMS``.
-Chip integration uses ``build/handoff/knn_engine/``, which holds the
-files below. The partition's own views in ``build/handoff/knn_search/``
-serve only the engine.
+``build/handoff/<level>/``, checks the copies and lists their checksums in
+``SHA256SUMS``. The check fails the target on a view that is missing,
+empty or of another design, and on an abstract whose pins differ from
+the final layout. The partition's views in ``build/handoff/knn_search/``
+serve the engine only. Chip integration uses
+``build/handoff/knn_engine/``, which holds the files below.
 
 ============================  ==================================================================
 File                          Content
 ============================  ==================================================================
-``knn_engine.gds``            layout with the partitions' layout merged in
-``knn_engine.lef``            abstract, pins and obstructions
-``knn_engine_SS.lib``         timing view at the slow corner
-``knn_engine_TT.lib``         timing view at the typical corner
-``knn_engine_FF.lib``         timing view at the fast corner
-``knn_engine.v``              routed netlist, fill cells left out
-``knn_engine.spef``           parasitics of the engine's own nets
+``knn_engine.gds``            layout, with the four partitions merged under the top cell
+``knn_engine.lef``            abstract with size, pins and obstructions
+``knn_engine_SS.lib``         timing view at SS (0.63 V, 100 C)
+``knn_engine_TT.lib``         timing view at TT (0.7 V, 25 C)
+``knn_engine_FF.lib``         timing view at FF (0.77 V, 0 C)
+``knn_engine.v``              routed netlist without fill cells, ``knn_search`` as a block
+``knn_engine.spef``           parasitics of the engine's nets, partitions excluded
 ``knn_engine.sdc``            constraints of the layout
 ``knn_engine_func.sdc``       constraints of the functional mode
 ``knn_engine_shift.sdc``      constraints of the scan shift mode
+``knn_engine_views.sdc``      constraints of the timing views, without input drivers
+``check.log``                 results of the hand-off check
 ============================  ==================================================================
 
 The timing views are written from the routed layout with the hand-off
-parasitics and the layout's constraints, one corner at a time. They carry
-the clock insertion delay as clock tree paths. The netlist instantiates
-``knn_search``, whose views stand in ``build/handoff/knn_search/``.
+parasitics, one corner at a time, and carry the clock insertion delay as
+clock tree paths. Two further parts of the hand-off describe the views
+as a whole. ``build/handoff/tech/`` holds the technology set-up script
+and its listing of the Liberty, LEF and GDS files of the kit that were
+used, with the cell lists and checksums. The listing names no SLVT view
+or cell. ``build/handoff/vt_report.txt`` counts the threshold voltages of
+the delivered netlists and GDS, summarized below for the GDS of runs 12
+and 13.
+
+=============================  ========  =======  =======  ========
+Level                          Cells     RVT      LVT      SLVT
+=============================  ========  =======  =======  ========
+``knn_search``, each           28,174    77.0%    23.0%    0
+``knn_engine`` alone           12,581    87.6%    12.4%    0
+whole strip                    125,277   78.1%    21.9%    0
+=============================  ========  =======  =======  ========
 
 3 Outline and pins
 ==================
 
-The strip is placed with its north edge to the NoC router column and
-its south edge to the vector cores. The abstract closes M1 to M9 over
-the whole outline, so no chip wire crosses the strip.
+The strip is placed in R0 with its north edge to the NoC router column
+and its south edge to the vector cores. The abstract closes M1 to M9 over
+the whole outline, so no chip wire may cross the strip.
 
-All 300 signal pins are on M5 within the middle 72 um of the strip, as
-listed below, with x measured from the west edge. Each pin is 24 nm
-wide and 84 nm deep.
+All 300 signal pins are on M5, each 24 nm wide and 84 nm deep at the
+edge, and their places are given by the LEF. They stand in the groups
+below (run 13), with x measured from the west edge to the pin's centre.
 
 =======  ===============================================================  =====  ================
 Edge     Pins                                                             Count  x (um)
 =======  ===============================================================  =====  ================
-north    ``in_``, ``reg_``, ``clk_core``, ``clk_reg``, ``rst_core_n``,    151    318.1 to 356.2
+north    ``in_``, ``reg_``, ``clk_core``, ``clk_reg``, ``rst_core_n``,    151    318.4 to 358.0
          ``rst_reg_n``
 south    ``out_``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  149    286.4 to 358.3
 =======  ===============================================================  =====  ================
 
-``clk_core`` is at the middle of the north edge (x = 322.33 um).
+``clk_core`` is at x = 322.332 um on the north edge.
 
-4 Supplies
-==========
-
-VDD and VSS are pins on M9, 51 vertical straps of each rail, 1.6 um wide
-and running from y = 2.151 um to 129.069 um. The straps stand in pairs
-with a pitch of 12.5 um, VSS 1.3 um west and VDD 1.3 um east of each
-pair's centre. The static IR limit is 3% of 0.7 V for each rail, 2.5% of
-it in the engine's grid and 0.5% in a partition.
-
-The IR analysis feeds each rail through bump pads of 16 um, every 50 um
-in two rows, as listed below. A pad stands on the centre of a strap pair
-and feeds the strap of its rail. A chip grid or bump plan that feeds the
-strip more sparsely must be checked again.
-
-======  ===============================  ===============  =======  ===========
-Rail    Column x (um)                    Row y (um)       Pads     Pitch (um)
-======  ===============================  ===============  =======  ===========
-VDD     22.336, 72.336, to 622.336       40.61, 90.61     26       50
-VSS     47.336, 97.336, to 597.336       40.61, 90.61     24       50
-======  ===============================  ===============  =======  ===========
-
-5 Clocks
+4 Clocks
 ========
 
-The two clocks are asynchronous to each other. The insertion delays from
-each clock port to the registers are listed below, for ``clk_core`` as
-flat timing reads them and for ``clk_reg`` from the timing views at a
-port slew of 20 ps.
+The two clocks are asynchronous to each other, and the crossings are
+synchronized inside the strip. Each clock drives a tree of its own from
+the pin. The mean arrival of each clock at the registers of the engine is
+listed below (run 13).
 
-============  ==========  =============  =============  =============
-Clock         Frequency   SS             TT             FF
-============  ==========  =============  =============  =============
-``clk_core``  800 MHz     342.5 ps       250.5 ps       198.7 ps
-``clk_reg``   100 MHz     about 83 ps    about 62 ps    about 50 ps
-============  ==========  =============  =============  =============
+============  ==========  ==========  ==========  ==========
+Clock         Frequency   SS          TT          FF
+============  ==========  ==========  ==========  ==========
+``clk_core``  800 MHz     370.0 ps    261.0 ps    199.3 ps
+``clk_reg``   100 MHz     107.0 ps    75.4 ps     57.6 ps
+============  ==========  ==========  ==========  ==========
 
-The ``clk_core`` figures are the mean arrival at the engine's own
-registers. Over every register and SRAM of the strip the arrival spreads
-from 324 ps to 357 ps at SS, that is 34 ps of skew, and 17 to 18 ps at
-TT and FF. The views give the insertion delay against the slew at the
-clock port. At SS it grows by about 22 ps between a slew of 0 and
-160 ps.
+Port budgets (section 5) are counted from this mean arrival, which the
+constraints obtain with ``at_mean_arrival``, and not from the clock pin.
+The insertion delay is therefore not charged to a port. The chip must
+balance its clock tree so that its registers on the block's ports are
+clocked at the block's mean register arrival, which means that the
+block's clock pins count as sinks with the insertion delays above at
+each corner. A tree balanced to the clock pins instead takes the
+insertion delay from the output budgets and adds it to the input
+budgets. Each register on a port path lies within 3.2 ps of the mean for
+``clk_core`` and 1.8 ps for ``clk_reg`` at SS (run 13).
 
-6 Port timing
+Over all registers and SRAMs of the strip the ``clk_core`` arrival
+spreads from 353.3 to 387.3 ps at SS, that is 33.9 ps of skew, and the
+skew is 27.3 ps at TT and 28.4 ps at FF. The latest arrival at SS and TT is at
+an SRAM clock pin, so these spreads rest on the typical SRAM views and
+are estimates. The engine's registers lie
+within 11 ps of the partitions' mean at every corner. These figures come
+from flat timing over the layouts of runs 12 and 13, which reads the
+engine's mean arrival at SS as 361.4 ps without derates.
+
+5 Port timing
 =============
 
 The budgets below are the time that the logic outside the strip may use
-in each cycle, counted from the mean clock arrival at the engine's
-registers, so the insertion delay of section 5 is not charged to them.
-The minimum delays are 0 ps, and every port is timed with a BUFx4 driver
-and a load of 5 fF. The scan budgets are the same in both modes, and
-``scan_en`` is held at 0 in the functional mode.
+in each cycle, counted from the mean clock arrival of section 4. The
+minimum delays are 0 ps, and each port is timed with a BUFx4 driver and
+a load of 5 fF. The budgets hold in both modes, with ``clk_core`` at
+100 MHz in the shift mode, and are listed below.
 
 =======================================================  =========  ===========  ============
 Ports                                                    Clock      Input delay  Output delay
@@ -126,23 +136,28 @@ Ports                                                    Clock      Input delay 
 ``out_ready``                                            clk_core   500 ps
 ``in_ready``, ``out_valid``, ``out_data``, ``out_last``  clk_core                 560 ps
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``     clk_reg    4.5 ns
-``reg_ack``, ``reg_rdata``                               clk_reg                 4.5 ns
+``reg_ack``, ``reg_rdata``                               clk_reg                  4.5 ns
 ``scan_in``, ``scan_en``, except chain 7                 clk_core   625 ps
-``scan_out``, except chain 7                             clk_core                625 ps
+``scan_out``, except chain 7                             clk_core                 625 ps
 ``scan_in[7]``                                           clk_reg    625 ps
-``scan_out[7]``                                          clk_reg                 625 ps
+``scan_out[7]``                                          clk_reg                  625 ps
 =======================================================  =========  ===========  ============
 
-``test_mode`` is static. The resets are asynchronous, and their paths
-inside the strip are bounded by one clk_core period from the pin.
+``test_mode`` is static. The reset pins are asynchronous, and their paths
+inside the strip are bounded by one ``clk_core`` period (1.25 ns) from
+the pin, with hold not checked. In the shift mode ``rst_reg_n`` clears
+``reg_ack`` through the synchronizer bypass, and that path is bounded by
+5.75 ns, the period and the port's budget of 4.5 ns.
 
-7 Resets
+6 Resets
 ========
 
-``rst_core_n`` and ``rst_reg_n`` are active low and may assert at any
-time. Each is synchronized into its own domain inside the strip, so the
-pins need no timing against either clock. Both clocks must run during either
-reset, and each pin must stay low for at least the time below.
+``rst_core_n`` and ``rst_reg_n`` are active low and may fall at any time.
+Each is synchronized into the domain of its clock, which is reset from
+the second rising clock edge after the pin falls to the fourth rising
+edge after it rises. Both clocks must run during either reset, because the clk_core half
+of the register handshake is reset from ``rst_reg_n``. Each pin must stay
+low for at least the time below (Interface Specification, section 9.1).
 
 ==============  ==========================  =======
 Pin             Minimum low time            Time
@@ -151,48 +166,120 @@ Pin             Minimum low time            Time
 ``rst_reg_n``   2 clk_reg cycles            20 ns
 ==============  ==========================  =======
 
-The effects of each reset are given in the Interface Specification,
-section 9.
+A reset of clk_core alone abandons the tile in progress, withdraws an
+offered record, clears the partitions and returns the configuration
+registers to their reset values. The counts memory is cleared after the
+release, and the engine is then idle. A register access pending during
+the reset is held and performed once after the release, and the clk_reg
+domain is not affected.
 
-8 Test
+A reset of clk_reg alone clears the register port's clk_reg half and the
+clk_core half of its handshake, and holds ``reg_ack`` low. The registers,
+the tile in progress and both streams are not affected. A write cut off
+by the reset may have been performed, so a master that repeats it can
+have it performed twice. The two resets may overlap in any way, and each
+then acts as if it were alone. The cases are listed in the Interface
+Specification, sections 9.2 to 9.4.
+
+7 Test
 ======
 
-The strip carries 40 scan chains from ``scan_in[i]`` to ``scan_out[i]``.
-In functional operation ``test_mode`` and ``scan_en`` are held at 0. In
-the shift mode both clocks run at 100 MHz with ``test_mode`` at 1, which
-bypasses the reset synchronizers, and ``scan_en`` is high while the
-chains shift. A capture pulses one clock at a time. The chains are listed
-below.
+The strip carries 40 scan chains, chain i from ``scan_in[i]`` to
+``scan_out[i]``. The two modes are set as below.
 
-=========  ===============  ==========  ===================
-Chains     Level            Clock       Length (flops)
-=========  ===============  ==========  ===================
-0 to 6     engine           clk_core    399, 398 in one
-7          engine           clk_reg     83
-8 to 15    ``u_search0``    clk_core    580, 579 in one
-16 to 23   ``u_search1``    clk_core    580, 579 in one
-24 to 31   ``u_search2``    clk_core    580, 579 in one
-32 to 39   ``u_search3``    clk_core    580, 579 in one
-=========  ===============  ==========  ===================
+=========  ===========  ===========  =============  ==============================
+Mode       clk_core     clk_reg      ``test_mode``  ``scan_en``
+=========  ===========  ===========  =============  ==============================
+func       800 MHz      100 MHz      0              0
+shift      100 MHz      100 MHz      1              1 while the chains shift
+=========  ===========  ===========  =============  ==============================
 
-A load of the longest chains takes 580 shift cycles, that is 5.8 us.
-``scan_en`` also enables every clock gate.
+In the shift mode ``test_mode`` bypasses the reset synchronizers, so each
+reset pin acts on its domain directly, and ``scan_en`` also enables all
+clock gates. ``scan_en`` must change a whole shift cycle ahead of either
+clock, because its paths into the clk_reg registers are timed against
+one clk_reg period. A capture pulses one clock at a time, so the
+crossings see no hold race in test. The chains are listed below.
 
-9 Registers
-===========
+=========  ===============  ==========  ===========================  ======
+Chains     Level            Clock       Length (flops)               Run
+=========  ===============  ==========  ===========================  ======
+0 to 6     engine           clk_core    399, 398 in chain 6          13
+7          engine           clk_reg     83                           13
+8 to 15    ``u_search0``    clk_core    580, 579 in chain 15         12
+16 to 23   ``u_search1``    clk_core    580, 579 in chain 23         12
+24 to 31   ``u_search2``    clk_core    580, 579 in chain 31         12
+32 to 39   ``u_search3``    clk_core    580, 579 in chain 39         12
+=========  ===============  ==========  ===========================  ======
 
-The register map, the access rules and the register handshake are given
-in the Interface Specification, sections 5 and 6.
+A load of the longest chains takes 580 shift cycles, that is 5.8 us at
+100 MHz.
 
-10 Limitations
-==============
+8 Supplies and bumps
+====================
 
-* The SRAM timing views are typical only. The constraints derate them by
-  10% each way, so every timing figure of a path through an SRAM is an
-  estimate.
+VDD and VSS are pins on M9, vertical straps 1.92 um wide over the whole
+height of the strip (y = 2.151 to 129.069 um). Each rail has a strap
+every 6.25 um, a quarter of the bump step, with each VSS strap 2.92 um
+west of a VDD strap, 101 VDD and 102 VSS straps in all (run 13).
+
+The static IR limit is 3% of 0.7 V for each rail, shared between the
+levels as below. The drops are estimates (est., section 9).
+
+==================  ======  ========  ======================  ======================
+Level               Share   Limit     VDD drop                VSS drop
+==================  ======  ========  ======================  ======================
+partition           0.5%    3.5 mV    0.288% (run 12), est.   0.269% (run 12), est.
+engine grid         2.5%    17.5 mV   from run NNN, est.      from run NNN, est.
+==================  ======  ========  ======================  ======================
+
+The IR analysis of the engine feeds each rail through the bump pads
+below, modelled as feed points 4 um apart along every strap of the pad's
+rail that lies under the pad. The columns stand symmetric about the middle
+of the strip (x = 322.336 um), and the rails alternate along each row.
+The middle row has the rails swapped, so that each rail has a pad within
+half a step of the lanes' band and of both ends of the strip. Each pad
+covers at least two straps of its rail. A chip bump plan or grid that
+feeds the strip more sparsely must be analysed again. The plan's
+settings are listed below.
+
+=========================  ==================================
+Item                       Value
+=========================  ==================================
+pad edge                   16 um
+column step                25 um
+rows                       y = 40.61, 65.61 and 90.61 um
+columns                    from run NNN
+VDD pads                   from run NNN
+VSS pads                   from run NNN
+=========================  ==================================
+
+The strip draws 237.4 mW on the bench workload at TT in the functional
+mode, 48.9 mW of it in each partition (runs 12 and 13). This figure is an
+estimate (section 9).
+
+9 Estimates and limitations
+===========================
+
+* The SRAM timing views are typical only (0.7 V, 25 C) and serve SS, TT
+  and FF alike. The constraints derate them by 10% each way, so every
+  timing figure of a path through an SRAM is an estimate.
+* The SRAM power is only what their Liberty views state, and the activity
+  comes from a simulation without cell delays, which leaves out glitch
+  power. The power of section 8 and the IR drops are therefore
+  estimates.
+* The GDS holds the SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``,
+  ``fakeram7_128x64``, ``fakeregfile_128x64``) by reference only, because
+  the kit has no layout for them. The chip's stream must supply them.
 * The SPEF is a single extraction, because the kit has one set of RC
   rules, and serves every corner.
+* The timing views leave out path exceptions given with ``-through`` or
+  ``-to``, among them the reset bounds of section 5 and the bounds of the
+  clock crossings, so the views are tighter than the constraints on those
+  paths.
 * The mode constraints read ``constraints/knn_engine.sdc`` by a path from
-  the project's root, and the port delays use ``at_mean_arrival`` from
-  the sign-off command's SDC library (``/opt/signoff/sdc.tcl``). A chip
-  flow that reads them elsewhere must provide both.
+  the project's root, and the port delays use ``at_mean_arrival`` from the
+  sign-off command's SDC library (``/opt/signoff/sdc.tcl``). A chip flow
+  that reads them elsewhere must provide both.
+* The layouts of runs 12 and 13 were built before the bump plan of
+  section 8. The engine's drop under that plan is given by run NNN.
