@@ -109,8 +109,8 @@ $(HANDOFF_DIR)/$(1)/SHA256SUMS: build/$(1)/final.gds build/$(1)/final.v build/$(
 	cp build/$(1)/final.v    $(HANDOFF_DIR)/$(1)/$(1).v
 	cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $$(HANDOFF_VIEWS_$(1)) $(wildcard constraints/$(1)*.sdc) $(HANDOFF_DIR)/$(1)/
-	$(PYTHON) scripts/check_handoff.py --level $(1) --tech-dir $(TECH_DIR) --def build/$(1)/final.def \
-	  $(HANDOFF_DIR)/$(1) > $(HANDOFF_DIR)/$(1)/check.log
+	$(PYTHON) scripts/check_handoff.py --level $(1) --block knn_search --tech-dir $(TECH_DIR) \
+	  --def build/$(1)/final.def $(HANDOFF_DIR)/$(1) > $(HANDOFF_DIR)/$(1)/check.log
 	@tail -1 $(HANDOFF_DIR)/$(1)/check.log
 	cd $(HANDOFF_DIR)/$(1) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 endef
@@ -139,7 +139,7 @@ HANDOFF_SELFTEST := build/selftest/handoff
 handoff_case = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$(1) \
   && cp -s $(abspath $(HANDOFF_DIR)/knn_engine)/*.* $(HANDOFF_SELFTEST)/$(1)/ \
   && rm $(HANDOFF_SELFTEST)/$(1)/$(2)
-handoff_check = ! $(PYTHON) scripts/check_handoff.py --level knn_engine --tech-dir $(TECH_DIR) \
+handoff_check = ! $(PYTHON) scripts/check_handoff.py --level knn_engine --block knn_search --tech-dir $(TECH_DIR) \
   --def build/knn_engine/final.def $(HANDOFF_SELFTEST)/$(1) > $(HANDOFF_SELFTEST)/$(1).log 2>&1
 
 handoff-selftest: $(HANDOFF_DIR)/knn_engine/SHA256SUMS

@@ -104,7 +104,7 @@ class Checks:
         return ok
 
 
-def check_level(folder, level, macros, def_path):
+def check_level(folder, level, macros, blocks, def_path):
     checks = Checks(level)
     files = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}.sdc"]
     files += [f"{level}_{corner}.lib" for corner in CORNERS] + [f"{level}_{mode}.sdc" for mode in MODES]
@@ -135,10 +135,10 @@ def check_level(folder, level, macros, def_path):
         checks.result(not unknown, f"{level}.gds {len(structures)} structures, "
                       + (f"undefined {' '.join(unknown)}" if unknown else
                          f"SRAM macros by reference only: {' '.join(undefined) or 'none'}"))
-        for block, count in sorted(structures.get(level, {}).items()):
-            if block in structures and re.match(r"knn_", block):
-                checks.result(len(structures[block]) > 0,
-                              f"{level}.gds {block} merged, {count} placed, {len(structures[block])} masters inside")
+        for block in blocks:
+            count = structures.get(level, {}).get(block, 0)
+            inside = len(structures.get(block, {}))
+            checks.result(count and inside, f"{level}.gds {block} merged, {count} placed, {inside} masters inside")
 
     # Abstract against the netlist and the layout
     if present[f"{level}.lef"]:
@@ -199,10 +199,13 @@ def main():
     parser.add_argument("--level", required=True, help="design name of the level")
     parser.add_argument("--tech-dir", default="build/tech", help="technology set-up, for the SRAM macro names")
     parser.add_argument("--def", dest="def_path", help="final DEF of the level, for the pin places of the LEF")
+    parser.add_argument("--block", action="append", default=[],
+                        help="a hardened block whose layout must be merged into the level's GDS")
     arguments = parser.parse_args()
 
     manifest = json.loads((Path(arguments.tech_dir) / "manifest.json").read_text())
-    ok = check_level(Path(arguments.folder), arguments.level, set(manifest["macros"]), arguments.def_path)
+    blocks = [block for block in arguments.block if block != arguments.level]
+    ok = check_level(Path(arguments.folder), arguments.level, set(manifest["macros"]), blocks, arguments.def_path)
     sys.exit(0 if ok else 1)
 
 
