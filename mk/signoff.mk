@@ -142,7 +142,7 @@ handoff_case = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$
 handoff_check = ! $(PYTHON) scripts/check_handoff.py --level knn_engine --block knn_search --tech-dir $(TECH_DIR) \
   --def build/knn_engine/final.def $(HANDOFF_SELFTEST)/$(1) > $(HANDOFF_SELFTEST)/$(1).log 2>&1
 
-handoff-selftest: $(HANDOFF_DIR)/knn_engine/SHA256SUMS
+handoff-selftest: $(LEVELS:%=$(HANDOFF_DIR)/%/SHA256SUMS)
 	$(call handoff_case,empty,knn_engine_TT.lib) && touch $(HANDOFF_SELFTEST)/empty/knn_engine_TT.lib
 	$(call handoff_check,empty)
 	$(call handoff_case,no_cell,knn_engine_SS.lib) && echo "library (knn_engine_SS) { }" > $(HANDOFF_SELFTEST)/no_cell/knn_engine_SS.lib
