@@ -1,5 +1,5 @@
 // ==============================================================
-//  collect.sv   record merge from the partitions to out_
+//  collect.sv   record merge from the partitions to the output
 // ==============================================================
 
 module collect (
@@ -147,8 +147,8 @@ module collect (
     end
   end
 
-  // out_last is a control output, so it is reset and loaded only with a
-  // record: an empty buffer entry is never written and reads unknown
+  // out_last has a reset and is loaded only with a record, because an
+  // empty buffer entry is never written and reads as unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_last <= 1'b0;

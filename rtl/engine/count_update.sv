@@ -8,7 +8,7 @@ module count_update #(
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // Request: add one to the field of a cell
+  // Increment requests
   input  logic                 req_valid,
   input  logic [8:0]           req_cell,
   input  logic [PAYLOAD_W-1:0] req_payload,
@@ -21,7 +21,7 @@ module count_update #(
   output logic [6:0]           mem_write_address,
   output logic [63:0]          mem_write_data,
 
-  // Result: the field before the update
+  // Field before the update
   output logic                 result_valid,
   output logic [15:0]          result_count,
   output logic [PAYLOAD_W-1:0] result_payload,

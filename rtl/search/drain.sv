@@ -1,5 +1,5 @@
 // ==============================================================
-//  drain.sv   heap read-out into records on res_
+//  drain.sv   heap read-out into result records
 // ==============================================================
 
 module drain

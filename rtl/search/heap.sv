@@ -117,8 +117,8 @@ module heap
         if (accept_valid) begin
           accept_take = 1'b1;
 
-          // Fill: the larger of root and key stays in the root, the
-          // other one is sifted up from the first free entry.
+          // On a fill the larger of root and key stays in the root, and
+          // the other is sifted up from the first free entry.
           if (!full) begin
             count_next = count + K_W'(1);
             node_next  = count[3:0];
@@ -141,7 +141,7 @@ module heap
               state_next  = UP_COMPARE;
             end
 
-          // Replace: the key takes the root's place and sifts down
+          // On a replace the key takes the root's place and sifts down
           end else if (k == K_W'(1)) begin
             root_next = accept_key;
           end else begin
