@@ -3,8 +3,8 @@
 # ==============================================================
 
 # The mode files set sdc_mode to func or shift first. Read alone, this
-# file is the layout's: functional clocks with scan_en and test_mode
-# left free, so that shift paths get hold repair as well.
+# file times the layout on the functional clocks and leaves scan_en and
+# test_mode free, so that shift paths get hold repair as well.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -25,13 +25,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 #  Test mode
 # ---------------------------------------------------------------
 if {$sdc_mode eq "func"} {
-  # Functional mode never shifts, so the scan enable is held low
+  # No shift, reset synchronizers in the path
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode keeps the reset synchronizers in the path
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$sdc_mode eq "shift"} {
-  # Scan shift bypasses the reset synchronizers
+  # Reset synchronizers bypassed
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -76,7 +75,7 @@ set_input_delay  {*}$core_edge -min 0            $scan_inputs
 # The layout times scan_en at 800 MHz, although it only changes at
 # shift speed, and the partitions' views already spend about 440 ps
 # of it on their own scan enable trees. The layout therefore gives it
-# the whole cycle from the port; the sign-off modes keep 625 ps.
+# the whole cycle from the port, and the sign-off modes keep 625 ps.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
 }
@@ -109,16 +108,18 @@ set_output_delay {*}$reg_edge -min 0            $reg_scan_output
 # ---------------------------------------------------------------
 #  Clock crossings
 # ---------------------------------------------------------------
+# Requests and acknowledges pass two-flop synchronizers while the access
+# and the read data are held stable, so one clk_core period bounds the
+# skew. The clocks are asynchronous, so a hold check across them means
+# nothing.
 set crossing_bound 1250
 
-# Register requests reach clk_core through two-flop synchronizers, with
-# the access held stable, so one clk_core period bounds the skew
+# clk_reg to clk_core
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# The clocks are asynchronous, so a hold check across them means nothing
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Acknowledges and read data return through synchronizers the same way
+
+# clk_core to clk_reg
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# The clocks are asynchronous, so a hold check across them means nothing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # ---------------------------------------------------------------
@@ -132,7 +133,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # In test mode the clk_reg reset clears reg_ack through the bypass, so
 # that path gets the port's 4500 ps budget on top of the same bound
 set_max_delay [expr {$crossing_bound + 4500}] -ignore_clock_latency -from $reset_ports -to [get_ports reg_ack]
-# An asynchronous reset has no clock to hold against
+# No hold check from the resets
 set_false_path -hold -from $reset_ports
 
 # ---------------------------------------------------------------

@@ -3,8 +3,8 @@
 # ==============================================================
 
 # The mode files set sdc_mode to func or shift first. Read alone, this
-# file is the layout's: functional clocks and scan_en left free, so
-# that shift paths get hold repair as well.
+# file times the layout on the functional clock and leaves scan_en
+# free, so that shift paths get hold repair as well.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -23,7 +23,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 #  Test mode
 # ---------------------------------------------------------------
 if {$sdc_mode eq "func"} {
-  # Functional mode never shifts, so the scan enable is held low
+  # No shift
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -45,7 +45,7 @@ set core_edge    [at_mean_arrival clk_core]
 set port_budget  625
 set reset_budget [expr {$sdc_mode eq "shift" ? $port_budget : 400}]
 
-# Configuration, scatter, batch load, records and busy
+# Data ports
 set core_inputs  [get_ports -filter "direction == input"  {cfg_* sc_* qry_* res_*}]
 set core_outputs [get_ports -filter "direction == output" {qry_* res_* busy}]
 

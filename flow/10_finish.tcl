@@ -11,7 +11,7 @@ open_stage eco $timing_corners
 # ---------------------------------------------------------------
 #  Fill
 # ---------------------------------------------------------------
-# Plain fillers only, in both flavours; the taps stay where they are
+# Plain fillers of both flavours around the taps
 filler_placement $fill_cells
 global_connect
 
@@ -41,6 +41,7 @@ write_db  $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 
+# Parasitics
 set rcx_rules [dict get [tech_files] rcx_rules]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef

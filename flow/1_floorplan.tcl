@@ -16,8 +16,8 @@ set_timing_margins
 #  Outline
 # ---------------------------------------------------------------
 # The partition core follows from the starting utilization. Its height
-# is the root of the strip's aspect: four partitions, the engine region
-# and two channels span five times the height.
+# is the root of the quadratic below, because four partitions, the
+# engine region and two channels span five times the height.
 #
 #   k (h + 2m) = n (A / (u h) + 2m) + E + 2c
 #
@@ -59,7 +59,7 @@ if {$level eq "knn_search"} {
     [expr {$core_height + 2 * $core_margin}]]
 
 } else {
-  # The core is the row of partitions with the engine region between
+  # Row of partitions around the engine region
   set partition [[ord::get_db] findMaster $partition_cell]
   set partition_width  [dbu [$partition getWidth]]
   set partition_height [dbu [$partition getHeight]]
@@ -84,11 +84,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------
 #  Partition macros
 # ---------------------------------------------------------------
-# Facing pairs: the west SRAM is mirrored (MY) so that the M4 pins of
-# both face the channel between them, where the read registers and the
-# hold buffers go. A partial blockage there kept the placer out of the
-# channel altogether, so the room for the hold buffers is left to the
-# placement density and checked on the placed design.
+# In a facing pair the west SRAM is mirrored (MY) so that the M4 pins
+# of both face the channel between them, where the read registers and
+# the hold buffers go. A partial blockage there kept the placer out of
+# the channel altogether, so the room for the hold buffers is left to
+# the placement density and checked on the placed design.
 proc place_pair {pair x y} {
   global pin_channel
   lassign $pair west east
@@ -105,9 +105,9 @@ if {$level eq "knn_search"} {
   lassign [macro_size $heap_sram]   heap_width heap_height
   lassign [macro_size $offset_sram] offset_width offset_height
 
-  # North edge from the west: two facing pairs of point SRAMs back to
-  # back, then the offset SRAM with its pins east towards the walker
-  # and the ports
+  # Two facing pairs of point SRAMs back to back along the north edge
+  # from the west, then the offset SRAM with its pins east towards the
+  # walker and the ports
   set pair_width [expr {2 * $point_width + $pin_channel}]
   set north_y [expr {$core_height - $point_height}]
   set x 0.0
@@ -122,10 +122,10 @@ if {$level eq "knn_search"} {
     error "port band of $port_band um is too short for tapped rows"
   }
 
-  # South edge: the heap SRAMs in two facing pairs, one pair under
-  # lanes 0 and 1 flush west, the other under lanes 2 and 3. The space
-  # left is split between the pairs only where each half still holds
-  # rows long enough for taps.
+  # Along the south edge the heap SRAMs stand in two facing pairs, one
+  # under lanes 0 and 1 flush west and the other under lanes 2 and 3.
+  # The space left is split between the pairs only where each half
+  # still holds rows long enough for taps.
   set pair_width [expr {2 * $heap_width + $pin_channel}]
   set gap [expr {($core_width - 2 * $pair_width) / 2.0}]
   if {$gap < $side_gap + 2 * $macro_halo} {
@@ -160,7 +160,7 @@ if {$level eq "knn_engine"} {
 
   # Raw point SRAMs under the port band as two facing pairs, back to
   # back in the middle so that the region is filled edge to edge
-  set points  {}
+  set points      {}
   set query_srams {}
   foreach inst [macros_of $point_sram] {
     set query 0

@@ -28,7 +28,7 @@ proc scan_twin {name} {
 #  Swap
 # ---------------------------------------------------------------
 # The scan flop has two more pins than its twin, so the master cannot
-# be swapped in place: the flop is made again under its own name and
+# be swapped in place. The flop is made again under its own name and
 # in its own fence.
 set db [ord::get_db]
 set block [block_of]

@@ -143,7 +143,7 @@ proc keep_off_end {chain} {
   return $chain
 }
 
-# The busiest clock shares the chains that the others leave; each
+# The busiest clock shares the chains that the others leave. Each
 # other clock (clk_reg at the engine) forms a chain of its own.
 set clocks [lsort -command {apply {{a b} {
   expr {[llength [dict get $::flops_of $b]] - [llength [dict get $::flops_of $a]]}
@@ -174,8 +174,8 @@ proc port_net {name} {
 }
 
 # The netlist ties each scan output low, most often through a port
-# buffer: that buffer is kept and fed from the chain instead. A port
-# that the netlist already wires to the chain's net is left alone.
+# buffer, which is kept and fed from the chain instead. A port that
+# the netlist already wires to the chain's net is left alone.
 proc drive_output {name net} {
   set port [port_net $name]
   if {$port eq $net} {
@@ -221,7 +221,7 @@ proc connect_input {iterm net} {
 # ---------------------------------------------------------------
 #  Stitch
 # ---------------------------------------------------------------
-# SDFH has only QN, so every flop inverts the chain: the test patterns
+# SDFH has only QN, so every flop inverts the chain. The test patterns
 # carry the inversion.
 set buffer_master [$db findMaster $scan_buffer]
 set index 0
@@ -235,11 +235,11 @@ foreach chain $chains {
       [$inst findITerm QN] connect $net
     }
   }
-  # The scan output port may be far away: a buffer beside the last flop
-  # keeps that wire off the flop's functional net
+  # A buffer beside the last flop keeps the wire to a distant scan
+  # output port off the flop's functional net
   set last [lindex $chain end]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  # A net apart from its buffer's name, or the written netlist is ambiguous
+  # Named apart from the buffer, which keeps the written netlist unambiguous
   set buffer_net [odb::dbNet_create $block "scan_out_net_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
@@ -290,6 +290,7 @@ proc split_groups {items fanout} {
          [split_groups [lrange $items $half end] $fanout]
 }
 
+# Scan enable pins
 set leaves {}
 foreach chain $chains {
   foreach inst $chain {
@@ -298,6 +299,7 @@ foreach chain $chains {
   }
 }
 
+# Buffer levels
 set level_index 0
 set buffers 0
 while {[llength $leaves] > $scan_tree_fanout} {
@@ -326,6 +328,8 @@ while {[llength $leaves] > $scan_tree_fanout} {
   set leaves $parents
   incr level_index
 }
+
+# Top of the tree
 set scan_enable [port_net scan_en]
 foreach leaf $leaves {
   connect_input [lindex $leaf 0] $scan_enable

@@ -52,6 +52,7 @@ proc route_again {} {
   global_route -start_incremental
 }
 
+# First global route
 global_route
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -11,8 +11,8 @@ open_stage 7_cts $timing_corners
 # ---------------------------------------------------------------
 #  Route
 # ---------------------------------------------------------------
-# Overflow stops the stage, and the report of the crowded places is
-# kept for the look that decides the cure
+# Overflow stops the stage. The congestion report is kept to decide
+# the fix.
 global_route -verbose -congestion_report_file $build_dir/8_groute_congestion.rpt
 
 estimate_parasitics -global_routing

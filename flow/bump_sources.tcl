@@ -33,6 +33,7 @@ set half       [expr {$bump_size / 2}]
 set middle     [expr {$die_width / 2}]
 set first      [expr {$middle + $bump_step / 2 - $bump_step * floor(($middle + $bump_step / 2 - $half) / $bump_step)}]
 
+# Pad columns and rows
 set columns {}
 for {set x $first} {$x + $half <= $die_width} {set x [expr {$x + $bump_step}]} {
   lappend columns $x
@@ -44,7 +45,7 @@ foreach row $bump_rows {
   }
 }
 
-# Column i and row r: VDD where i + r is even
+# VDD where column plus row is even
 set sources(VDD) {}
 set sources(VSS) {}
 set pads(VDD) 0

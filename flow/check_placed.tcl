@@ -66,6 +66,7 @@ foreach inst $macros {
   }
 }
 
+# Overlaps
 for {set first 0} {$first < [llength $macros]} {incr first} {
   set one [[lindex $macros $first] getBBox]
   for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {

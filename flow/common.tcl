@@ -197,7 +197,7 @@ proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# A routed design has wires on its signal nets
+# Routed once a signal net has wires
 proc routed {} {
   foreach net [[block_of] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -226,14 +226,14 @@ proc macro_size {master_name} {
   list [dbu [$master getWidth]] [dbu [$master getHeight]]
 }
 
-# Snap a length in microns down onto the site or row grid
+# Snap down onto the grid
 proc snap {value pitch} {
   expr {floor($value / $pitch + 1e-6) * $pitch}
 }
 
 # Place a macro by its lower left corner in core coordinates. The
 # macro placer may shift it by part of a pitch, which puts its pins on
-# the routing tracks: the router finds no way into a pin off them. A
+# the routing tracks. The router finds no way into a pin off them. A
 # macro that would stand back to back with one placed before it, on
 # either side, is moved two sites away, because the M4 that covers both
 # is wide metal, which keeps 72 nm of spacing.
@@ -267,7 +267,7 @@ proc core_box_um {} {
   list [dbu [$core xMin]] [dbu [$core yMin]] [dbu [$core xMax]] [dbu [$core yMax]]
 }
 
-# Engine region: the core between the partitions that face it
+# Engine region between the facing partitions
 proc engine_region {} {
   global partition_cell
   set low  {}
