@@ -1,5 +1,5 @@
 # ==============================================================
-#  Makefile   kNN engine build from kit set-up to placement
+#  Makefile   kNN engine build, checks and sign-off targets
 # ==============================================================
 
 PYTHON ?= python3
@@ -78,7 +78,7 @@ build/%/synth.v: build/%/synth.sha
 # ---------------------------------------------------------------
 # Every stage reads the level's settings, the shared flow procedures,
 # the constraints and the technology manifest besides its own script.
-FLOW_HELPERS := flow/common.tcl
+FLOW_HELPERS   := flow/common.tcl
 ABSTRACT_DIR   := build/knn_search/abstract
 ABSTRACT_STAGE := 10_finish
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/knn_search.lef $(CORNERS:%=$(ABSTRACT_DIR)/knn_search_%.lib)
@@ -120,7 +120,9 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 # ---------------------------------------------------------------
 # One session for each corner, one after the other, because a session
 # with several corners gives every view the slow clock-to-output. The
-# LEF comes with the slow corner.
+# LEF comes with the slow corner. The views are taken from the routed
+# partition (ABSTRACT_STAGE), so the engine's stages follow every
+# change there.
 abstract: $(ABSTRACT_VIEWS)
 
 $(ABSTRACT_DIR)/%.sha: FORCE | build/knn_search/$(ABSTRACT_STAGE).odb
@@ -174,8 +176,8 @@ build/%/eq_place/report.json: build/%/6_dplace.v build/%/place_ref.v
 # ---------------------------------------------------------------
 check: check-vt-selftest check-vt
 
-# Every netlist, placement and GDS at hand, for each level: SLVT
-# fails, and so does an RVT share under MIN_RVT
+# Every netlist, placement and GDS at hand, for each level. SLVT
+# fails, and so does an RVT share under MIN_RVT.
 VT_VIEWS = $(LEVELS:%=build/%/synth.v) $(wildcard $(LEVELS:%=build/%/6_dplace.def) $(LEVELS:%=build/%/final.gds))
 
 check-vt: synth

@@ -37,12 +37,6 @@ $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),\
 $(foreach level,$(LEVELS),$(eval build/$(level)/final.def build/$(level)/final.v: build/$(level)/10_finish.odb))
 
 # ---------------------------------------------------------------
-#  Partition views from the routed partition
-# ---------------------------------------------------------------
-# The engine is placed and routed against views of the routed
-# partition (ABSTRACT_STAGE), so its stages follow every change there
-
-# ---------------------------------------------------------------
 #  Bump feed points
 # ---------------------------------------------------------------
 # The IR analysis reads its feed points from a committed file, which

@@ -35,9 +35,9 @@ if {$corner eq "SS"} {
 #  Timing view
 # ---------------------------------------------------------------
 # The view is timed on the hand-off parasitics, so that it matches the
-# SPEF delivered beside it. The constraints keep their input drivers:
-# the router's model leaves them out of its arcs, and a view written
-# without them came out the same.
+# SPEF delivered beside it. The constraints keep their input drivers,
+# because the router's model leaves them out of its arcs and a view
+# written without them came out the same.
 set clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]

@@ -5,7 +5,7 @@
 """Stream a routed DEF to GDS, with the cells' layouts merged in.
 
 Every cell stays an instance. Standard cells take the kit's layouts and
-each hardened block the GDS given with --block; the SRAMs, which the kit
+each hardened block the GDS given with --block. The SRAMs, which the kit
 ships without a layout, stay empty.
 """
 
