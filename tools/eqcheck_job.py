@@ -88,7 +88,7 @@ def main():
         f"ignored_cells: {listed(['TAPCELL*', 'FILLER*', 'DECAP*'])}",
     ]
     if len(arguments.clock) > 1:
-        # Several clocks: glitches and crossings are left to sign-off
+        # Glitches and crossings left to sign-off
         lines.append("control_rule: off")
     if arguments.scan:
         lines.append("constants: {scan_en: 0}")

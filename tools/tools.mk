@@ -22,8 +22,8 @@ synth_reference = gatesyn ref --threads $(THREADS) --top $(1) $(2:%=--blackbox %
 PNR         := laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
-# The tree builder trades skew for data slack unless bounded; without a
-# bound it spent 190 ps of skew on data paths in the partition
+# The tree builder trades skew for data slack unless bounded. Without a
+# bound it spent 190 ps of skew on data paths in the partition.
 CTS_ARGS := -max_skew 40
 
 # ---------------------------------------------------------------
@@ -38,7 +38,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 EQUIV_JOB     := $(PYTHON) tools/eqcheck_job.py --threads $(THREADS)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-# The checker runs in the real job folder, since it refuses paths
-# through the build link: $(1) job folder
+# The checker refuses paths through the build link, so it runs in the
+# real job folder, $(1)
 equiv = cd "$$(realpath $(1))" && eqcheck --config job.yaml > equiv.log 2>&1 \
   || { tail -5 equiv.log; exit 1; }; tail -1 equiv.log
