@@ -47,7 +47,7 @@ The offset macro has no write mask, so the even cell's start is held in a
 register until the odd cell's beat arrives and the word is written whole.
 ``start[512]`` is kept in a register.
 
-2 Port Side
+2 Port side
 ===========
 
 Every input is registered next to its pin and every output is driven
@@ -73,7 +73,7 @@ of cell 0. Query registers, query tags and the configuration latch are
 the only gated registers, and every gate has ``scan_en`` as its test
 enable and is forced on while ``rst_n`` is low.
 
-3 Scoring Pipeline
+3 Scoring pipeline
 ==================
 
 A point is scored in nine cycles from the offset read that completes its
@@ -115,7 +115,7 @@ registered, and a range released at a shell end eight cycles after the
 exit check, whenever no stall occurs in between. A third assertion checks
 that the FIFO never overflows.
 
-4 Walker and Range FIFO
+4 Walker and range FIFO
 =======================
 
 4.1 Home cell and shells
@@ -138,9 +138,9 @@ When neither inner cell lies in the grid, the walker jumps from the face
 row y = hy - d straight to y = hy + d, and a plane without any such row
 costs one idle cycle.
 
-Each range takes two offset reads on consecutive cycles: start[first
-cell] into a holding register, then start[last cell + 1], which completes
-the range. The walker writes nothing for the end of cell 511, whose start
+Each range takes two offset reads on consecutive cycles, first
+start[first cell] into a holding register and then start[last cell + 1],
+which completes the range. The walker writes nothing for the end of cell 511, whose start
 comes from ``start[512]``.
 
 4.3 Range FIFO
@@ -165,12 +165,13 @@ The point stream stops when a marker reaches the FIFO head. The exit check
 is made in the first cycle in which the marker is at the head, no point
 is in cycles 4 to 9, no insert holds the root, and every lane's bound for
 the shell is ready. Without inserts this is seven cycles after the last
-point read of the shell. The check decides in one cycle:
+point read of the shell. The check decides in one cycle between the two
+outcomes below.
 
-* exit, if the shell is the last shell, or if every lane either holds no
+* Exit, if the shell is the last shell, or if every lane either holds no
   query or has a full heap whose root distance lies strictly below the
-  lane's bound;
-* continue otherwise. The marker is popped, the next shell's first range
+  lane's bound.
+* Continue otherwise. The marker is popped, the next shell's first range
   is read in the following cycle, and new bounds are started.
 
 Without inserts, the last point read of shell d and the first point read
@@ -258,7 +259,7 @@ When a batch exits, every heap that holds entries writes its root to
 entry 0 of its slot once it is idle. The slot is handed to the drain when
 every lane has flushed.
 
-6 Slots and Drain
+6 Slots and drain
 =================
 
 6.1 Slots
@@ -276,7 +277,7 @@ the tags of a later one.
 ---------
 
 Slots are drained in ring order. For each lane in the slot's mask the
-drain produces exactly K records: entries 0 to count - 1 are read from
+drain produces exactly K records. Entries 0 to count - 1 are read from
 the lane's SRAM in cycles with no insert access, and the remaining
 records are written with record valid 0, index 0 and distance 0. The
 record of entry K - 1 carries ``res_last``. A record buffer sits between
@@ -320,7 +321,7 @@ distances and ties broken by the index occur. Batches have random sizes
 from 1 to LANES, and long ``res_ready`` stalls fill all eight slots, so
 drains overlap inserts of later batches.
 
-Each check was seen to fail on a faulty design: selecting the smaller
+Each check was seen to fail on a faulty design. Selecting the smaller
 child in the sift-down gave wrong records, a drain that ignored the
 heap's port use fired the port assertion, and a stream that loaded the
 range pointer before the first read (ten cycles) fired the depth
