@@ -10,6 +10,9 @@ THREADS := 8
 SYNTH         := gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# The size summary lines of a synthesis log: $(1) log
+synth_summary = grep -h "FLOW-04[0-2]" $(1)
+
 # Reference of the RTL without scan_out, for proofs of a netlist with
 # stitched chains: $(1) top, $(2) black boxes, $(3) Liberty files,
 # $(4) reference, $(5) sources
@@ -22,6 +25,9 @@ synth_reference = gatesyn ref --threads $(THREADS) --top $(1) $(2:%=--blackbox %
 PNR         := laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# Warnings of the timer for constraints that match nothing
+PNR_SDC_WARNINGS := not found|does nothing
+
 # The tree builder trades skew for data slack unless bounded. Without a
 # bound it spent 190 ps of skew on data paths in the partition.
 CTS_ARGS := -max_skew 40
@@ -29,7 +35,9 @@ CTS_ARGS := -max_skew 40
 # ---------------------------------------------------------------
 #  Simulation
 # ---------------------------------------------------------------
-SIM         := poppy sim
+# tools/simulate.sh takes the thread count, the top, a file list and
+# plusargs, so that the project's scripts hold no simulator options
+SIM         := $(CURDIR)/tools/simulate.sh
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 # ---------------------------------------------------------------
