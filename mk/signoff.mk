@@ -180,4 +180,5 @@ signoff-levels: backend gds check-bumps
 
 # Both levels are rebuilt first, and the own scripts follow the
 # sign-off command, one after the other
-signoff: backend gds signoff-levels check-reset check-scan check-vt flat-timing clock-report check-floorplan
+signoff: backend gds signoff-levels check-reset check-scan check-vt flat-timing clock-report check-floorplan \
+         handoff handoff-selftest
