@@ -230,7 +230,7 @@ levels as below. The drops are estimates (est., section 9).
 Level               Share   Limit     VDD drop                VSS drop
 ==================  ======  ========  ======================  ======================
 partition           0.5%    3.5 mV    0.288% (run 12), est.   0.269% (run 12), est.
-engine grid         2.5%    17.5 mV   from run NNN, est.      from run NNN, est.
+engine grid         2.5%    17.5 mV   2.331% (run 16), est.   2.236% (run 16), est.
 ==================  ======  ========  ======================  ======================
 
 The IR analysis of the engine feeds each rail through the bump pads
@@ -249,9 +249,9 @@ Item                       Value
 pad edge                   16 um
 column step                25 um
 rows                       y = 40.61, 65.61 and 90.61 um
-columns                    from run NNN
-VDD pads                   from run NNN
-VSS pads                   from run NNN
+columns                    26, x = 9.836 to 634.836 um
+VDD pads                   39
+VSS pads                   39
 =========================  ==================================
 
 The strip draws 237.4 mW on the bench workload at TT in the functional
@@ -282,4 +282,5 @@ estimate (section 9).
   sign-off command's SDC library (``/opt/signoff/sdc.tcl``). A chip flow
   that reads them elsewhere must provide both.
 * The layouts of runs 12 and 13 were built before the bump plan of
-  section 8. The engine's drop under that plan is given by run NNN.
+  section 8. The engine's drop under that plan is given by run 16, on the
+  layouts of run 14, whose grid is the same as that of runs 12 and 13.
