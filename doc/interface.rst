@@ -340,58 +340,164 @@ it never lacks both.
 8 Requests that meet
 ====================
 
-Where two requests can meet on one register, stream or memory, the
-outcome is listed below. Where the outcome depends on an order that the
-engine leaves free, the row says so and the testbench must accept either.
+Two requests meet when they reach one register, stream or memory in the
+same cycle, or when one arrives while the other is still in progress.
+Where the outcome depends on an order that the engine leaves free, the
+row says so and a testbench must accept either outcome. The runs named
+are those of the engine testbench (the engine specification, section
+11.2), with the tile that reaches the case in quotes. A case marked not
+covered is reached and checked by no run yet. Every case is listed below
+with its outcome and the test that covers it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 46 28
 
    * - Case
      - Outcome
+     - Covered by
    * - START written while BUSY is 1
-     - Refused. The running tile is not affected, ERROR is set and the
-       write is acknowledged as usual.
-   * - START whose ``reg_req`` rises at the end of a tile, before BUSY
-       has fallen
-     - The order is free. START is accepted if it is performed after BUSY
-       has fallen, and refused with ERROR otherwise. ERROR and BUSY show
-       which.
-   * - Configuration write while BUSY is 1
-     - The register takes the new value and a read returns it. The
-       running tile keeps the configuration captured at its START, and
-       the next START uses the new value.
+     - Refused. The running tile is not affected, ERROR is set and no
+       other STATUS bit changes. The write is acknowledged as usual.
+     - ``test=registers`` (START in the counts clear, ingest, build,
+       search and collect), ``test=random``. Not covered for an overflow
+       bit that is already set.
+   * - START written with bit 0 clear while BUSY is 1
+     - No effect. ERROR is not set.
+     - Not covered
+   * - START written near the end of a tile
+     - The order is free. A START performed before BUSY falls, or at the
+       edge at which it falls, is refused. Afterwards STATUS reads BUSY 0,
+       DONE 1 and ERROR 1 for a refused START, and BUSY 1 and DONE 0 with
+       ERROR unchanged for an accepted one. A START whose ``reg_req``
+       rises 16 clk_core cycles or more after the last record's transfer
+       is accepted (section 7.1).
+     - Not covered
+   * - START accepted while ERROR is 1
+     - The tile starts and ERROR stays 1.
+     - Not covered
+   * - STATUS read at the edge at which BUSY falls and DONE rises
+     - Both bits change at one clk_core edge, and a read performed at
+       that edge returns the values before it (BUSY 1, DONE 0). From an
+       accepted START until the next reset every STATUS read therefore
+       returns exactly one of BUSY and DONE set.
+     - Not covered
+   * - STATUS read and ERROR set
+     - Cannot meet. Only a write sets ERROR and register accesses are
+       performed one at a time (section 5.1), so ERROR is also never set
+       and cleared in one cycle. Every read after the write's ``reg_ack``
+       returns ERROR set until a write clears it.
+     - ``test=registers`` (STATUS read after each refused START and K
+       write)
+   * - STATUS read at the edge at which an overflow bit is set
+     - The bit is set two clk_core cycles after the transfer of the first
+       dropped beat. A read performed at that edge returns it clear. A
+       read whose ``reg_req`` rises after the ``in_last`` transfer returns
+       the tile's final value.
+     - Not covered
+   * - STATUS write at the edge at which BUSY, DONE or an overflow bit
+       changes
+     - The write acts on ERROR alone (bit 1 clears it). The other bit
+       changes as if there were no write. An accepted START never meets
+       these changes, because they only occur while BUSY is 1.
+     - Not covered
+   * - K written while BUSY is 1, with a value from 1 to 16
+     - K takes the value and a read returns it. The running tile keeps
+       the K captured at its START, and the next START uses the new
+       value.
+     - ``test=registers`` (K written in ingest and build, tile checked
+       with the old K, next tile with the new one)
    * - K written with a value outside 1 to 16
      - K is unchanged and ERROR is set, whether the engine is busy or
        idle.
-   * - ERROR set and cleared at once
-     - Cannot happen. ERROR is set only by register writes, which are
-       performed one at a time.
-   * - START accepted while ERROR is 1
-     - The tile starts and ERROR stays 1.
-   * - Beat offered while ``in_ready`` is low (idle, counts clear, build,
-       search, reset)
-     - Not taken. The source holds it.
+     - ``test=registers`` (0, 17, 31, 0x21, 0xFFFFFFF0 and 0x80000005
+       while idle, 0 during collect)
+   * - ORIGIN_X, ORIGIN_Y, ORIGIN_Z or CELL_SHIFT written during a tile
+     - The register takes the value and a read returns it. Ingest, build
+       and the partitions keep the values captured at START for the whole
+       tile, and the next START uses the new value.
+     - ``test=registers`` (each written in another phase, read back, and
+       the next tile run with the new values)
+   * - Beat offered during the counts clear after START
+     - Not taken. ``in_ready`` rises at the end of the clear, and the
+       held beat is the first beat of the tile.
+     - Every run (the first beat is offered from START's ``reg_ack``, and
+       ``in_ready`` inside the clear fails)
+   * - Beat offered before START, or after ``in_last`` while the tile
+       builds and searches
+     - Not taken. ``in_ready`` stays low until the counts clear after the
+       next accepted START has ended, so the held beat is the first beat
+       of the next tile. The running tile is not affected.
+     - Not covered. Every run checks that ``in_ready`` is low outside
+       ingest, but none offers a beat there.
    * - Beats past 1,024 points or 256 queries
      - Accepted and dropped, with the overflow bits set (section 3.3).
-   * - Insert and drain on one heap SRAM (a finished batch drains from
-       the slot of a lane while the next batch inserts into the same
-       lane)
-     - The insert has priority and the drain waits for a cycle with no
-       insert access. ``out_valid`` may therefore drop between two
-       records of one query. The drain resumes at the latest when the
-       inserting batch's walk ends.
+     - ``test=edges`` ("point overflow", "query overflow"),
+       ``test=registers`` ("overflow")
+   * - Several partitions free for the next batch
+     - The batch is loaded into one of them, chosen in round-robin order
+       after the one loaded last. The order of batches over the
+       partitions is free.
+     - ``test=workload``, ``test=basic`` (a query whose records appear
+       twice fails)
    * - Records of several partitions ready at once
      - One query at a time is forwarded. Records of two queries never
        interleave, and the order of queries is free.
-   * - ``out_ready`` low for a long time
-     - The partitions stall once their heap slots are full. No record is
-       lost, and BUSY stays 1, so the next tile cannot start.
-   * - Next tile's scatter against the running tile's search
-     - Cannot happen, because START is refused while BUSY is 1.
-   * - Register access during a reset of either domain
+     - ``test=backpressure`` ("many batches"), ``test=workload``
+   * - ``out_ready`` low while the partitions drain their heaps
+     - The record on ``out_`` is held (section 4.1) and later records
+       wait in the partitions. A partition whose eight heap slots all
+       hold undrained batches takes no further batch. No record is lost,
+       BUSY stays 1 and a START is refused.
+     - ``test=backpressure`` ("long stall"), ``test=registers`` (BUSY
+       read and START refused with ``out_ready`` held low)
+   * - Batch loaded into a partition while an earlier batch of it drains
+     - The batch takes the next free slot, and every record keeps the tag
+       of its own query.
+     - ``test=backpressure`` ("long stall", records matched by tag)
+   * - Heap insert, or the root write at the end of a batch, and a drain
+       read on one heap SRAM
+     - The insert and the root write have priority, and the drain waits
+       for a cycle with no such access. ``out_valid`` may therefore drop
+       between two records of one query. The drain resumes at the latest
+       when the inserting batch's walk ends.
+     - ``test=backpressure``, the partition testbench of the Search
+       Partition Design, section 7 ("stalled", with the check of one
+       heap SRAM request per cycle)
+   * - Point accepted, or a shell's exit check due, while the lane's heap
+       still works on an earlier insert
+     - The point stream and the check wait until the heap has taken the
+       insert and its root is settled. Only the search time changes.
+     - ``test=workload`` (full tiles at K = 16), ``test=homecell``
+   * - Counts memory read and write of one word at one edge (point
+       counts, query counts, scatter cursors)
+     - The read data is not used. The update takes the word from its own
+       write pipeline (the Engine Design, section 2.3), so points and
+       queries of one cell are counted one per cycle without loss.
+     - ``test=homecell`` ("cell 777 full"), ``test=edges`` ("one cell")
+   * - Scatter broadcast writing the point or offset SRAM of a partition
+       that reads it
+     - Cannot meet. A batch is loaded only after the whole scatter of its
+       tile, and the next tile's scatter needs a START, which is refused
+       while BUSY is 1.
+     - ``test=registers`` (START in search and collect, records of the
+       running tile checked)
+   * - Ingest writes and build reads of the raw point and query memories,
+       query scatter writes and batch reads of the sorted query memory,
+       and the phases that share the counts memory
+     - Cannot meet. Each phase starts only once the pipeline of the
+       phase before it is empty (the Engine Design, sections 3 and 5).
+     - Not covered
+   * - START during the counts clear that follows a clk_core reset
+     - Accepted. The clear starts again, and ``in_ready`` rises within
+       the bound of section 7.1.
+     - ``test=reset_core`` ("START pending across a reset")
+   * - Beat or record at the edge at which a clk_core reset takes effect
+     - Sections 9.1 and 9.2.
+     - ``test=reset_core``, ``test=reset_min``
+   * - Register access across a reset of either domain
      - Section 9.4.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min``
 
 9 Resets
 ========
