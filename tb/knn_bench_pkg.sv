@@ -786,9 +786,11 @@ package knn_bench_pkg;
       if (!tile_active)
         return;
       limit = core_cycle + 20000;
-      do
+      do begin
         reg_read(STATUS, data);
-      while (data[ST_BUSY] !== 1'b0 && core_cycle < limit);
+        if (data[ST_BUSY] === data[ST_DONE])
+          fail($sformatf("%s: STATUS reads %h at the tile end, BUSY and DONE equal", t.name, data));
+      end while (data[ST_BUSY] !== 1'b0 && core_cycle < limit);
       if (data[ST_BUSY] !== 1'b0)
         fail($sformatf("%s: BUSY is still set long after the last record", t.name));
       check_status({t.name, " end"}, 0, 1, t.points.size() > MAX_POINTS, t.queries.size() > MAX_QUERIES, data);
