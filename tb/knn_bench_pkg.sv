@@ -1431,6 +1431,94 @@ package knn_bench_pkg;
       check_status("START clears the overflow bits", 1, 0, 0, 0, data);
       drive_ingest(t, 0, 1);
       finish_tile(t);
+
+      requests_that_meet();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet
+    // ------------------------------------------------------------
+    task requests_that_meet();
+      busy_start_cases();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: START while busy
+    // ------------------------------------------------------------
+    task start_bit0_clear(string phase);
+      logic [31:0] data;
+      reg_write(START, 32'h0);
+      reg_write(START, 32'hFFFF_FFFE);
+      check_status({"START with bit 0 clear during ", phase}, 1, 0, 0, 0, data);
+    endtask
+
+    task overflow_start(string phase);
+      logic [31:0] data;
+      bit accepted;
+      write_start(accepted);
+      if (accepted)
+        fail("bench: refused START issued with the engine idle");
+      if (phase == "ingest" && in_last_cycle >= 0 && in_last_cycle <= req_rise_core_cycle)
+        fail("bench: in_last came before the START after the dropped points");
+      check_status({"START refused after the point overflow, ", phase}, 1, 0, 1, 0, data);
+    endtask
+
+    task busy_start_cases();
+      logic [31:0] data;
+      tile_c t;
+
+      t = uniform_tile("START with bit 0 clear", 400, 40, 8, 8);
+      t.prepare();
+      if (model_error)
+        clear_error();
+      out_hold_low = 1'b1;
+      start_tile(t);
+      fork
+        drive_ingest(t, 50, 4);
+        begin
+          while (beats_accepted < 100 && tile_active)
+            @(vif.core_cb);
+          start_bit0_clear("ingest");
+          while (in_last_cycle < 0 && tile_active)
+            @(vif.core_cb);
+          start_bit0_clear("build");
+          while (first_valid_cycle < 0 && tile_active)
+            @(vif.core_cb);
+          start_bit0_clear("search");
+          out_hold_low = 1'b0;
+        end
+      join
+      finish_tile(t);
+
+      // points first, so the refused START follows the dropped points
+      t = uniform_tile("START refused after overflow", 1030, 120, 4, 8);
+      t.order_beats(0);
+      t.prepare();
+      out_hold_low = 1'b1;
+      start_tile(t);
+      fork
+        drive_ingest(t, 50, 4);
+        begin
+          while (points_accepted < t.points.size() && tile_active)
+            @(vif.core_cb);
+          overflow_start("ingest");
+          while (first_valid_cycle < 0 && tile_active)
+            @(vif.core_cb);
+          overflow_start("search");
+          out_hold_low = 1'b0;
+        end
+      join
+      finish_tile(t);
+
+      // ERROR is still set from the refused STARTs
+      t = small_tile("START with ERROR set");
+      start_tile(t);
+      check_status("START with ERROR set", 1, 0, 0, 0, data);
+      drive_ingest(t, 0, 1);
+      check_status_running("ingest with ERROR set");
+      finish_tile(t);
+      clear_error();
+      check_status("ERROR cleared after the tile", 0, 1, 0, 0, data);
     endtask
 
     // ------------------------------------------------------------
