@@ -1069,6 +1069,8 @@ package knn_bench_pkg;
     task test_edges();
         tile_c t;
 
+      held_beat_after_power_on();
+
       t = new("no points", 0, 0, 0, 8, 16);
       repeat (8)
         t.add_query(rand_range(0, 3000), rand_range(0, 3000), rand_range(0, 3000));
@@ -1440,6 +1442,7 @@ package knn_bench_pkg;
     // ------------------------------------------------------------
     task requests_that_meet();
       busy_start_cases();
+      held_beat_chain();
     endtask
 
     // ------------------------------------------------------------
@@ -1519,6 +1522,60 @@ package knn_bench_pkg;
       finish_tile(t);
       clear_error();
       check_status("ERROR cleared after the tile", 0, 1, 0, 0, data);
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: beats outside ingest
+    // ------------------------------------------------------------
+    // first beat of t offered on in_ until its ingest takes it
+    function void offer_first_beat(tile_c t);
+      vif.in_valid = 1'b1;
+      vif.in_data = t.beat_data(0);
+      vif.in_query = t.beat_query[0];
+      vif.in_last = (t.beat_query.size() == 1);
+    endfunction
+
+    task held_beat_after_power_on();
+      tile_c t;
+      t = small_tile("beat held from power-on");
+      offer_first_beat(t);
+      repeat (400) @(vif.core_cb);
+      start_tile(t);
+      drive_ingest(t, 0, 1);
+      finish_tile(t);
+    endtask
+
+    // The next tile's first beat is offered from the edge after the
+    // in_last transfer. The first held beat is a query, the second a query
+    // with in_last, the only beat of its tile.
+    task held_beat_chain();
+      tile_c t;
+      tile_c next;
+      tile_c last;
+
+      t = uniform_tile("beat held after in_last", 300, 30, 8, 8);
+      t.prepare();
+      next = uniform_tile("held query beat", 200, 20, 6, 8);
+      next.order_beats(1);
+      next.prepare();
+      last = new("held query beat with in_last", 0, 0, 0, 6, 5);
+      last.add_query(300, 200, 100);
+      last.order_beats(0);
+      last.prepare();
+
+      start_tile(t);
+      drive_ingest(t, 20, 3);
+      offer_first_beat(next);
+      finish_tile(t);
+      if (beats_accepted != t.beat_query.size())
+        fail($sformatf("%s: %0d beats taken, not %0d", t.name, beats_accepted, t.beat_query.size()));
+      start_tile(next);
+      drive_ingest(next, 0, 1);
+      offer_first_beat(last);
+      finish_tile(next);
+      start_tile(last);
+      drive_ingest(last, 0, 1);
+      finish_tile(last);
     endtask
 
     // ------------------------------------------------------------
