@@ -1443,6 +1443,7 @@ package knn_bench_pkg;
     task requests_that_meet();
       busy_start_cases();
       held_beat_chain();
+      tile_end_sweeps();
     endtask
 
     // ------------------------------------------------------------
@@ -1576,6 +1577,248 @@ package knn_bench_pkg;
       start_tile(last);
       drive_ingest(last, 0, 1);
       finish_tile(last);
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: accesses at the tile end
+    // ------------------------------------------------------------
+    // configuration of the sweep tiles, written once for each sweep
+    int sweep_origin[3];
+    int sweep_shift = 7;
+    int sweep_k     = 4;
+
+    function tile_c sweep_tile(string name, int points, int queries);
+      tile_c t;
+      t = new(name, sweep_origin[0], sweep_origin[1], sweep_origin[2], sweep_shift, sweep_k);
+      repeat (points)
+        t.add_point(sweep_origin[0] + rand_range(0, 1023), sweep_origin[1] + rand_range(0, 1023),
+                    sweep_origin[2] + rand_range(0, 1023));
+      repeat (queries)
+        t.add_query(sweep_origin[0] + rand_range(0, 1023), sweep_origin[1] + rand_range(0, 1023),
+                    sweep_origin[2] + rand_range(0, 1023));
+      t.order_beats(0);
+      t.prepare();
+      return t;
+    endfunction
+
+    task new_sweep(int shift, int k);
+      tile_c t;
+      for (int axis = 0; axis < 3; axis++)
+        sweep_origin[axis] = rand_range(0, 60000);
+      sweep_shift = shift;
+      sweep_k = k;
+      t = sweep_tile("sweep configuration", 0, 0);
+      configure(t);
+    endtask
+
+    // START of a tile whose configuration is already written
+    task start_configured(tile_c t);
+      bit accepted;
+      note($sformatf("tile %s: %0d points, %0d queries", t.name, t.points.size(), t.queries.size()));
+      begin_tile(t);
+      write_start(accepted);
+      if (!accepted)
+        fail("bench: START issued while a tile is in progress");
+    endtask
+
+    task wait_ack_rise(output longint cycle);
+      int waited;
+      waited = 0;
+      do begin
+        @(vif.reg_cb);
+        waited++;
+      end while (vif.reg_cb.reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+      cycle = core_cycle;
+    endtask
+
+    // The flag is raised half a drive step after the edge, so out_ready is
+    // low at the next edge even when the monitor counts the record late.
+    task hold_last_record(tile_c t);
+      longint limit;
+      limit = core_cycle + 50000;
+      while (records_seen < t.k * t.kept_queries() - 1 && tile_active && core_cycle < limit) begin
+        @(vif.core_cb);
+        #(core_drive / 2.0);
+      end
+      out_hold_low = 1'b1;
+      while (vif.core_cb.out_valid !== 1'b1 && tile_active && core_cycle < limit)
+        @(vif.core_cb);
+      if (vif.core_cb.out_valid !== 1'b1) begin
+        fail($sformatf("%s: the last record never came, %0d records seen", t.name, records_seen));
+        end_run();
+      end
+    endtask
+
+    // STATUS read during or after a sweep tile
+    function void check_end_read(tile_c t, string where, logic [31:0] data, longint request);
+      string problem;
+      problem = "";
+      if ($isunknown(data) || data[31:5] != 0)
+        problem = " unused bits are not 0";
+      if (data[ST_BUSY] == data[ST_DONE])
+        problem = {problem, " BUSY and DONE are equal"};
+      if (data[ST_POINT_OVERFLOW] || data[ST_QUERY_OVERFLOW])
+        problem = {problem, " an overflow bit is set"};
+      if (model_error_known && data[ST_ERROR] != model_error)
+        problem = {problem, $sformatf(" ERROR is not %0d", model_error)};
+      if (queries_done == t.kept_queries() && request >= last_record_cycle + 16 && data[ST_BUSY])
+        problem = {problem, $sformatf(" BUSY is set although reg_req rose %0d cycles after the last record",
+                                      request - last_record_cycle)};
+      if (problem != "")
+        fail($sformatf("%s: %s: STATUS reads %h:%s", t.name, where, data, problem));
+    endfunction
+
+    // The last record of t is held on out_ and released `delay` clk_core
+    // cycles after a clk_reg edge. The access has its reg_req rise three
+    // clk_reg cycles after the same edge. busy_seen is set for a refused
+    // START or a first read with BUSY set. A START accepted here begins next.
+    task tile_end_meet(tile_c t, string kind, int delay, tile_c next, output bit busy_seen);
+      logic [31:0] data;
+      logic [31:0] expected;
+      longint      request;
+      longint      ack_cycle;
+      longint      limit;
+      bit          completed;
+      string       where;
+
+      if (kind == "START" || kind == "read") begin
+        if (model_error)
+          clear_error();
+      end else begin
+        reg_write(K_VALUE, 32'd0);
+      end
+      fork
+        drive_ingest(t, 0, 1);
+        hold_last_record(t);
+      join
+
+      @(vif.reg_cb);
+      fork
+        begin
+          repeat (2) @(vif.reg_cb);
+          if (kind == "START") begin
+            start_armed = 1'b1;
+            fork
+              reg_access(1'b1, START, 32'h1, data, completed);
+              wait_ack_rise(ack_cycle);
+            join
+            start_armed = 1'b0;
+            if (!completed)
+              fail("START write was not completed");
+          end else if (kind == "read") begin
+            reg_read(STATUS, data);
+          end else begin
+            reg_write(STATUS, (kind == "0x1D") ? 32'h1D : 32'h1F);
+          end
+          request = req_rise_core_cycle;
+        end
+        begin
+          repeat (delay) @(vif.core_cb);
+          #(core_drive / 2.0);
+          out_hold_low = 1'b0;
+        end
+      join
+      wait_records(t, 2000);
+      where = $sformatf("%s with reg_req %0d cycles after the last record", kind, request - last_record_cycle);
+
+      // START: taken, or refused with the tile ended
+      if (kind == "START") begin
+        reg_read(STATUS, data);
+        busy_seen = !data[ST_BUSY];
+        expected = busy_seen ? 32'h12 : {31'd0, 1'b1} | (32'(model_error) << ST_ERROR);
+        if (data !== expected)
+          fail($sformatf("%s: %s: STATUS reads %h, expected %h", t.name, where, data, expected));
+        if (busy_seen && request >= last_record_cycle + 16)
+          fail($sformatf("%s: %s: START refused", t.name, where));
+        if (busy_seen) begin
+          note($sformatf("%s: %s, refused", t.name, where));
+          ingest_open = 1'b0;
+          engine_busy = 1'b0;
+          tile_active = 1'b0;
+          model_error = 1'b1;
+        end else begin
+          note($sformatf("%s: %s, accepted", t.name, where));
+          note($sformatf("tile %s: %0d points, %0d queries", next.name, next.points.size(), next.queries.size()));
+          begin_tile(next);
+          while (vif.core_cb.in_ready !== 1'b1 && core_cycle <= ack_cycle + 300)
+            @(vif.core_cb);
+          if (vif.core_cb.in_ready !== 1'b1)
+            fail($sformatf("%s: in_ready is low 300 cycles after the START at the end of %s", next.name, t.name));
+        end
+        return;
+      end
+
+      // read or write: STATUS polled until BUSY falls
+      busy_seen = 1'b0;
+      if (kind == "read") begin
+        busy_seen = data[ST_BUSY];
+        check_end_read(t, where, data, request);
+      end else begin
+        data = 32'h1;
+      end
+      limit = core_cycle + 20000;
+      while (data[ST_BUSY] !== 1'b0 && core_cycle < limit) begin
+        reg_read(STATUS, data);
+        check_end_read(t, {"STATUS polled after the ", where}, data, req_rise_core_cycle);
+      end
+      if (data[ST_BUSY] !== 1'b0)
+        fail($sformatf("%s: BUSY is still set long after the last record", t.name));
+      note($sformatf("%s: %s, first STATUS read with BUSY %0d", t.name, where, busy_seen));
+      tile_active = 1'b0;
+      engine_busy = 1'b0;
+    endtask
+
+    // The last record is released one clk_core cycle later in each tile.
+    // The START sweep finds the delay from which START is refused, and
+    // the reads and writes are swept around it.
+    task tile_end_sweeps();
+      tile_c t;
+      tile_c next;
+      bit    refused;
+      int    edge_delay;
+      int    accepted_count;
+      int    refused_count;
+
+      new_sweep(7, 4);
+      edge_delay = -1;
+      accepted_count = 0;
+      refused_count = 0;
+      t = sweep_tile("START at the tile end 0", 24, 3);
+      start_configured(t);
+      for (int delay = 0; delay <= 40; delay++) begin
+        next = sweep_tile($sformatf("START at the tile end %0d", delay + 1), 24, 3);
+        tile_end_meet(t, "START", delay, next, refused);
+        if (refused) begin
+          refused_count++;
+          if (edge_delay < 0)
+            edge_delay = delay;
+          start_configured(next);
+        end else begin
+          accepted_count++;
+        end
+        t = next;
+      end
+      drive_ingest(t, 0, 1);
+      finish_tile(t);
+      note($sformatf("START at the tile end: %0d accepted, %0d refused, first refused at delay %0d",
+                     accepted_count, refused_count, edge_delay));
+      if (accepted_count == 0 || refused_count == 0)
+        fail("START at the tile end: the sweep did not see both outcomes");
+      if (edge_delay < 0)
+        edge_delay = 32;
+
+      for (int delay = edge_delay - 3; delay <= edge_delay + 3; delay++) begin
+        t = sweep_tile($sformatf("STATUS read at the tile end %0d", delay), 24, 3);
+        start_configured(t);
+        tile_end_meet(t, "read", delay, null, refused);
+      end
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = edge_delay - 2; delay <= edge_delay + 2; delay++) begin
+          t = sweep_tile($sformatf("STATUS write %s at the tile end %0d", pass ? "0x1F" : "0x1D", delay), 24, 3);
+          start_configured(t);
+          tile_end_meet(t, pass ? "0x1F" : "0x1D", delay, null, refused);
+        end
+      clear_error();
     endtask
 
     // ------------------------------------------------------------
