@@ -1176,6 +1176,9 @@ package knn_bench_pkg;
       t = cluster_tile("K1", 600, 70, 1, 5);
       t.prepare();
       run_tile(t);
+
+      overflow_sweep(ST_POINT_OVERFLOW);
+      overflow_sweep(ST_QUERY_OVERFLOW);
     endtask
 
     // ------------------------------------------------------------
@@ -1817,6 +1820,177 @@ package knn_bench_pkg;
           t = sweep_tile($sformatf("STATUS write %s at the tile end %0d", pass ? "0x1F" : "0x1D", delay), 24, 3);
           start_configured(t);
           tile_end_meet(t, pass ? "0x1F" : "0x1D", delay, null, refused);
+        end
+      clear_error();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: accesses at the overflow edge
+    // ------------------------------------------------------------
+    bit overflow_seen = 1'b0;
+
+    // in_ beats first to first + count - 1, back to back
+    task drive_beats(tile_c t, int first, int count);
+      int beats;
+      longint limit;
+      beats = t.beat_query.size();
+      limit = core_cycle + 2 * CLEAR_CYCLES + count;
+      @(vif.core_cb);
+      #(core_drive);
+      for (int beat = first; beat < first + count; beat++) begin
+        vif.in_valid = 1'b1;
+        vif.in_data = t.beat_data(beat);
+        vif.in_query = t.beat_query[beat];
+        vif.in_last = (beat == beats - 1);
+        do begin
+          @(vif.core_cb);
+          #(core_drive);
+        end while (!in_transfer && tile_active && core_cycle < limit);
+        if (!in_transfer) begin
+          fail($sformatf("%s: beat %0d not taken by cycle %0d", t.name, beat, limit));
+          end_run();
+        end
+      end
+      vif.in_valid = 1'b0;
+      vif.in_data = {noise(), noise()};
+      vif.in_query = noise() % 2;
+      vif.in_last = noise() % 2;
+    endtask
+
+    function void check_overflow_read(tile_c t, string where, logic [31:0] data, int status_bit, longint dropped,
+                                      longint request);
+      string problem;
+      int    other;
+      problem = "";
+      other = (status_bit == ST_POINT_OVERFLOW) ? ST_QUERY_OVERFLOW : ST_POINT_OVERFLOW;
+      if ($isunknown(data) || data[31:5] != 0)
+        problem = " unused bits are not 0";
+      if (data[ST_BUSY] !== 1'b1 || data[ST_DONE] !== 1'b0)
+        problem = {problem, " BUSY or DONE changed during the ingest"};
+      if (data[other])
+        problem = {problem, " the other overflow bit is set"};
+      if (model_error_known && data[ST_ERROR] != model_error)
+        problem = {problem, $sformatf(" ERROR is not %0d", model_error)};
+      if (data[status_bit]) begin
+        if (dropped < 0)
+          problem = {problem, " the overflow bit is set before the first dropped beat"};
+        overflow_seen = 1'b1;
+      end else if (overflow_seen) begin
+        problem = {problem, " the overflow bit is clear again"};
+      end else if (dropped >= 0 && request >= dropped + 2) begin
+        problem = {problem, $sformatf(" the overflow bit is clear with reg_req %0d cycles after the first dropped beat",
+                                      request - dropped)};
+      end else if (in_last_cycle >= 0 && request > in_last_cycle) begin
+        problem = {problem, " the overflow bit is clear after the in_last transfer"};
+      end
+      if (problem != "")
+        fail($sformatf("%s: %s: STATUS reads %h:%s", t.name, where, data, problem));
+    endfunction
+
+    // The first dropped beat (beat `hold`) is offered `delay` clk_core
+    // cycles after a clk_reg edge. The access has its reg_req rise three
+    // clk_reg cycles after the same edge, and STATUS is then read back to
+    // back until a read that follows the in_last transfer.
+    task overflow_meet(tile_c t, int hold, int status_bit, string kind, int delay, output bit first_set);
+      logic [31:0] data;
+      longint      dropped;
+      longint      request;
+      string       where;
+
+      start_configured(t);
+      if (kind == "read") begin
+        if (model_error)
+          clear_error();
+      end else begin
+        reg_write(K_VALUE, 32'd0);
+      end
+      overflow_seen = 1'b0;
+      first_set = 1'b0;
+      dropped = -1;
+      request = -1;
+      drive_beats(t, 0, hold);
+
+      @(vif.reg_cb);
+      fork
+        begin
+          repeat (2) @(vif.reg_cb);
+          if (kind == "read") begin
+            reg_read(STATUS, data);
+            request = req_rise_core_cycle;
+            first_set = data[status_bit];
+            check_overflow_read(t, "read at the overflow edge", data, status_bit, dropped, request);
+          end else begin
+            reg_write(STATUS, (kind == "0x1D") ? 32'h1D : 32'h1F);
+            request = req_rise_core_cycle;
+          end
+          do begin
+            reg_read(STATUS, data);
+            check_overflow_read(t, {"STATUS polled after the ", kind}, data, status_bit, dropped, req_rise_core_cycle);
+          end while ((in_last_cycle < 0 || req_rise_core_cycle <= in_last_cycle) && tile_active);
+        end
+        begin
+          repeat (delay) @(vif.core_cb);
+          drive_beats(t, hold, t.beat_query.size() - hold);
+        end
+        while (dropped < 0 && tile_active) begin
+          @(vif.core_cb);
+          #(core_drive / 2.0);
+          if ((status_bit == ST_POINT_OVERFLOW) ? points_accepted > MAX_POINTS : queries_accepted > MAX_QUERIES)
+            dropped = core_cycle;
+        end
+      join
+      where = $sformatf("%s with reg_req %0d cycles after the first dropped beat", kind, request - dropped);
+      if (kind != "read")
+        note($sformatf("%s: %s", t.name, where));
+      else if (first_set)
+        note($sformatf("%s: %s, bit set", t.name, where));
+      else
+        note($sformatf("%s: %s, bit clear", t.name, where));
+      finish_tile(t);
+    endtask
+
+    // The first dropped beat is offered one clk_core cycle later in each
+    // tile. The read sweep finds the delay from which the read returns the
+    // bit clear, and the writes are swept around it.
+    task overflow_sweep(int status_bit);
+      tile_c t;
+      bit    first_set;
+      bit    point_side;
+      int    points;
+      int    queries;
+      int    hold;
+      int    first;
+      int    edge_delay;
+      string side;
+
+      point_side = (status_bit == ST_POINT_OVERFLOW);
+      side = point_side ? "point" : "query";
+      points = point_side ? MAX_POINTS + 2 : 160;
+      queries = point_side ? 2 : MAX_QUERIES + 2;
+      hold = point_side ? MAX_POINTS : points + MAX_QUERIES;
+      if (point_side)
+        new_sweep(7, 4);
+      else
+        new_sweep(9, 1);
+
+      // reads
+      first = 27;
+      edge_delay = -1;
+      for (int delay = first; delay <= first + 8; delay++) begin
+        t = sweep_tile($sformatf("%s overflow read %0d", side, delay), points, queries);
+        overflow_meet(t, hold, status_bit, "read", delay, first_set);
+        if (!first_set && edge_delay < 0)
+          edge_delay = delay;
+      end
+      note($sformatf("%s overflow: the read returns the bit clear from delay %0d", side, edge_delay));
+      if (edge_delay <= first)
+        fail($sformatf("%s overflow: the read sweep did not reach the edge", side));
+
+      // writes
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = edge_delay - 1; delay <= edge_delay + 1; delay++) begin
+          t = sweep_tile($sformatf("%s overflow write %s %0d", side, pass ? "0x1F" : "0x1D", delay), points, queries);
+          overflow_meet(t, hold, status_bit, pass ? "0x1F" : "0x1D", delay, first_set);
         end
       clear_error();
     endtask
