@@ -345,9 +345,8 @@ same cycle, or when one arrives while the other is still in progress.
 Where the outcome depends on an order that the engine leaves free, the
 row says so and a testbench must accept either outcome. The runs named
 are those of the engine testbench (the engine specification, section
-11.2), with the tile that reaches the case in quotes. A case marked not
-covered is reached and checked by no run yet. Every case is listed below
-with its outcome and the test that covers it.
+11.2), with the tile that reaches the case in quotes. Every case is listed
+below with its outcome and the test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +359,12 @@ with its outcome and the test that covers it.
      - Refused. The running tile is not affected, ERROR is set and no
        other STATUS bit changes. The write is acknowledged as usual.
      - ``test=registers`` (START in the counts clear, ingest, build,
-       search and collect), ``test=random``. Not covered for an overflow
-       bit that is already set.
+       search and collect, and "START refused after overflow" with
+       POINT_OVERFLOW set), ``test=random``
    * - START written with bit 0 clear while BUSY is 1
      - No effect. ERROR is not set.
-     - Not covered
+     - ``test=registers`` ("START with bit 0 clear", 0x0 and 0xFFFFFFFE
+       in ingest, build and search)
    * - START written near the end of a tile
      - The order is free. A START performed before BUSY falls, or at the
        edge at which it falls, is refused. Afterwards STATUS reads BUSY 0,
@@ -372,16 +372,20 @@ with its outcome and the test that covers it.
        ERROR unchanged for an accepted one. A START whose ``reg_req``
        rises 16 clk_core cycles or more after the last record's transfer
        is accepted (section 7.1).
-     - Not covered
+     - ``test=registers`` ("START at the tile end", 41 tiles with
+       ``reg_req`` from 23 cycles after to 16 cycles before the last
+       record's transfer in steps of one clk_core cycle)
    * - START accepted while ERROR is 1
      - The tile starts and ERROR stays 1.
-     - Not covered
+     - ``test=registers`` ("START with ERROR set")
    * - STATUS read at the edge at which BUSY falls and DONE rises
      - Both bits change at one clk_core edge, and a read performed at
        that edge returns the values before it (BUSY 1, DONE 0). From an
        accepted START until the next reset every STATUS read therefore
        returns exactly one of BUSY and DONE set.
-     - Not covered
+     - ``test=registers`` ("STATUS read at the tile end", in steps of one
+       clk_core cycle around the edge), and every run (each STATUS
+       polled at the end of a tile)
    * - STATUS read and ERROR set
      - Cannot meet. Only a write sets ERROR and register accesses are
        performed one at a time (section 5.1), so ERROR is also never set
@@ -394,13 +398,17 @@ with its outcome and the test that covers it.
        dropped beat. A read performed at that edge returns it clear. A
        read whose ``reg_req`` rises after the ``in_last`` transfer returns
        the tile's final value.
-     - Not covered
+     - ``test=edges`` ("point overflow read", "query overflow read", the
+       first dropped beat moved in steps of one clk_core cycle against
+       the read)
    * - STATUS write at the edge at which BUSY, DONE or an overflow bit
        changes
      - The write acts on ERROR alone (bit 1 clears it). The other bit
        changes as if there were no write. An accepted START never meets
        these changes, because they only occur while BUSY is 1.
-     - Not covered
+     - ``test=registers`` ("STATUS write 0x1D at the tile end", "STATUS
+       write 0x1F at the tile end"), ``test=edges`` ("point overflow
+       write", "query overflow write")
    * - K written while BUSY is 1, with a value from 1 to 16
      - K takes the value and a read returns it. The running tile keeps
        the K captured at its START, and the next START uses the new
@@ -428,8 +436,9 @@ with its outcome and the test that covers it.
      - Not taken. ``in_ready`` stays low until the counts clear after the
        next accepted START has ended, so the held beat is the first beat
        of the next tile. The running tile is not affected.
-     - Not covered. Every run checks that ``in_ready`` is low outside
-       ingest, but none offers a beat there.
+     - ``test=edges`` ("beat held from power-on"), ``test=registers``
+       ("beat held after in_last", "held query beat", "held query beat
+       with in_last")
    * - Beats past 1,024 points or 256 queries
      - Accepted and dropped, with the overflow bits set (section 3.3).
      - ``test=edges`` ("point overflow", "query overflow"),
@@ -461,9 +470,9 @@ with its outcome and the test that covers it.
        for a cycle with no such access. ``out_valid`` may therefore drop
        between two records of one query. The drain resumes at the latest
        when the inserting batch's walk ends.
-     - ``test=backpressure``, the partition testbench of the Search
-       Partition Design, section 7 ("stalled", with the check of one
-       heap SRAM request per cycle)
+     - ``test=backpressure``, the heap assertion in every run, the
+       partition testbench of the Search Partition Design, section 7
+       ("stalled", with the check of one heap SRAM request per cycle)
    * - Point accepted, or a shell's exit check due, while the lane's heap
        still works on an earlier insert
      - The point stream and the check wait until the heap has taken the
@@ -481,13 +490,16 @@ with its outcome and the test that covers it.
        tile, and the next tile's scatter needs a START, which is refused
        while BUSY is 1.
      - ``test=registers`` (START in search and collect, records of the
-       running tile checked)
+       running tile checked), and the assertions of the point and offset
+       memories in every run
    * - Ingest writes and build reads of the raw point and query memories,
        query scatter writes and batch reads of the sorted query memory,
        and the phases that share the counts memory
      - Cannot meet. Each phase starts only once the pipeline of the
        phase before it is empty (the Engine Design, sections 3 and 5).
-     - Not covered
+     - Every run, through the assertions of ``ingest``, ``build`` and
+       ``dispatch``, which the simulator evaluates in the engine
+       testbench
    * - START during the counts clear that follows a clk_core reset
      - Accepted. The clear starts again, and ``in_ready`` rises within
        the bound of section 7.1.
