@@ -786,9 +786,11 @@ package knn_bench_pkg;
       if (!tile_active)
         return;
       limit = core_cycle + 20000;
-      do
+      do begin
         reg_read(STATUS, data);
-      while (data[ST_BUSY] !== 1'b0 && core_cycle < limit);
+        if (data[ST_BUSY] === data[ST_DONE])
+          fail($sformatf("%s: STATUS reads %h at the tile end, BUSY and DONE equal", t.name, data));
+      end while (data[ST_BUSY] !== 1'b0 && core_cycle < limit);
       if (data[ST_BUSY] !== 1'b0)
         fail($sformatf("%s: BUSY is still set long after the last record", t.name));
       check_status({t.name, " end"}, 0, 1, t.points.size() > MAX_POINTS, t.queries.size() > MAX_QUERIES, data);
@@ -1067,6 +1069,8 @@ package knn_bench_pkg;
     task test_edges();
         tile_c t;
 
+      held_beat_after_power_on();
+
       t = new("no points", 0, 0, 0, 8, 16);
       repeat (8)
         t.add_query(rand_range(0, 3000), rand_range(0, 3000), rand_range(0, 3000));
@@ -1172,6 +1176,9 @@ package knn_bench_pkg;
       t = cluster_tile("K1", 600, 70, 1, 5);
       t.prepare();
       run_tile(t);
+
+      overflow_sweep(ST_POINT_OVERFLOW);
+      overflow_sweep(ST_QUERY_OVERFLOW);
     endtask
 
     // ------------------------------------------------------------
@@ -1429,6 +1436,563 @@ package knn_bench_pkg;
       check_status("START clears the overflow bits", 1, 0, 0, 0, data);
       drive_ingest(t, 0, 1);
       finish_tile(t);
+
+      requests_that_meet();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet
+    // ------------------------------------------------------------
+    task requests_that_meet();
+      busy_start_cases();
+      held_beat_chain();
+      tile_end_sweeps();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: START while busy
+    // ------------------------------------------------------------
+    task start_bit0_clear(string phase);
+      logic [31:0] data;
+      reg_write(START, 32'h0);
+      reg_write(START, 32'hFFFF_FFFE);
+      check_status({"START with bit 0 clear during ", phase}, 1, 0, 0, 0, data);
+    endtask
+
+    task overflow_start(string phase);
+      logic [31:0] data;
+      bit accepted;
+      write_start(accepted);
+      if (accepted)
+        fail("bench: refused START issued with the engine idle");
+      if (phase == "ingest" && in_last_cycle >= 0 && in_last_cycle <= req_rise_core_cycle)
+        fail("bench: in_last came before the START after the dropped points");
+      check_status({"START refused after the point overflow, ", phase}, 1, 0, 1, 0, data);
+    endtask
+
+    task busy_start_cases();
+      logic [31:0] data;
+      tile_c t;
+
+      t = uniform_tile("START with bit 0 clear", 400, 40, 8, 8);
+      t.prepare();
+      if (model_error)
+        clear_error();
+      out_hold_low = 1'b1;
+      start_tile(t);
+      fork
+        drive_ingest(t, 50, 4);
+        begin
+          while (beats_accepted < 100 && tile_active)
+            @(vif.core_cb);
+          start_bit0_clear("ingest");
+          while (in_last_cycle < 0 && tile_active)
+            @(vif.core_cb);
+          start_bit0_clear("build");
+          while (first_valid_cycle < 0 && tile_active)
+            @(vif.core_cb);
+          start_bit0_clear("search");
+          out_hold_low = 1'b0;
+        end
+      join
+      finish_tile(t);
+
+      // points first, so the refused START follows the dropped points
+      t = uniform_tile("START refused after overflow", 1030, 120, 4, 8);
+      t.order_beats(0);
+      t.prepare();
+      out_hold_low = 1'b1;
+      start_tile(t);
+      fork
+        drive_ingest(t, 50, 4);
+        begin
+          while (points_accepted < t.points.size() && tile_active)
+            @(vif.core_cb);
+          overflow_start("ingest");
+          while (first_valid_cycle < 0 && tile_active)
+            @(vif.core_cb);
+          overflow_start("search");
+          out_hold_low = 1'b0;
+        end
+      join
+      finish_tile(t);
+
+      // ERROR is still set from the refused STARTs
+      t = small_tile("START with ERROR set");
+      start_tile(t);
+      check_status("START with ERROR set", 1, 0, 0, 0, data);
+      drive_ingest(t, 0, 1);
+      check_status_running("ingest with ERROR set");
+      finish_tile(t);
+      clear_error();
+      check_status("ERROR cleared after the tile", 0, 1, 0, 0, data);
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: beats outside ingest
+    // ------------------------------------------------------------
+    // first beat of t offered on in_ until its ingest takes it
+    function void offer_first_beat(tile_c t);
+      vif.in_valid = 1'b1;
+      vif.in_data = t.beat_data(0);
+      vif.in_query = t.beat_query[0];
+      vif.in_last = (t.beat_query.size() == 1);
+    endfunction
+
+    task held_beat_after_power_on();
+      tile_c t;
+      t = small_tile("beat held from power-on");
+      offer_first_beat(t);
+      repeat (400) @(vif.core_cb);
+      start_tile(t);
+      drive_ingest(t, 0, 1);
+      finish_tile(t);
+    endtask
+
+    // The next tile's first beat is offered from the edge after the
+    // in_last transfer. The first held beat is a query, the second a query
+    // with in_last, the only beat of its tile.
+    task held_beat_chain();
+      tile_c t;
+      tile_c next;
+      tile_c last;
+
+      t = uniform_tile("beat held after in_last", 300, 30, 8, 8);
+      t.prepare();
+      next = uniform_tile("held query beat", 200, 20, 6, 8);
+      next.order_beats(1);
+      next.prepare();
+      last = new("held query beat with in_last", 0, 0, 0, 6, 5);
+      last.add_query(300, 200, 100);
+      last.order_beats(0);
+      last.prepare();
+
+      start_tile(t);
+      drive_ingest(t, 20, 3);
+      offer_first_beat(next);
+      finish_tile(t);
+      if (beats_accepted != t.beat_query.size())
+        fail($sformatf("%s: %0d beats taken, not %0d", t.name, beats_accepted, t.beat_query.size()));
+      start_tile(next);
+      drive_ingest(next, 0, 1);
+      offer_first_beat(last);
+      finish_tile(next);
+      start_tile(last);
+      drive_ingest(last, 0, 1);
+      finish_tile(last);
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: accesses at the tile end
+    // ------------------------------------------------------------
+    // configuration of the sweep tiles, written once for each sweep
+    int sweep_origin[3];
+    int sweep_shift = 7;
+    int sweep_k     = 4;
+
+    function tile_c sweep_tile(string name, int points, int queries);
+      tile_c t;
+      t = new(name, sweep_origin[0], sweep_origin[1], sweep_origin[2], sweep_shift, sweep_k);
+      repeat (points)
+        t.add_point(sweep_origin[0] + rand_range(0, 1023), sweep_origin[1] + rand_range(0, 1023),
+                    sweep_origin[2] + rand_range(0, 1023));
+      repeat (queries)
+        t.add_query(sweep_origin[0] + rand_range(0, 1023), sweep_origin[1] + rand_range(0, 1023),
+                    sweep_origin[2] + rand_range(0, 1023));
+      t.order_beats(0);
+      t.prepare();
+      return t;
+    endfunction
+
+    task new_sweep(int shift, int k);
+      tile_c t;
+      for (int axis = 0; axis < 3; axis++)
+        sweep_origin[axis] = rand_range(0, 60000);
+      sweep_shift = shift;
+      sweep_k = k;
+      t = sweep_tile("sweep configuration", 0, 0);
+      configure(t);
+    endtask
+
+    // START of a tile whose configuration is already written
+    task start_configured(tile_c t);
+      bit accepted;
+      note($sformatf("tile %s: %0d points, %0d queries", t.name, t.points.size(), t.queries.size()));
+      begin_tile(t);
+      write_start(accepted);
+      if (!accepted)
+        fail("bench: START issued while a tile is in progress");
+    endtask
+
+    task wait_ack_rise(output longint cycle);
+      int waited;
+      waited = 0;
+      do begin
+        @(vif.reg_cb);
+        waited++;
+      end while (vif.reg_cb.reg_ack !== 1'b1 && waited <= REG_TIMEOUT);
+      cycle = core_cycle;
+    endtask
+
+    // The flag is raised half a drive step after the edge, so out_ready is
+    // low at the next edge even when the monitor counts the record late.
+    task hold_last_record(tile_c t);
+      longint limit;
+      limit = core_cycle + 50000;
+      while (records_seen < t.k * t.kept_queries() - 1 && tile_active && core_cycle < limit) begin
+        @(vif.core_cb);
+        #(core_drive / 2.0);
+      end
+      out_hold_low = 1'b1;
+      while (vif.core_cb.out_valid !== 1'b1 && tile_active && core_cycle < limit)
+        @(vif.core_cb);
+      if (vif.core_cb.out_valid !== 1'b1) begin
+        fail($sformatf("%s: the last record never came, %0d records seen", t.name, records_seen));
+        end_run();
+      end
+    endtask
+
+    // STATUS read during or after a sweep tile
+    function void check_end_read(tile_c t, string where, logic [31:0] data, longint request);
+      string problem;
+      problem = "";
+      if ($isunknown(data) || data[31:5] != 0)
+        problem = " unused bits are not 0";
+      if (data[ST_BUSY] == data[ST_DONE])
+        problem = {problem, " BUSY and DONE are equal"};
+      if (data[ST_POINT_OVERFLOW] || data[ST_QUERY_OVERFLOW])
+        problem = {problem, " an overflow bit is set"};
+      if (model_error_known && data[ST_ERROR] != model_error)
+        problem = {problem, $sformatf(" ERROR is not %0d", model_error)};
+      if (queries_done == t.kept_queries() && request >= last_record_cycle + 16 && data[ST_BUSY])
+        problem = {problem, $sformatf(" BUSY is set although reg_req rose %0d cycles after the last record",
+                                      request - last_record_cycle)};
+      if (problem != "")
+        fail($sformatf("%s: %s: STATUS reads %h:%s", t.name, where, data, problem));
+    endfunction
+
+    // The last record of t is held on out_ and released `delay` clk_core
+    // cycles after a clk_reg edge. The access has its reg_req rise three
+    // clk_reg cycles after the same edge. busy_seen is set for a refused
+    // START or a first read with BUSY set. A START accepted here begins next.
+    task tile_end_meet(tile_c t, string kind, int delay, tile_c next, output bit busy_seen);
+      logic [31:0] data;
+      logic [31:0] expected;
+      longint      request;
+      longint      ack_cycle;
+      longint      limit;
+      bit          completed;
+      string       where;
+
+      if (kind == "START" || kind == "read") begin
+        if (model_error)
+          clear_error();
+      end else begin
+        reg_write(K_VALUE, 32'd0);
+      end
+      fork
+        drive_ingest(t, 0, 1);
+        hold_last_record(t);
+      join
+
+      @(vif.reg_cb);
+      fork
+        begin
+          repeat (2) @(vif.reg_cb);
+          if (kind == "START") begin
+            start_armed = 1'b1;
+            fork
+              reg_access(1'b1, START, 32'h1, data, completed);
+              wait_ack_rise(ack_cycle);
+            join
+            start_armed = 1'b0;
+            if (!completed)
+              fail("START write was not completed");
+          end else if (kind == "read") begin
+            reg_read(STATUS, data);
+          end else begin
+            reg_write(STATUS, (kind == "0x1D") ? 32'h1D : 32'h1F);
+          end
+          request = req_rise_core_cycle;
+        end
+        begin
+          repeat (delay) @(vif.core_cb);
+          #(core_drive / 2.0);
+          out_hold_low = 1'b0;
+        end
+      join
+      wait_records(t, 2000);
+      where = $sformatf("%s with reg_req %0d cycles after the last record", kind, request - last_record_cycle);
+
+      // START: taken, or refused with the tile ended
+      if (kind == "START") begin
+        reg_read(STATUS, data);
+        busy_seen = !data[ST_BUSY];
+        expected = busy_seen ? 32'h12 : {31'd0, 1'b1} | (32'(model_error) << ST_ERROR);
+        if (data !== expected)
+          fail($sformatf("%s: %s: STATUS reads %h, expected %h", t.name, where, data, expected));
+        if (busy_seen && request >= last_record_cycle + 16)
+          fail($sformatf("%s: %s: START refused", t.name, where));
+        if (busy_seen) begin
+          note($sformatf("%s: %s, refused", t.name, where));
+          ingest_open = 1'b0;
+          engine_busy = 1'b0;
+          tile_active = 1'b0;
+          model_error = 1'b1;
+        end else begin
+          note($sformatf("%s: %s, accepted", t.name, where));
+          note($sformatf("tile %s: %0d points, %0d queries", next.name, next.points.size(), next.queries.size()));
+          begin_tile(next);
+          while (vif.core_cb.in_ready !== 1'b1 && core_cycle <= ack_cycle + 300)
+            @(vif.core_cb);
+          if (vif.core_cb.in_ready !== 1'b1)
+            fail($sformatf("%s: in_ready is low 300 cycles after the START at the end of %s", next.name, t.name));
+        end
+        return;
+      end
+
+      // read or write: STATUS polled until BUSY falls
+      busy_seen = 1'b0;
+      if (kind == "read") begin
+        busy_seen = data[ST_BUSY];
+        check_end_read(t, where, data, request);
+      end else begin
+        data = 32'h1;
+      end
+      limit = core_cycle + 20000;
+      while (data[ST_BUSY] !== 1'b0 && core_cycle < limit) begin
+        reg_read(STATUS, data);
+        check_end_read(t, {"STATUS polled after the ", where}, data, req_rise_core_cycle);
+      end
+      if (data[ST_BUSY] !== 1'b0)
+        fail($sformatf("%s: BUSY is still set long after the last record", t.name));
+      note($sformatf("%s: %s, first STATUS read with BUSY %0d", t.name, where, busy_seen));
+      tile_active = 1'b0;
+      engine_busy = 1'b0;
+    endtask
+
+    // The last record is released one clk_core cycle later in each tile.
+    // The START sweep finds the delay from which START is refused, and
+    // the reads and writes are swept around it.
+    task tile_end_sweeps();
+      tile_c t;
+      tile_c next;
+      bit    refused;
+      int    edge_delay;
+      int    accepted_count;
+      int    refused_count;
+
+      new_sweep(7, 4);
+      edge_delay = -1;
+      accepted_count = 0;
+      refused_count = 0;
+      t = sweep_tile("START at the tile end 0", 24, 3);
+      start_configured(t);
+      for (int delay = 0; delay <= 40; delay++) begin
+        next = sweep_tile($sformatf("START at the tile end %0d", delay + 1), 24, 3);
+        tile_end_meet(t, "START", delay, next, refused);
+        if (refused) begin
+          refused_count++;
+          if (edge_delay < 0)
+            edge_delay = delay;
+          start_configured(next);
+        end else begin
+          accepted_count++;
+        end
+        t = next;
+      end
+      drive_ingest(t, 0, 1);
+      finish_tile(t);
+      note($sformatf("START at the tile end: %0d accepted, %0d refused, first refused at delay %0d",
+                     accepted_count, refused_count, edge_delay));
+      if (accepted_count == 0 || refused_count == 0)
+        fail("START at the tile end: the sweep did not see both outcomes");
+      if (edge_delay < 0)
+        edge_delay = 32;
+
+      for (int delay = edge_delay - 3; delay <= edge_delay + 3; delay++) begin
+        t = sweep_tile($sformatf("STATUS read at the tile end %0d", delay), 24, 3);
+        start_configured(t);
+        tile_end_meet(t, "read", delay, null, refused);
+      end
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = edge_delay - 2; delay <= edge_delay + 2; delay++) begin
+          t = sweep_tile($sformatf("STATUS write %s at the tile end %0d", pass ? "0x1F" : "0x1D", delay), 24, 3);
+          start_configured(t);
+          tile_end_meet(t, pass ? "0x1F" : "0x1D", delay, null, refused);
+        end
+      clear_error();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Requests that meet: accesses at the overflow edge
+    // ------------------------------------------------------------
+    bit overflow_seen = 1'b0;
+
+    // in_ beats first to first + count - 1, back to back
+    task drive_beats(tile_c t, int first, int count);
+      int beats;
+      longint limit;
+      beats = t.beat_query.size();
+      limit = core_cycle + 2 * CLEAR_CYCLES + count;
+      @(vif.core_cb);
+      #(core_drive);
+      for (int beat = first; beat < first + count; beat++) begin
+        vif.in_valid = 1'b1;
+        vif.in_data = t.beat_data(beat);
+        vif.in_query = t.beat_query[beat];
+        vif.in_last = (beat == beats - 1);
+        do begin
+          @(vif.core_cb);
+          #(core_drive);
+        end while (!in_transfer && tile_active && core_cycle < limit);
+        if (!in_transfer) begin
+          fail($sformatf("%s: beat %0d not taken by cycle %0d", t.name, beat, limit));
+          end_run();
+        end
+      end
+      vif.in_valid = 1'b0;
+      vif.in_data = {noise(), noise()};
+      vif.in_query = noise() % 2;
+      vif.in_last = noise() % 2;
+    endtask
+
+    function void check_overflow_read(tile_c t, string where, logic [31:0] data, int status_bit, longint dropped,
+                                      longint request);
+      string problem;
+      int    other;
+      problem = "";
+      other = (status_bit == ST_POINT_OVERFLOW) ? ST_QUERY_OVERFLOW : ST_POINT_OVERFLOW;
+      if ($isunknown(data) || data[31:5] != 0)
+        problem = " unused bits are not 0";
+      if (data[ST_BUSY] !== 1'b1 || data[ST_DONE] !== 1'b0)
+        problem = {problem, " BUSY or DONE changed during the ingest"};
+      if (data[other])
+        problem = {problem, " the other overflow bit is set"};
+      if (model_error_known && data[ST_ERROR] != model_error)
+        problem = {problem, $sformatf(" ERROR is not %0d", model_error)};
+      if (data[status_bit]) begin
+        if (dropped < 0)
+          problem = {problem, " the overflow bit is set before the first dropped beat"};
+        overflow_seen = 1'b1;
+      end else if (overflow_seen) begin
+        problem = {problem, " the overflow bit is clear again"};
+      end else if (dropped >= 0 && request >= dropped + 2) begin
+        problem = {problem, $sformatf(" the overflow bit is clear with reg_req %0d cycles after the first dropped beat",
+                                      request - dropped)};
+      end else if (in_last_cycle >= 0 && request > in_last_cycle) begin
+        problem = {problem, " the overflow bit is clear after the in_last transfer"};
+      end
+      if (problem != "")
+        fail($sformatf("%s: %s: STATUS reads %h:%s", t.name, where, data, problem));
+    endfunction
+
+    // The first dropped beat (beat `hold`) is offered `delay` clk_core
+    // cycles after a clk_reg edge. The access has its reg_req rise three
+    // clk_reg cycles after the same edge, and STATUS is then read back to
+    // back until a read that follows the in_last transfer.
+    task overflow_meet(tile_c t, int hold, int status_bit, string kind, int delay, output bit first_set);
+      logic [31:0] data;
+      longint      dropped;
+      longint      request;
+      string       where;
+
+      start_configured(t);
+      if (kind == "read") begin
+        if (model_error)
+          clear_error();
+      end else begin
+        reg_write(K_VALUE, 32'd0);
+      end
+      overflow_seen = 1'b0;
+      first_set = 1'b0;
+      dropped = -1;
+      request = -1;
+      drive_beats(t, 0, hold);
+
+      @(vif.reg_cb);
+      fork
+        begin
+          repeat (2) @(vif.reg_cb);
+          if (kind == "read") begin
+            reg_read(STATUS, data);
+            request = req_rise_core_cycle;
+            first_set = data[status_bit];
+            check_overflow_read(t, "read at the overflow edge", data, status_bit, dropped, request);
+          end else begin
+            reg_write(STATUS, (kind == "0x1D") ? 32'h1D : 32'h1F);
+            request = req_rise_core_cycle;
+          end
+          do begin
+            reg_read(STATUS, data);
+            check_overflow_read(t, {"STATUS polled after the ", kind}, data, status_bit, dropped, req_rise_core_cycle);
+          end while ((in_last_cycle < 0 || req_rise_core_cycle <= in_last_cycle) && tile_active);
+        end
+        begin
+          repeat (delay) @(vif.core_cb);
+          drive_beats(t, hold, t.beat_query.size() - hold);
+        end
+        while (dropped < 0 && tile_active) begin
+          @(vif.core_cb);
+          #(core_drive / 2.0);
+          if ((status_bit == ST_POINT_OVERFLOW) ? points_accepted > MAX_POINTS : queries_accepted > MAX_QUERIES)
+            dropped = core_cycle;
+        end
+      join
+      where = $sformatf("%s with reg_req %0d cycles after the first dropped beat", kind, request - dropped);
+      if (kind != "read")
+        note($sformatf("%s: %s", t.name, where));
+      else if (first_set)
+        note($sformatf("%s: %s, bit set", t.name, where));
+      else
+        note($sformatf("%s: %s, bit clear", t.name, where));
+      finish_tile(t);
+    endtask
+
+    // The first dropped beat is offered one clk_core cycle later in each
+    // tile. The read sweep finds the delay from which the read returns the
+    // bit clear, and the writes are swept around it.
+    task overflow_sweep(int status_bit);
+      tile_c t;
+      bit    first_set;
+      bit    point_side;
+      int    points;
+      int    queries;
+      int    hold;
+      int    first;
+      int    edge_delay;
+      string side;
+
+      point_side = (status_bit == ST_POINT_OVERFLOW);
+      side = point_side ? "point" : "query";
+      points = point_side ? MAX_POINTS + 2 : 160;
+      queries = point_side ? 2 : MAX_QUERIES + 2;
+      hold = point_side ? MAX_POINTS : points + MAX_QUERIES;
+      if (point_side)
+        new_sweep(7, 4);
+      else
+        new_sweep(9, 1);
+
+      // reads
+      first = 27;
+      edge_delay = -1;
+      for (int delay = first; delay <= first + 8; delay++) begin
+        t = sweep_tile($sformatf("%s overflow read %0d", side, delay), points, queries);
+        overflow_meet(t, hold, status_bit, "read", delay, first_set);
+        if (!first_set && edge_delay < 0)
+          edge_delay = delay;
+      end
+      note($sformatf("%s overflow: the read returns the bit clear from delay %0d", side, edge_delay));
+      if (edge_delay <= first)
+        fail($sformatf("%s overflow: the read sweep did not reach the edge", side));
+
+      // writes
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = edge_delay - 1; delay <= edge_delay + 1; delay++) begin
+          t = sweep_tile($sformatf("%s overflow write %s %0d", side, pass ? "0x1F" : "0x1D", delay), points, queries);
+          overflow_meet(t, hold, status_bit, pass ? "0x1F" : "0x1D", delay, first_set);
+        end
+      clear_error();
     endtask
 
     // ------------------------------------------------------------
