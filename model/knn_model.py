@@ -220,6 +220,34 @@ def lane_bound(query, home, d, origin, shift):
     return nearest * nearest
 
 
+# ---------------------------------------------------------------
+#  Heap timing
+# ---------------------------------------------------------------
+
+def tree_depth(entry):
+    depth = 0
+    while entry > 0:
+        entry = (entry - 1) // 2
+        depth += 1
+    return depth
+
+
+def heap_cycles(count, k):
+    """Cycles of one insert into a heap of count entries, take cycle included."""
+    if count < k:
+        return 1 if count <= 2 else 2 * tree_depth(count)
+    if k <= 2:
+        return 2 * k - 1
+    return 3 * tree_depth(k - 1) + 1
+
+
+def heap_stall(count, k):
+    """Cycles that the point stream stands still for one insert."""
+    if count < k:
+        return 1
+    return k if k < 3 else 3
+
+
 @dataclass
 class BatchWalk:
     queries: list                     # arrival indices, lane order
@@ -227,8 +255,10 @@ class BatchWalk:
     shells: list = field(default_factory=list)
     shell_visits: list = field(default_factory=list)
     ranges: list = field(default_factory=list)    # (shell, first addr, end addr)
+    offset_ranges: int = 0                        # ranges read, empty ones included
     visits: int = 0
     inserts: list = field(default_factory=lambda: [0] * LANES)
+    stall: int = 0
     exit_shell: int = 0
     heaps: list = field(default_factory=list)     # sorted keys of each lane
 
@@ -239,12 +269,15 @@ def walk_batch(tile, batch, memory, start):
     home = cell_of(first_query, tile.origin, tile.shift)
     walk = BatchWalk(queries=list(batch), home=home)
     heaps = [[] for _ in batch]
+    heap_free = [0] * len(batch)
+    stream_time = 0
 
     d = 0
     while True:
         walk.shells.append(d)
         visits = 0
         for first_x, last_x, y, z in shell_ranges(home, d):
+            walk.offset_ranges += 1
             first_address = start[cell_index((first_x, y, z))]
             end_address = start[cell_index((last_x, y, z)) + 1]
             if first_address == end_address:
@@ -255,16 +288,22 @@ def walk_batch(tile, batch, memory, start):
                 index = memory[address]
                 point = tile.points[index]
                 visits += 1
+                stream_time += 1
+                resume = stream_time
                 for lane, query_index in enumerate(batch):
                     key = (squared_distance(tile.queries[query_index], point), index)
                     heap = heaps[lane]
-                    if len(heap) < tile.k:
-                        bisect.insort(heap, key)
-                        walk.inserts[lane] += 1
-                    elif key < heap[-1]:
+                    if len(heap) == tile.k and key >= heap[-1]:
+                        continue
+                    take = max(heap_free[lane], stream_time)
+                    heap_free[lane] = take + heap_cycles(len(heap), tile.k)
+                    resume = max(resume, take + heap_stall(len(heap), tile.k))
+                    if len(heap) == tile.k:
                         heap.pop()
-                        bisect.insort(heap, key)
-                        walk.inserts[lane] += 1
+                    bisect.insort(heap, key)
+                    walk.inserts[lane] += 1
+                walk.stall += resume - stream_time
+                stream_time = resume
 
         walk.shell_visits.append(visits)
         walk.visits += visits
@@ -286,6 +325,31 @@ def walk_batch(tile, batch, memory, start):
 # ---------------------------------------------------------------
 #  Whole tile
 # ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+#  Cycle bound
+# ---------------------------------------------------------------
+
+BUILD_CYCLES = 1300
+BATCH_CYCLES = 56
+SHELL_CYCLES = 32
+QUERY_CYCLES = 4
+PARTITIONS = 4
+
+
+def batch_cycles(walk):
+    return (BATCH_CYCLES + walk.visits + walk.stall + 2 * walk.offset_ranges
+            + SHELL_CYCLES * len(walk.shells))
+
+
+def cycle_bound(tile, result):
+    """Cycles from the in_last handshake to the last record, out_ready high."""
+    times = [batch_cycles(walk) for walk in result.batches]
+    longest = max(times, default=0)
+    spread = (sum(times) - longest) // PARTITIONS + longest
+    return (BUILD_CYCLES + len(tile.points) + 2 * len(tile.queries) + spread
+            + (2 * tile.k + QUERY_CYCLES) * len(tile.queries))
+
 
 @dataclass
 class TileResult:
@@ -349,13 +413,15 @@ def summary(tile, result):
     lines.append(f"batches {len(result.batches)}  point visits {result.visits}  "
                  f"inserts {sum(sum(walk.inserts) for walk in result.batches)}")
     lines.append("")
-    lines.append("batch  home        lanes  exit  visits  inserts per lane   visits per shell")
+    lines.append(f"cycle bound from in_last to the last record {cycle_bound(tile, result)}")
+    lines.append("")
+    lines.append("batch  home        lanes  exit  visits  ranges  stall  inserts per lane   visits per shell")
     for number, walk in enumerate(result.batches):
         home = "({},{},{})".format(*walk.home)
         inserts = " ".join(f"{count:3d}" for count in walk.inserts)
         shells = " ".join(str(count) for count in walk.shell_visits)
         lines.append(f"{number:5d}  {home:<10}  {len(walk.queries):5d}  {walk.exit_shell:4d}  "
-                     f"{walk.visits:6d}  {inserts:<17}  {shells}")
+                     f"{walk.visits:6d}  {walk.offset_ranges:6d}  {walk.stall:5d}  {inserts:<17}  {shells}")
     return "\n".join(lines)
 
 

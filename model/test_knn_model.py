@@ -84,6 +84,42 @@ def test_hand_worked_visits():
     assert result.records[0] == (model.Record(0x55, 2, 36, 1), model.Record(0x55, 3, 36, 1))
 
 
+def test_hand_worked_cycle_bound():
+    # Same tile. Points 0 and 2 fill the heap, one stall cycle each, and
+    # point 3 replaces the root of a K = 2 heap, two stall cycles. Shell 0
+    # reads one range and shell 1 four, the row y = 0, z = 0 giving only
+    # x = 1. The batch then takes 56 + 3 + 4 + 2 * 5 + 32 * 2 = 137 cycles.
+    points = [(8, 8, 10), (40, 8, 8), (8, 8, 8), (20, 8, 8), (200, 200, 200)]
+    queries = [(14, 8, 8, 0x55)]
+    tile = model.Tile(points, queries, (0, 0, 0), 4, 2)
+    result = model.run_tile(tile)
+    walk = result.batches[0]
+    assert walk.stall == 4
+    assert walk.offset_ranges == 5
+    assert model.batch_cycles(walk) == 137
+    assert model.cycle_bound(tile, result) == 1300 + 5 + 2 + 137 + (2 * 2 + 4)
+
+
+def test_heap_timing():
+    # Stall and busy cycles of the partition's heap, take cycle included
+    assert [model.heap_stall(0, 16), model.heap_stall(15, 16)] == [1, 1]
+    assert [model.heap_stall(1, 1), model.heap_stall(2, 2), model.heap_stall(16, 16)] == [1, 2, 3]
+    assert [model.heap_cycles(count, 16) for count in (0, 1, 2)] == [1, 1, 1]
+    assert model.heap_cycles(15, 16) >= 7
+    assert model.heap_cycles(16, 16) >= 12
+    assert [model.heap_cycles(1, 1), model.heap_cycles(2, 2)] == [1, 3]
+
+
+def test_stall_of_single_lane_k1():
+    # With K = 1 every insert is done in its take cycle and stalls one
+    # cycle, so a batch of one query stalls once for each insert.
+    rng = random.Random(13)
+    for _ in range(20):
+        tile = model.random_tile(rng, points=rng.randint(1, 400), queries=1, k=1)
+        walk = model.run_tile(tile).batches[0]
+        assert walk.stall == walk.inserts[0]
+
+
 def test_shell_ranges_inner_rows():
     # Home (3,3,3), shell 1: the row y=3, z=3 gives cells 218 and 220 alone.
     ranges = model.shell_ranges((3, 3, 3), 1)
