@@ -115,6 +115,7 @@ package knn_bench_pkg;
     longint last_record_cycle  = -1;
     longint first_valid_cycle  = -1;
     int     records_seen       = 0;
+    bit     out_held           = 1'b0;
     int     queries_done       = 0;
     bit     query_done[MAX_QUERIES];
     int     open_query         = -1;
@@ -235,6 +236,8 @@ package knn_bench_pkg;
             first_valid_cycle = core_cycle;
           if (vif.core_cb.out_valid === 1'b1 && vif.out_ready === 1'b1)
             collect(vif.core_cb.out_data, vif.core_cb.out_last);
+          if (tile_active && in_last_cycle >= 0 && vif.out_ready !== 1'b1)
+            out_held = 1'b1;
         end
 
         if (!vif.rst_core_n && core_fall_edges == 2)
@@ -687,6 +690,7 @@ package knn_bench_pkg;
       points_accepted = 0;
       queries_accepted = 0;
       in_last_cycle = -1;
+      out_held = 1'b0;
       first_record_cycle = -1;
       last_record_cycle = -1;
       first_valid_cycle = -1;
@@ -777,6 +781,20 @@ package knn_bench_pkg;
       end
     endtask
 
+    // A tile whose records all met out_ready high must end within the
+    // bound of its walk
+    function void check_cycles(tile_c t);
+      longint cycles;
+      longint bound;
+      if (out_held || in_last_cycle < 0 || t.kept_queries() == 0)
+        return;
+      cycles = last_record_cycle - in_last_cycle;
+      bound = t.cycle_bound();
+      note($sformatf("%s: %0d cycles from in_last to the last record, bound %0d", t.name, cycles, bound));
+      if (cycles > bound)
+        fail($sformatf("%s: %0d cycles from in_last to the last record, above the bound of %0d", t.name, cycles, bound));
+    endfunction
+
     // STATUS once every record is out, then the engine is idle
     task finish_tile(tile_c t);
       logic [31:0] data;
@@ -792,6 +810,7 @@ package knn_bench_pkg;
       if (data[ST_BUSY] !== 1'b0)
         fail($sformatf("%s: BUSY is still set long after the last record", t.name));
       check_status({t.name, " end"}, 0, 1, t.points.size() > MAX_POINTS, t.queries.size() > MAX_QUERIES, data);
+      check_cycles(t);
       tile_active = 1'b0;
       engine_busy = 1'b0;
     endtask
@@ -1171,6 +1190,20 @@ package knn_bench_pkg;
 
       t = cluster_tile("K1", 600, 70, 1, 5);
       t.prepare();
+      run_tile(t);
+
+      // the hand-worked walk of the reference model's self-test
+      t = new("hand-worked walk", 0, 0, 0, 4, 2);
+      t.add_point(8, 8, 10);
+      t.add_point(40, 8, 8);
+      t.add_point(8, 8, 8);
+      t.add_point(20, 8, 8);
+      t.add_point(200, 200, 200);
+      t.add_query(14, 8, 8);
+      t.order_beats(0);
+      t.prepare();
+      if (t.cycle_bound() != 1452)
+        fail($sformatf("bench: cycle bound of the hand-worked walk is %0d, not 1452", t.cycle_bound()));
       run_tile(t);
     endtask
 

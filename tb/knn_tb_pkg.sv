@@ -15,6 +15,14 @@ package knn_tb_pkg;
   localparam int MAX_K       = 16;
   localparam int MAX_BATCHES = MAX_QUERIES / LANES;
 
+  // ------------------------------------------------------------
+  //  Cycle bound of a tile
+  // ------------------------------------------------------------
+  localparam int BUILD_CYCLES = 1300;
+  localparam int BATCH_CYCLES = 56;
+  localparam int SHELL_CYCLES = 32;
+  localparam int QUERY_CYCLES = 4;
+
   typedef longint unsigned key_t;
 
   typedef struct {
@@ -101,6 +109,8 @@ package knn_tb_pkg;
     int    batch_query[MAX_BATCHES][LANES];
     int    batch_lanes[MAX_BATCHES];
     int    batch_shells[MAX_BATCHES];
+    int    batch_ranges[MAX_BATCHES];
+    int    batch_stall[MAX_BATCHES];
     longint visits;
     longint insert_total;
     int    reach_count[CELLS];
@@ -291,6 +301,35 @@ package knn_tb_pkg;
       return bound;
     endfunction
 
+    // ----------------------------------------------------------
+    //  Heap timing
+    // ----------------------------------------------------------
+    // Cycles of one insert into a heap that holds count entries, take
+    // cycle included, and the cycles the point stream stands still for it
+    function int tree_depth(int entry);
+      int depth;
+      depth = 0;
+      while (entry > 0) begin
+        entry = (entry - 1) / 2;
+        depth++;
+      end
+      return depth;
+    endfunction
+
+    function int heap_cycles(int count);
+      if (count < k)
+        return (count <= 2) ? 1 : 2 * tree_depth(count);
+      if (k <= 2)
+        return 2 * k - 1;
+      return 3 * tree_depth(k - 1) + 1;
+    endfunction
+
+    function int heap_stall(int count);
+      if (count < k)
+        return 1;
+      return (k < 3) ? k : 3;
+    endfunction
+
     function void walk();
       int count[CELLS];
       int start[CELLS + 1];
@@ -349,14 +388,20 @@ package knn_tb_pkg;
         key_t heap[LANES][MAX_K];
         bit   reached[CELLS];
         bit   done;
+        int   stream_time;
+        int   heap_free[LANES];
 
         lanes = (nq - b * LANES < LANES) ? nq - b * LANES : LANES;
         batch_lanes[b] = lanes;
         batch_visits[b] = 0;
         batch_inserts[b] = 0;
+        batch_ranges[b] = 0;
+        batch_stall[b] = 0;
+        stream_time = 0;
         for (int lane = 0; lane < lanes; lane++) begin
           batch_query[b][lane] = sorted_query[b * LANES + lane];
           size[lane] = 0;
+          heap_free[lane] = 0;
         end
         hcell = cell_of(queries[batch_query[b][0]]);
         home[0] = hcell % 8;
@@ -396,6 +441,7 @@ package knn_tb_pkg;
                   ranges++;
                 end
               end
+              batch_ranges[b] += ranges;
               for (int r = 0; r < ranges; r++) begin
                 int low;
                 int high;
@@ -405,14 +451,22 @@ package knn_tb_pkg;
                   reached[c] = 1;
                 for (int address = start[low]; address < start[high + 1]; address++) begin
                   int p;
+                  int resume;
                   p = sorted_point[address];
                   batch_visits[b]++;
+                  stream_time++;
+                  resume = stream_time;
                   for (int lane = 0; lane < lanes; lane++) begin
                     key_t key;
                     int slot;
+                    int take;
                     key = make_key(distance2(queries[batch_query[b][lane]], points[p]), p);
                     if (size[lane] == k && key >= heap[lane][k - 1])
                       continue;
+                    take = (heap_free[lane] > stream_time) ? heap_free[lane] : stream_time;
+                    heap_free[lane] = take + heap_cycles(size[lane]);
+                    if (take + heap_stall(size[lane]) > resume)
+                      resume = take + heap_stall(size[lane]);
                     batch_inserts[b]++;
                     insert_count[cell_of(points[p])]++;
                     if (size[lane] < k)
@@ -424,6 +478,8 @@ package knn_tb_pkg;
                     end
                     heap[lane][slot] = key;
                   end
+                  batch_stall[b] += resume - stream_time;
+                  stream_time = resume;
                 end
               end
             end
@@ -464,6 +520,31 @@ package knn_tb_pkg;
           end
         end
       end
+    endfunction
+
+    // ----------------------------------------------------------
+    //  Cycle bound
+    // ----------------------------------------------------------
+    function longint batch_cycles(int b);
+      return BATCH_CYCLES + batch_visits[b] + batch_stall[b] + 2 * batch_ranges[b] +
+             SHELL_CYCLES * (batch_shells[b] + 1);
+    endfunction
+
+    // Cycles from the in_last handshake to the last record with out_ready
+    // high: the build, the batches spread over the partitions as a free
+    // partition takes the next one, and the records at one per two cycles
+    function longint cycle_bound();
+      longint total;
+      longint longest;
+      total = 0;
+      longest = 0;
+      for (int b = 0; b < batches; b++) begin
+        total += batch_cycles(b);
+        if (batch_cycles(b) > longest)
+          longest = batch_cycles(b);
+      end
+      return BUILD_CYCLES + kept_points() + 2 * kept_queries() + (total - longest) / PARTITIONS + longest +
+             (2 * k + QUERY_CYCLES) * kept_queries();
     endfunction
 
     function void prepare();
