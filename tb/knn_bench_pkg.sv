@@ -68,6 +68,10 @@ package knn_bench_pkg;
       $display("NOTE  at %0.3f ns, clk_core cycle %0d: %s", $realtime, core_cycle, message);
     endfunction
 
+    function void scenario(string name);
+      $display("SCENARIO %s, at clk_core cycle %0d", name, core_cycle);
+    endfunction
+
     // stream noise, kept apart from $urandom so tiles depend on the seed alone
     function int unsigned noise();
       noise_state ^= noise_state << 13;
@@ -1277,6 +1281,137 @@ package knn_bench_pkg;
       t.order_beats(2);
       t.prepare();
       run_tile(t);
+
+      short_walks();
+      exit_bound_tiles();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Short walks beside many points
+    // ------------------------------------------------------------
+    // Each tile has 64 queries with 64 points close by and 700 points
+    // that the right walk never reaches. A wrong home cell or a late exit
+    // scores the 700 in every batch, which the cycle bound of the tile
+    // then shows. Cells are 256 wide from 10,000 on every axis.
+    function tile_c short_walk_tile(string name, int query_low, int query_high, int near_low[3], int near_high[3],
+                                    int far_low[3], int far_high[3]);
+      tile_c t;
+      t = new(name, 10000, 10000, 10000, 8, 1);
+      repeat (64)
+        t.add_point(rand_range(near_low[0], near_high[0]), rand_range(near_low[1], near_high[1]),
+                    rand_range(near_low[2], near_high[2]));
+      repeat (700)
+        t.add_point(rand_range(far_low[0], far_high[0]), rand_range(far_low[1], far_high[1]),
+                    rand_range(far_low[2], far_high[2]));
+      repeat (64)
+        t.add_query(rand_range(query_low, query_high), rand_range(query_low, query_high),
+                    rand_range(query_low, query_high));
+      t.order_beats(2);
+      t.prepare();
+      return t;
+    endfunction
+
+    task run_short_walk(tile_c t, int last_shell, int most_visits);
+      for (int b = 0; b < t.batches; b++)
+        if (t.batch_shells[b] > last_shell || t.batch_visits[b] > most_visits)
+          fail($sformatf("bench: batch %0d of %s walks %0d shells over %0d points", b, t.name, t.batch_shells[b] + 1,
+                         t.batch_visits[b]));
+      scenario(t.name);
+      run_tile(t);
+    endtask
+
+    task short_walks();
+      tile_c t;
+      int    near_low[3];
+      int    near_high[3];
+      int    far_low[3];
+      int    far_high[3];
+
+      // queries and their neighbours below the origin, clamped into
+      // cell (0,0,0), the 700 in cell (7,7,7)
+      near_low = '{9700, 9700, 9700};
+      near_high = '{9900, 9900, 9900};
+      far_low = '{11800, 11800, 11800};
+      far_high = '{12000, 12000, 12000};
+      t = short_walk_tile("short walks below the origin", 9750, 9850, near_low, near_high, far_low, far_high);
+      run_short_walk(t, 0, 64);
+
+      // home cell (5,5,5), the 700 in cell (7,7,7)
+      near_low = '{11344, 11344, 11344};
+      near_high = '{11472, 11472, 11472};
+      t = short_walk_tile("short walks from cell 555", 11376, 11440, near_low, near_high, far_low, far_high);
+      run_short_walk(t, 0, 64);
+
+      // Home cell (3,3,3) holds no point and its neighbours lie just
+      // across the face towards (4,3,3), so every batch exits after
+      // shell 1 and only by the bound of shell 1. The 700 lie in cell
+      // (1,3,3) of shell 2.
+      near_low = '{11040, 10880, 10880};
+      near_high = '{11072, 10912, 10912};
+      far_low = '{10300, 10800, 10800};
+      far_high = '{10450, 11000, 11000};
+      t = short_walk_tile("exit after shell 1", 10880, 10912, near_low, near_high, far_low, far_high);
+      run_short_walk(t, 1, 64);
+
+      // Queries of cells (3,3,0), (3,3,2), (3,3,4) and (3,3,6) arrive in
+      // turn, each cell with 16 points close by. Sorted by cell, every
+      // batch holds four queries of one cell. Sorted by arrival, a batch
+      // would span planes 0 to 6 and walk into cell (7,7,3) with the 700.
+      t = new("queries of four planes in turn", 10000, 10000, 10000, 8, 1);
+      for (int plane = 0; plane < 4; plane++)
+        repeat (16)
+          t.add_point(rand_range(10832, 10960), rand_range(10832, 10960), rand_range(10064, 10192) + 512 * plane);
+      repeat (700)
+        t.add_point(rand_range(11800, 12000), rand_range(11800, 12000), rand_range(10800, 11000));
+      for (int q = 0; q < 64; q++)
+        t.add_query(rand_range(10864, 10928), rand_range(10864, 10928), rand_range(10096, 10160) + 512 * (q % 4));
+      t.order_beats(1);
+      t.prepare();
+      run_short_walk(t, 0, 16);
+    endtask
+
+    // ------------------------------------------------------------
+    //  Exit bounds taken from the nearest face
+    // ------------------------------------------------------------
+    // In each tile one query finds a point inside the cube that lies
+    // between its bound and the bound of the second nearest face, and
+    // the true nearest point just across the nearest face. A bound from
+    // any other face ends the walk one shell early.
+    task run_exit_tile(tile_c t, int exit_shell);
+      t.order_beats(1);
+      t.prepare();
+      for (int b = 0; b < t.batches; b++)
+        if (t.batch_shells[b] != exit_shell)
+          fail($sformatf("bench: batch %0d of %s exits after shell %0d", b, t.name, t.batch_shells[b]));
+      scenario(t.name);
+      run_tile(t);
+    endtask
+
+    task exit_bound_tiles();
+      tile_c t;
+
+      // One query in cell (3,3,3) of cells 4 wide, 5 from x high and 7
+      // from x low at shell 1. The point of shell 1 lies at 30 against a
+      // bound of 25, and shell 2 holds one at 25.
+      t = new("exit bound from x high", 100, 100, 100, 2, 1);
+      t.add_point(110, 116, 115);
+      t.add_point(120, 114, 114);
+      t.add_query(115, 114, 114);
+      run_exit_tile(t, 2);
+
+      // Four queries in cell (3,3,3) of cells 256 wide. The last of them
+      // in cell order lies 10 above z low with a point inside at 400 and
+      // one across the face at 121. The first three sit on points of
+      // their own, far from the others.
+      t = new("exit bound from z low in lane 3", 10000, 10000, 10000, 8, 1);
+      for (int q = 0; q < 3; q++) begin
+        t.add_query(10880 + 16 * q, 10896, 10896);
+        t.add_point(10880 + 16 * q, 10896, 10896);
+      end
+      t.add_query(10896, 10896, 10778);
+      t.add_point(10916, 10896, 10778);
+      t.add_point(10896, 10896, 10767);
+      run_exit_tile(t, 1);
     endtask
 
     // ------------------------------------------------------------
