@@ -979,18 +979,26 @@ package knn_bench_pkg;
     // ------------------------------------------------------------
     //  Test: workload
     // ------------------------------------------------------------
-    // The figure tiles hold 256 queries and 256 points near the far
-    // corner of cell (0,0,0). Each query lies 1 from a face of the cell,
-    // so no batch can exit after shell 0, and all exit after shell 1.
-    // Cell (1,1,1) is then scored by every batch and cell (7,7,7) by
-    // none. K is 1, so heap inserts and drains add almost nothing to
-    // the time of the tile.
+    // The figure tiles hold 16 queries, four batches, so that each
+    // partition walks one batch and the tile ends with the slowest of
+    // four equal walks. The 256 points near the far corner of cell
+    // (0,0,0) are scored first. Each query lies 1 from a face of the
+    // cell, so no batch can exit after shell 0, and all exit after shell
+    // 1. Cell (1,1,1) is then scored by every batch and cell (7,7,7) by
+    // none. K is 1, and the points of cell (1,1,1) lie farther than any
+    // of cell (0,0,0), so they cause no insert. Cell (1,1,1) holds 64
+    // points in every tile, which keeps shell 1 longer than the bound of
+    // its exit check takes. The M points are then added in either cell.
+    localparam int FIGURE_POINTS = 704;
+
     function tile_c figure_base();
       tile_c t;
       t = new("figure base", 0, 0, 0, 10, 1);
       repeat (256)
         t.add_point(rand_range(900, 1023), rand_range(900, 1023), rand_range(900, 1023));
-      for (int q = 0; q < 256; q++) begin
+      repeat (64)
+        t.add_point(rand_range(1900, 2040), rand_range(1900, 2040), rand_range(1900, 2040));
+      for (int q = 0; q < 4 * PARTITIONS; q++) begin
         int near[3];
         for (int axis = 0; axis < 3; axis++)
           near[axis] = rand_range(960, 1017);
@@ -1006,7 +1014,7 @@ package knn_bench_pkg;
       t.queries.delete();
       t.points = base.points;
       if (target != 0)
-        repeat (768) begin
+        repeat (FIGURE_POINTS) begin
           if (target == 1)
             t.add_point(rand_range(7200, 8000), rand_range(7200, 8000), rand_range(7200, 8000));
           else
@@ -1051,33 +1059,38 @@ package knn_bench_pkg;
 
       base = figure_base();
       plain = figure_tile(base, "figure base only", 0);
-      unreached = figure_tile(base, "figure 768 unreached", 1);
-      streamed = figure_tile(base, "figure 768 scored", 2);
+      unreached = figure_tile(base, "figure M unreached", 1);
+      streamed = figure_tile(base, "figure M scored", 2);
 
       far_cell = cell_index(7, 7, 7);
       near_cell = cell_index(1, 1, 1);
       if (unreached.reach_count[far_cell] != 0 || plain.visits != unreached.visits)
         fail("bench: the extra points of the build figure are reached by a walk");
-      if (streamed.reach_count[near_cell] != streamed.batches || streamed.insert_count[near_cell] != 0)
+      if (streamed.batches != PARTITIONS || streamed.reach_count[near_cell] != streamed.batches ||
+          streamed.insert_count[near_cell] != 0 || streamed.insert_total != unreached.insert_total)
         fail($sformatf("bench: cell (1,1,1) is reached by %0d of %0d batches with %0d inserts",
                        streamed.reach_count[near_cell], streamed.batches, streamed.insert_count[near_cell]));
       added_visits = streamed.visits - unreached.visits;
 
+      scenario("throughput figures");
       measure_tile(plain, plain_first, plain_last);
       measure_tile(unreached, unreached_first, unreached_last);
       measure_tile(streamed, streamed_first, streamed_last);
 
-      build_figure = 768.0 / real'((unreached_first - plain_first > 0) ? unreached_first - plain_first : 1);
+      // Each partition streams its batch's M added points, so the tile
+      // ends M cycles later at one point per cycle.
+      build_figure = real'(FIGURE_POINTS) /
+                     real'((unreached_first - plain_first > 0) ? unreached_first - plain_first : 1);
       stream_figure = real'(added_visits) /
-                      (4.0 * real'((streamed_last - unreached_last > 0) ? streamed_last - unreached_last : 1));
+                      (real'(PARTITIONS) * real'((streamed_last - unreached_last > 0) ? streamed_last - unreached_last : 1));
       $display("FIGURE build_points_per_cycle %0.4f", build_figure);
       $display("FIGURE stream_points_per_cycle %0.4f", stream_figure);
-      note($sformatf("build: 768 points over %0d cycles; stream: %0d point visits over 4 x %0d cycles",
-                     unreached_first - plain_first, added_visits, streamed_last - unreached_last));
-      if (build_figure < 0.98)
-        fail($sformatf("build throughput %0.4f points per cycle is below 0.98", build_figure));
-      if (stream_figure < 0.98)
-        fail($sformatf("stream throughput %0.4f points per cycle is below 0.98", stream_figure));
+      note($sformatf("build: %0d points over %0d cycles; stream: %0d point visits over %0d x %0d cycles",
+                     FIGURE_POINTS, unreached_first - plain_first, added_visits, PARTITIONS, streamed_last - unreached_last));
+      if (build_figure < 0.98 || build_figure > 1.0)
+        fail($sformatf("build throughput %0.4f points per cycle lies outside 0.98 to 1.0", build_figure));
+      if (stream_figure < 0.98 || stream_figure > 1.0)
+        fail($sformatf("stream throughput %0.4f points per cycle lies outside 0.98 to 1.0", stream_figure));
 
       t = cluster_tile("stream 2", 1024, 256, 12, 8);
       t.prepare();
