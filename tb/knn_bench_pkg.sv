@@ -869,6 +869,21 @@ package knn_bench_pkg;
       #3.1;
       vif.rst_core_n = 1'b1;
       vif.rst_reg_n = 1'b1;
+      power_on_end();
+    endtask
+
+    // Power-on through the synchronizers, with both pins low from time 0
+    // for exactly their minimum lengths. Until the second edge of each
+    // clock the logic runs on whatever state it powered up in.
+    task power_on_functional();
+      fork
+        #(4.0 * period_ns) vif.rst_core_n = 1'b1;
+        #(2.0 * REG_PERIOD) vif.rst_reg_n = 1'b1;
+      join
+      power_on_end();
+    endtask
+
+    task power_on_end();
       wait_reg_reset_over();
       wait_core_reset_over();
       repeat (CLEAR_CYCLES + 8) @(vif.core_cb);
@@ -1885,7 +1900,15 @@ package knn_bench_pkg;
       int cycles;
       tile_c t;
 
+      // this run powered up through the synchronizers
+      scenario("power-on through the reset synchronizers, both resets at their minimum lengths from time 0");
+      check_config("power-on");
+      check_status("power-on", 0, 0, 0, 0, data);
+      t = small_tile("tile after power-on");
+      run_tile(t);
+
       // clk_core alone, 4 cycles, during ingest
+      scenario("rst_core_n alone at its minimum length during ingest");
       t = uniform_tile("minimum clk_core reset", 300, 40, 8, 8);
       t.prepare();
       start_tile(t);
@@ -2087,7 +2110,10 @@ package knn_bench_pkg;
         watchdog();
         error_watch();
       join_none
-      power_on_reset();
+      if (vif.test_mode)
+        power_on_reset();
+      else
+        power_on_functional();
 
       case (test_name)
         "basic":        test_basic();

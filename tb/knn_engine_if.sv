@@ -24,7 +24,10 @@ interface knn_engine_if;
   logic [31:0] reg_wdata  = '0;
   logic [31:0] reg_rdata;
   logic        scan_en    = 1'b0;
-  logic        test_mode  = 1'b1;
+
+  // The reset_min run powers up through the reset synchronizers, with
+  // test_mode low from time 0. The other runs start with the bypass on.
+  logic        test_mode  = !$test$plusargs("test=reset_min");
   logic [39:0] scan_in    = '0;
   logic [39:0] scan_out;
 

@@ -60,6 +60,17 @@ module knn_engine_tb;
     end
   end
 
+  // The design's assertions wait until both synchronized resets have
+  // reached the logic, which holds random state before that in gate-level
+  // runs. Four clk_reg edges after both pins are high, both domains are
+  // out of reset.
+  initial begin
+    $assertoff;
+    wait (bus.rst_core_n === 1'b1 && bus.rst_reg_n === 1'b1);
+    repeat (5) @(posedge bus.clk_reg);
+    $asserton;
+  end
+
   initial begin
     engine_bench bench;
     bench = new(bus);
