@@ -31,6 +31,7 @@ package knn_bench_pkg;
   localparam real    REG_PERIOD   = 10.0;
   localparam real    REG_DRIVE    = 1.3;
   localparam int     REG_TIMEOUT  = 400;
+  localparam int     ACK_EDGES    = 8;
   localparam int     CLEAR_CYCLES = 128;
   localparam real    WATCHDOG_NS  = 4.0e6;
   localparam int     ERROR_LIMIT  = 100;
@@ -151,6 +152,7 @@ package knn_bench_pkg;
     int     req_count          = 0;
     longint last_access_reg_cycles = 0;
     longint last_access_core_cycles = 0;
+    int     last_ack_rise      = 0;
 
     // ------------------------------------------------------------
     //  Core reset effect on the expected state
@@ -467,30 +469,37 @@ package knn_bench_pkg;
     //  Register master
     // ------------------------------------------------------------
     // completed is 0 when rst_reg_n cut the access off before reg_ack
+    // With at_release set, the request rises as soon as rst_reg_n is high,
+    // while the synchronized reset may still be asserted.
     task reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit completed);
+                              output logic [31:0] rdata, output bit completed, input bit at_release = 1'b0);
       int waited;
+      int resets;
       completed = 1'b0;
       rdata = 'x;
       while (reg_lock)
         @(vif.reg_cb);
       reg_lock = 1'b1;
 
-      waited = 0;
-      while (!vif.rst_reg_n || reg_reset_acted || vif.reg_cb.reg_ack !== 1'b0) begin
+      if (at_release) begin
+        wait (vif.rst_reg_n === 1'b1);
+      end else begin
+        waited = 0;
+        while (!vif.rst_reg_n || reg_reset_acted || vif.reg_cb.reg_ack !== 1'b0) begin
+          @(vif.reg_cb);
+          if (++waited > REG_TIMEOUT) begin
+            fail("the register port never became free");
+            reg_lock = 1'b0;
+            return;
+          end
+        end
+
         @(vif.reg_cb);
-        if (++waited > REG_TIMEOUT) begin
-          fail("the register port never became free");
+        #(REG_DRIVE);
+        if (!vif.rst_reg_n) begin
           reg_lock = 1'b0;
           return;
         end
-      end
-
-      @(vif.reg_cb);
-      #(REG_DRIVE);
-      if (!vif.rst_reg_n) begin
-        reg_lock = 1'b0;
-        return;
       end
       vif.reg_we = we;
       vif.reg_addr = addr;
@@ -505,6 +514,7 @@ package knn_bench_pkg;
       req_rise_reg_cycle = reg_cycle;
       req_rise_core_cycle = core_cycle;
       req_count++;
+      resets = core_resets + reg_resets;
 
       waited = 0;
       forever begin
@@ -526,6 +536,10 @@ package knn_bench_pkg;
         end
       end
       completed = 1'b1;
+      last_ack_rise = waited + 1;
+      if (!at_release && resets == core_resets + reg_resets && !core_reset_acted && waited + 1 > ACK_EDGES)
+        fail($sformatf("reg_ack of the %s of address %h rose %0d clk_reg cycles after the request", we ? "write" : "read",
+                       addr, waited));
 
       #(REG_DRIVE);
       vif.reg_req = 1'b0;
@@ -542,6 +556,8 @@ package knn_bench_pkg;
           break;
         end
       end
+      if (vif.rst_reg_n && resets == core_resets + reg_resets && !core_reset_acted && waited + 1 > ACK_EDGES)
+        fail($sformatf("reg_ack fell %0d clk_reg cycles after the request", waited));
       last_access_reg_cycles = reg_cycle - req_rise_reg_cycle;
       last_access_core_cycles = core_cycle - req_rise_core_cycle;
       reg_lock = 1'b0;
@@ -1654,6 +1670,8 @@ package knn_bench_pkg;
 
     task core_reset_during(string phase, int amount, real fraction, bit at_release);
       tile_c t;
+      scenario($sformatf("rst_core_n alone during %s, %0.2f of a cycle after the edge%s", phase, fraction,
+                         at_release ? ", access in the first clk_reg cycle after the pin rises" : ""));
       t = uniform_tile({"reset in ", phase}, 300, 48, 10, 8);
       t.prepare();
       out_hold_low = (phase == "search" || phase == "collect");
@@ -1700,6 +1718,7 @@ package knn_bench_pkg;
       bit completed;
       tile_c t;
 
+      scenario("register write, read and START pending across rst_core_n");
       reg_write(ORIGIN_X, 32'h1111);
       fork
         core_reset_pulse(0.3, 24);
@@ -1756,6 +1775,47 @@ package knn_bench_pkg;
       finish_tile(t);
     endtask
 
+    // rst_core_n in each cycle around the start of the build, and START
+    // for a tile of the reset configuration written in the first clk_reg
+    // cycle after the pin rises, so that its build follows the reset
+    // closely
+    task core_reset_at_build_start();
+      for (int offset = 0; offset < 10; offset++) begin
+        tile_c t;
+        tile_c next;
+        bit    accepted;
+        scenario($sformatf("rst_core_n %0d cycles after in_last, START in the first clk_reg cycle after the pin rises",
+                           offset));
+        t = uniform_tile($sformatf("reset %0d cycles after in_last", offset), 150, 20, 4, 8);
+        t.prepare();
+        start_tile(t);
+        fork
+          drive_ingest(t, 0, 1);
+          begin
+            while (in_last_cycle < 0)
+              @(vif.core_cb);
+            repeat (offset) @(vif.core_cb);
+            core_reset_pulse(0.3, 4);
+          end
+        join
+
+        next = new($sformatf("START after the reset %0d cycles after in_last", offset), 0, 0, 0, 0, 16);
+        repeat (60)
+          next.add_point(rand_range(0, 12), rand_range(0, 12), rand_range(0, 12));
+        repeat (10)
+          next.add_query(rand_range(0, 12), rand_range(0, 12), rand_range(0, 12));
+        next.order_beats(2);
+        next.prepare();
+        begin_tile(next);
+        write_start(accepted);
+        wait_core_reset_over();
+        model_error = 1'b0;
+        model_error_known = 1'b1;
+        drive_ingest(next, 0, 1);
+        finish_tile(next);
+      end
+    endtask
+
     task test_reset_core();
       tile_c t;
       real   fractions[4];
@@ -1772,7 +1832,9 @@ package knn_bench_pkg;
       core_reset_during("collect", 130, 0.45, 1);
       core_reset_during("collect", 203, 0.15, 0);
       pending_across_core_reset();
+      core_reset_at_build_start();
 
+      scenario("full tile after the resets");
       t = uniform_tile("full tile after resets", 1024, 256, 16, 10);
       t.prepare();
       run_tile(t, 5, 2);
@@ -1835,6 +1897,40 @@ package knn_bench_pkg;
       end
     endtask
 
+    // rst_reg_n at its minimum length, then a write and a read whose
+    // request rises with the pin. The clk_reg half leaves its reset four
+    // edges later and must then take the request as a new access.
+    task access_after_reg_reset();
+      logic [31:0] data;
+      bit completed;
+      scenario("access in the first clk_reg cycle after rst_reg_n");
+      for (int pass = 0; pass < 2; pass++) begin
+        int    value;
+        string kind;
+        value = (model_origin[1] + 16'h0F0F) & 16'hFFFF;
+        fork
+          reg_reset_pulse(0.4, 2);
+          begin
+            wait (vif.rst_reg_n === 1'b0);
+            reg_access(pass == 0, pass ? K_VALUE : ORIGIN_Y, 32'(value), data, completed, 1'b1);
+          end
+        join
+        kind = pass ? "read" : "write";
+        note($sformatf("%s in the first clk_reg cycle after rst_reg_n: reg_ack seen at clk_reg edge %0d after the request",
+                       kind, last_ack_rise));
+        if (!completed)
+          fail($sformatf("%s in the first clk_reg cycle after rst_reg_n was not acknowledged", kind));
+        else if (last_ack_rise > 4 + ACK_EDGES)
+          fail($sformatf("%s in the first clk_reg cycle after rst_reg_n: reg_ack seen at clk_reg edge %0d after the request",
+                         kind, last_ack_rise));
+        if (pass == 0)
+          model_origin[1] = value;
+        else if (data !== 32'(model_k))
+          fail($sformatf("read in the first clk_reg cycle after rst_reg_n gives K = %h, not %h", data, model_k));
+        check_config($sformatf("%s in the first clk_reg cycle after rst_reg_n", kind));
+      end
+    endtask
+
     task test_reset_reg();
       logic [31:0] data;
       bit completed;
@@ -1847,6 +1943,7 @@ package knn_bench_pkg;
       note($sformatf("a register write takes %0d clk_reg cycles", cycles - 1));
 
       // writes and reads cut off while a tile runs
+      scenario("rst_reg_n alone in each clk_reg cycle of a register write and read during a tile");
       t = cluster_tile("tile across clk_reg resets", 1024, 256, 16, 6);
       t.prepare();
       out_ready_percent = 30;
@@ -1859,12 +1956,14 @@ package knn_bench_pkg;
           reg_reset_pulse(0.55, 2);
           wait_reg_reset_over();
           check_config("clk_reg reset between accesses");
+          access_after_reg_reset();
         end
       join
       finish_tile(t);
       out_ready_percent = 100;
 
       // START cut off in each cycle
+      scenario("rst_reg_n alone in each clk_reg cycle of a START write");
       for (int cycle = 0; cycle <= cycles; cycle++) begin
         t = small_tile($sformatf("START cut off in clk_reg cycle %0d", cycle));
         configure(t);
@@ -1894,6 +1993,51 @@ package knn_bench_pkg;
     // ------------------------------------------------------------
     //  Test: reset_min
     // ------------------------------------------------------------
+    // rst_reg_n at its minimum length in each clk_core cycle of one
+    // register write and read, since the clk_core half of the handshake
+    // sees it on its own clock
+    task reg_reset_in_core_cycles(int cycles);
+      logic [31:0] data;
+      bit completed;
+      scenario("rst_reg_n at its minimum length in each clk_core cycle of a register write and read");
+      for (int cycle = 0; cycle <= cycles; cycle++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          int old_value;
+          int new_value;
+          int start_count;
+          old_value = model_origin[2];
+          new_value = (old_value + 16'h0357 + cycle) & 16'hFFFF;
+          start_count = req_count;
+          fork
+            reg_access(pass == 0, pass ? CELL_SHIFT : ORIGIN_Z, 32'(new_value), data, completed);
+            begin
+              wait (req_count != start_count);
+              repeat (cycle) @(vif.core_cb);
+              #(0.3 * period_ns);
+              vif.rst_reg_n = 1'b0;
+              #(2.0 * REG_PERIOD);
+              vif.rst_reg_n = 1'b1;
+            end
+          join
+          wait_reg_reset_over();
+          if (pass == 0) begin
+            reg_read(ORIGIN_Z, data);
+            if (data !== 32'(old_value) && data !== 32'(new_value))
+              fail($sformatf("write with rst_reg_n in clk_core cycle %0d leaves ORIGIN_Z = %h, neither %h nor %h",
+                             cycle, data, old_value, new_value));
+            if (completed && data !== 32'(new_value))
+              fail($sformatf("acknowledged write with rst_reg_n in clk_core cycle %0d was not performed", cycle));
+            model_origin[2] = int'(data);
+          end else if (completed && data !== 32'(model_shift)) begin
+            fail($sformatf("acknowledged read with rst_reg_n in clk_core cycle %0d gives CELL_SHIFT = %h, not %h",
+                           cycle, data, model_shift));
+          end
+        end
+      end
+      check_config("after rst_reg_n in each clk_core cycle of a register access");
+      check_status("after the clk_reg resets", 0, -1, -1, -1, data);
+    endtask
+
     task test_reset_min();
       logic [31:0] data;
       bit completed;
@@ -1923,6 +2067,7 @@ package knn_bench_pkg;
       after_core_reset("minimum clk_core reset", 1);
 
       // clk_reg alone, 2 cycles, while a tile searches
+      scenario("rst_reg_n alone at its minimum length during a search");
       t = uniform_tile("minimum clk_reg reset", 500, 64, 12, 8);
       t.prepare();
       start_tile(t);
@@ -1939,6 +2084,7 @@ package knn_bench_pkg;
       finish_tile(t);
 
       // both together
+      scenario("both resets at their minimum lengths together during ingest");
       t = uniform_tile("minimum resets together", 400, 40, 16, 8);
       t.prepare();
       start_tile(t);
@@ -1957,6 +2103,7 @@ package knn_bench_pkg;
       after_core_reset("minimum resets together", 0);
 
       // rst_core_n in each clk_core cycle of one register transfer
+      scenario("rst_core_n at its minimum length in each clk_core cycle of a register write and read");
       reg_write(ORIGIN_Z, 32'h0077);
       cycles = int'(last_access_core_cycles) + 1;
       note($sformatf("a register write takes %0d clk_core cycles", cycles - 1));
@@ -1997,6 +2144,9 @@ package knn_bench_pkg;
       end
       check_status("after the clk_core resets", 0, -1, -1, -1, data);
 
+      reg_reset_in_core_cycles(cycles);
+
+      scenario("full tile after the minimum resets");
       t = uniform_tile("full tile after minimum resets", 1024, 256, 16, 9);
       t.prepare();
       run_tile(t, 10, 2);
