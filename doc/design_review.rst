@@ -54,7 +54,8 @@ specification (Spec) and of the Interface Specification (Interface).
      - Both figures are timed from the ``in_last`` handshake, over tile
        pairs that differ only where the figure needs, with visits from the
        model (Spec 11.3).
-     - ``test=workload``
+     - ``test=workload``, throughput figures, with one batch on each
+       partition
    * - DR-05
      - A START for the next tile while the partitions still search
        changes K and the shift under their remaining batches. A clk_reg
@@ -74,8 +75,11 @@ specification (Spec) and of the Interface Specification (Interface).
        (Spec 8.3). Since R2-01 the logic sees the reset at the second
        edge, and beats taken before it belong to the cleared tile
        (Interface 9.1).
-     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min``,
-       four-state reset simulation
+     - ``test=reset_core``, rst_core_n alone during each phase of a tile;
+       ``test=reset_reg``, rst_reg_n alone during a tile;
+       ``test=reset_min``, power-on through the reset synchronizers, at
+       gate level from random starts (Spec 11.8); four-state reset
+       simulation
    * - DR-07
      - A clk_core reset in the middle of a register read clears the core
        side of the handshake, so the master sees an acknowledge with data
@@ -84,7 +88,9 @@ specification (Spec) and of the Interface Specification (Interface).
      - The core half of the handshake is reset from ``rst_reg_n``. A
        pending access is held and performed once after the release
        (Spec 6, 8.3; Interface 9.4).
-     - ``test=reset_core``
+     - ``test=reset_core``, register write, read and START pending
+       across rst_core_n; ``test=reset_min``, rst_core_n at its minimum
+       length in each clk_core cycle of a register write and read
    * - DR-08
      - After a clk_core reset in mid-ingest the next tile's counts add to
        the old ones, the prefix sum passes 1,024 and the scatter overwrites
@@ -92,7 +98,9 @@ specification (Spec) and of the Interface Specification (Interface).
      - Serious
      - The counts memory is cleared after every reset and before each
        tile, with ``in_ready`` low meanwhile (Spec 2.1, 6).
-     - ``test=reset_core``, a reset in mid-ingest followed by a full tile
+     - ``test=reset_core``, a reset in mid-ingest followed by a full tile,
+       and a reset in each of the ten cycles after ``in_last`` followed
+       by START in the first clk_reg cycle after the pin rises
    * - DR-09
      - At about 1.8 W/mm2 (2.4 W/mm2 over the point SRAMs) with feeds at a
        50 um bump pitch, the engine grid drops 2.5 to 3%, above its former
@@ -115,7 +123,8 @@ specification (Spec) and of the Interface Specification (Interface).
        other, which makes the offset-read-to-accept depth ten cycles.
      - Minor
      - Both words are read during the shell-end wait (Spec 10.4).
-     - Assertion of the offset-read-to-accept depth
+     - Assertion of the offset-read-to-accept depth, cycle bound of every
+       tile (Spec 11.7)
    * - DR-12
      - The drain labels a finished batch's records with the query tags of
        the batch loaded after it.
@@ -155,7 +164,7 @@ specification (Spec) and of the Interface Specification (Interface).
        twenty.
      - Minor
      - The bound is 0.98 in the engine's limits (Spec 11.3).
-     - ``test=workload``
+     - ``test=workload``, both figures between 0.98 and 1.0
    * - DR-18
      - The cell limits of 54,000 and 36,000 were read as relaxing the size
        estimates.
@@ -190,7 +199,10 @@ A second review of the fixed specification raised the two cases below.
      - The asynchronous-assert stages of ``reset_sync`` are followed by
        two plain flops, so the logic sees assertion and release on its own
        clock edge. The held address and data have no reset (Spec 6, 8.3).
-     - ``test=reset_reg``, ``test=reset_min``
+     - ``test=reset_reg``, rst_reg_n alone in each clk_reg cycle of a
+       register write and read during a tile; ``test=reset_min``,
+       rst_reg_n at its minimum length in each clk_core cycle of a
+       register write and read
    * - R2-02
      - With the planned insertion delay of about 530 ps counted against
        the 560 ps output budget from the clock at the port, almost no time
