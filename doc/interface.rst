@@ -421,6 +421,10 @@ Pin             Minimum low time            Time
 
 The two resets may overlap in any way. Each then acts as if it were alone.
 
+At power-on both pins are low from the start. Until the second rising
+edge of its clock each domain holds whatever state it powered up in, and
+its outputs are undefined.
+
 9.2 Reset of clk_core alone
 ---------------------------
 
@@ -484,9 +488,12 @@ performed always writes the whole word that the master drove.
        configuration write or W1C leaves the same state as a single one.
    * - Read cut off by a clk_reg reset
      - No side effect. A repeated read returns the current value.
-   * - Access started in the first clk_reg cycle after either reset is
-       released
-     - Performed normally within the bounds of section 5.2.
+   * - Access whose ``reg_req`` rises in the first clk_reg cycle after
+       either reset pin rises
+     - Performed normally. After a clk_core reset ``reg_ack`` rises within
+       the bound of section 5.2. After a clk_reg reset the request is
+       taken when the reset is released (section 9.3), and the bound of
+       section 5.2 counts from the release.
 
 9.5 Test mode
 -------------
