@@ -31,6 +31,7 @@ package knn_bench_pkg;
   localparam real    REG_PERIOD   = 10.0;
   localparam real    REG_DRIVE    = 1.3;
   localparam int     REG_TIMEOUT  = 400;
+  localparam int     ACK_EDGES    = 8;
   localparam int     CLEAR_CYCLES = 128;
   localparam real    WATCHDOG_NS  = 4.0e6;
   localparam int     ERROR_LIMIT  = 100;
@@ -66,6 +67,10 @@ package knn_bench_pkg;
 
     function void note(string message);
       $display("NOTE  at %0.3f ns, clk_core cycle %0d: %s", $realtime, core_cycle, message);
+    endfunction
+
+    function void scenario(string name);
+      $display("SCENARIO %s, at clk_core cycle %0d", name, core_cycle);
     endfunction
 
     // stream noise, kept apart from $urandom so tiles depend on the seed alone
@@ -115,6 +120,7 @@ package knn_bench_pkg;
     longint last_record_cycle  = -1;
     longint first_valid_cycle  = -1;
     int     records_seen       = 0;
+    bit     out_held           = 1'b0;
     int     queries_done       = 0;
     bit     query_done[MAX_QUERIES];
     int     open_query         = -1;
@@ -146,6 +152,7 @@ package knn_bench_pkg;
     int     req_count          = 0;
     longint last_access_reg_cycles = 0;
     longint last_access_core_cycles = 0;
+    int     last_ack_rise      = 0;
 
     // ------------------------------------------------------------
     //  Core reset effect on the expected state
@@ -235,6 +242,8 @@ package knn_bench_pkg;
             first_valid_cycle = core_cycle;
           if (vif.core_cb.out_valid === 1'b1 && vif.out_ready === 1'b1)
             collect(vif.core_cb.out_data, vif.core_cb.out_last);
+          if (tile_active && in_last_cycle >= 0 && vif.out_ready !== 1'b1)
+            out_held = 1'b1;
         end
 
         if (!vif.rst_core_n && core_fall_edges == 2)
@@ -460,30 +469,37 @@ package knn_bench_pkg;
     //  Register master
     // ------------------------------------------------------------
     // completed is 0 when rst_reg_n cut the access off before reg_ack
+    // With at_release set, the request rises as soon as rst_reg_n is high,
+    // while the synchronized reset may still be asserted.
     task reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit completed);
+                              output logic [31:0] rdata, output bit completed, input bit at_release = 1'b0);
       int waited;
+      int resets;
       completed = 1'b0;
       rdata = 'x;
       while (reg_lock)
         @(vif.reg_cb);
       reg_lock = 1'b1;
 
-      waited = 0;
-      while (!vif.rst_reg_n || reg_reset_acted || vif.reg_cb.reg_ack !== 1'b0) begin
+      if (at_release) begin
+        wait (vif.rst_reg_n === 1'b1);
+      end else begin
+        waited = 0;
+        while (!vif.rst_reg_n || reg_reset_acted || vif.reg_cb.reg_ack !== 1'b0) begin
+          @(vif.reg_cb);
+          if (++waited > REG_TIMEOUT) begin
+            fail("the register port never became free");
+            reg_lock = 1'b0;
+            return;
+          end
+        end
+
         @(vif.reg_cb);
-        if (++waited > REG_TIMEOUT) begin
-          fail("the register port never became free");
+        #(REG_DRIVE);
+        if (!vif.rst_reg_n) begin
           reg_lock = 1'b0;
           return;
         end
-      end
-
-      @(vif.reg_cb);
-      #(REG_DRIVE);
-      if (!vif.rst_reg_n) begin
-        reg_lock = 1'b0;
-        return;
       end
       vif.reg_we = we;
       vif.reg_addr = addr;
@@ -498,6 +514,7 @@ package knn_bench_pkg;
       req_rise_reg_cycle = reg_cycle;
       req_rise_core_cycle = core_cycle;
       req_count++;
+      resets = core_resets + reg_resets;
 
       waited = 0;
       forever begin
@@ -519,6 +536,10 @@ package knn_bench_pkg;
         end
       end
       completed = 1'b1;
+      last_ack_rise = waited + 1;
+      if (!at_release && resets == core_resets + reg_resets && !core_reset_acted && waited + 1 > ACK_EDGES)
+        fail($sformatf("reg_ack of the %s of address %h rose %0d clk_reg cycles after the request", we ? "write" : "read",
+                       addr, waited));
 
       #(REG_DRIVE);
       vif.reg_req = 1'b0;
@@ -535,6 +556,8 @@ package knn_bench_pkg;
           break;
         end
       end
+      if (vif.rst_reg_n && resets == core_resets + reg_resets && !core_reset_acted && waited + 1 > ACK_EDGES)
+        fail($sformatf("reg_ack fell %0d clk_reg cycles after the request", waited));
       last_access_reg_cycles = reg_cycle - req_rise_reg_cycle;
       last_access_core_cycles = core_cycle - req_rise_core_cycle;
       reg_lock = 1'b0;
@@ -687,6 +710,7 @@ package knn_bench_pkg;
       points_accepted = 0;
       queries_accepted = 0;
       in_last_cycle = -1;
+      out_held = 1'b0;
       first_record_cycle = -1;
       last_record_cycle = -1;
       first_valid_cycle = -1;
@@ -777,6 +801,20 @@ package knn_bench_pkg;
       end
     endtask
 
+    // A tile whose records all met out_ready high must end within the
+    // bound of its walk
+    function void check_cycles(tile_c t);
+      longint cycles;
+      longint bound;
+      if (out_held || in_last_cycle < 0 || t.kept_queries() == 0)
+        return;
+      cycles = last_record_cycle - in_last_cycle;
+      bound = t.cycle_bound();
+      note($sformatf("%s: %0d cycles from in_last to the last record, bound %0d", t.name, cycles, bound));
+      if (cycles > bound)
+        fail($sformatf("%s: %0d cycles from in_last to the last record, above the bound of %0d", t.name, cycles, bound));
+    endfunction
+
     // STATUS once every record is out, then the engine is idle
     task finish_tile(tile_c t);
       logic [31:0] data;
@@ -794,6 +832,7 @@ package knn_bench_pkg;
       if (data[ST_BUSY] !== 1'b0)
         fail($sformatf("%s: BUSY is still set long after the last record", t.name));
       check_status({t.name, " end"}, 0, 1, t.points.size() > MAX_POINTS, t.queries.size() > MAX_QUERIES, data);
+      check_cycles(t);
       tile_active = 1'b0;
       engine_busy = 1'b0;
     endtask
@@ -848,6 +887,21 @@ package knn_bench_pkg;
       #3.1;
       vif.rst_core_n = 1'b1;
       vif.rst_reg_n = 1'b1;
+      power_on_end();
+    endtask
+
+    // Power-on through the synchronizers, with both pins low from time 0
+    // for exactly their minimum lengths. Until the second edge of each
+    // clock the logic runs on whatever state it powered up in.
+    task power_on_functional();
+      fork
+        #(4.0 * period_ns) vif.rst_core_n = 1'b1;
+        #(2.0 * REG_PERIOD) vif.rst_reg_n = 1'b1;
+      join
+      power_on_end();
+    endtask
+
+    task power_on_end();
       wait_reg_reset_over();
       wait_core_reset_over();
       repeat (CLEAR_CYCLES + 8) @(vif.core_cb);
@@ -958,18 +1012,26 @@ package knn_bench_pkg;
     // ------------------------------------------------------------
     //  Test: workload
     // ------------------------------------------------------------
-    // The figure tiles hold 256 queries and 256 points near the far
-    // corner of cell (0,0,0). Each query lies 1 from a face of the cell,
-    // so no batch can exit after shell 0, and all exit after shell 1.
-    // Cell (1,1,1) is then scored by every batch and cell (7,7,7) by
-    // none. K is 1, so heap inserts and drains add almost nothing to
-    // the time of the tile.
+    // The figure tiles hold 16 queries, four batches, so that each
+    // partition walks one batch and the tile ends with the slowest of
+    // four equal walks. The 256 points near the far corner of cell
+    // (0,0,0) are scored first. Each query lies 1 from a face of the
+    // cell, so no batch can exit after shell 0, and all exit after shell
+    // 1. Cell (1,1,1) is then scored by every batch and cell (7,7,7) by
+    // none. K is 1, and the points of cell (1,1,1) lie farther than any
+    // of cell (0,0,0), so they cause no insert. Cell (1,1,1) holds 64
+    // points in every tile, which keeps shell 1 longer than the bound of
+    // its exit check takes. The M points are then added in either cell.
+    localparam int FIGURE_POINTS = 704;
+
     function tile_c figure_base();
       tile_c t;
       t = new("figure base", 0, 0, 0, 10, 1);
       repeat (256)
         t.add_point(rand_range(900, 1023), rand_range(900, 1023), rand_range(900, 1023));
-      for (int q = 0; q < 256; q++) begin
+      repeat (64)
+        t.add_point(rand_range(1900, 2040), rand_range(1900, 2040), rand_range(1900, 2040));
+      for (int q = 0; q < 4 * PARTITIONS; q++) begin
         int near[3];
         for (int axis = 0; axis < 3; axis++)
           near[axis] = rand_range(960, 1017);
@@ -985,7 +1047,7 @@ package knn_bench_pkg;
       t.queries.delete();
       t.points = base.points;
       if (target != 0)
-        repeat (768) begin
+        repeat (FIGURE_POINTS) begin
           if (target == 1)
             t.add_point(rand_range(7200, 8000), rand_range(7200, 8000), rand_range(7200, 8000));
           else
@@ -1030,33 +1092,38 @@ package knn_bench_pkg;
 
       base = figure_base();
       plain = figure_tile(base, "figure base only", 0);
-      unreached = figure_tile(base, "figure 768 unreached", 1);
-      streamed = figure_tile(base, "figure 768 scored", 2);
+      unreached = figure_tile(base, "figure M unreached", 1);
+      streamed = figure_tile(base, "figure M scored", 2);
 
       far_cell = cell_index(7, 7, 7);
       near_cell = cell_index(1, 1, 1);
       if (unreached.reach_count[far_cell] != 0 || plain.visits != unreached.visits)
         fail("bench: the extra points of the build figure are reached by a walk");
-      if (streamed.reach_count[near_cell] != streamed.batches || streamed.insert_count[near_cell] != 0)
+      if (streamed.batches != PARTITIONS || streamed.reach_count[near_cell] != streamed.batches ||
+          streamed.insert_count[near_cell] != 0 || streamed.insert_total != unreached.insert_total)
         fail($sformatf("bench: cell (1,1,1) is reached by %0d of %0d batches with %0d inserts",
                        streamed.reach_count[near_cell], streamed.batches, streamed.insert_count[near_cell]));
       added_visits = streamed.visits - unreached.visits;
 
+      scenario("throughput figures");
       measure_tile(plain, plain_first, plain_last);
       measure_tile(unreached, unreached_first, unreached_last);
       measure_tile(streamed, streamed_first, streamed_last);
 
-      build_figure = 768.0 / real'((unreached_first - plain_first > 0) ? unreached_first - plain_first : 1);
+      // Each partition streams its batch's M added points, so the tile
+      // ends M cycles later at one point per cycle.
+      build_figure = real'(FIGURE_POINTS) /
+                     real'((unreached_first - plain_first > 0) ? unreached_first - plain_first : 1);
       stream_figure = real'(added_visits) /
-                      (4.0 * real'((streamed_last - unreached_last > 0) ? streamed_last - unreached_last : 1));
+                      (real'(PARTITIONS) * real'((streamed_last - unreached_last > 0) ? streamed_last - unreached_last : 1));
       $display("FIGURE build_points_per_cycle %0.4f", build_figure);
       $display("FIGURE stream_points_per_cycle %0.4f", stream_figure);
-      note($sformatf("build: 768 points over %0d cycles; stream: %0d point visits over 4 x %0d cycles",
-                     unreached_first - plain_first, added_visits, streamed_last - unreached_last));
-      if (build_figure < 0.98)
-        fail($sformatf("build throughput %0.4f points per cycle is below 0.98", build_figure));
-      if (stream_figure < 0.98)
-        fail($sformatf("stream throughput %0.4f points per cycle is below 0.98", stream_figure));
+      note($sformatf("build: %0d points over %0d cycles; stream: %0d point visits over %0d x %0d cycles",
+                     FIGURE_POINTS, unreached_first - plain_first, added_visits, PARTITIONS, streamed_last - unreached_last));
+      if (build_figure < 0.98 || build_figure > 1.0)
+        fail($sformatf("build throughput %0.4f points per cycle lies outside 0.98 to 1.0", build_figure));
+      if (stream_figure < 0.98 || stream_figure > 1.0)
+        fail($sformatf("stream throughput %0.4f points per cycle lies outside 0.98 to 1.0", stream_figure));
 
       t = cluster_tile("stream 2", 1024, 256, 12, 8);
       t.prepare();
@@ -1177,6 +1244,20 @@ package knn_bench_pkg;
       t.prepare();
       run_tile(t);
 
+      // the hand-worked walk of the reference model's self-test
+      t = new("hand-worked walk", 0, 0, 0, 4, 2);
+      t.add_point(8, 8, 10);
+      t.add_point(40, 8, 8);
+      t.add_point(8, 8, 8);
+      t.add_point(20, 8, 8);
+      t.add_point(200, 200, 200);
+      t.add_query(14, 8, 8);
+      t.order_beats(0);
+      t.prepare();
+      if (t.cycle_bound() != 1452)
+        fail($sformatf("bench: cycle bound of the hand-worked walk is %0d, not 1452", t.cycle_bound()));
+      run_tile(t);
+
       overflow_sweep(ST_POINT_OVERFLOW);
       overflow_sweep(ST_QUERY_OVERFLOW);
     endtask
@@ -1251,6 +1332,137 @@ package knn_bench_pkg;
       t.order_beats(2);
       t.prepare();
       run_tile(t);
+
+      short_walks();
+      exit_bound_tiles();
+    endtask
+
+    // ------------------------------------------------------------
+    //  Short walks beside many points
+    // ------------------------------------------------------------
+    // Each tile has 64 queries with 64 points close by and 700 points
+    // that the right walk never reaches. A wrong home cell or a late exit
+    // scores the 700 in every batch, which the cycle bound of the tile
+    // then shows. Cells are 256 wide from 10,000 on every axis.
+    function tile_c short_walk_tile(string name, int query_low, int query_high, int near_low[3], int near_high[3],
+                                    int far_low[3], int far_high[3]);
+      tile_c t;
+      t = new(name, 10000, 10000, 10000, 8, 1);
+      repeat (64)
+        t.add_point(rand_range(near_low[0], near_high[0]), rand_range(near_low[1], near_high[1]),
+                    rand_range(near_low[2], near_high[2]));
+      repeat (700)
+        t.add_point(rand_range(far_low[0], far_high[0]), rand_range(far_low[1], far_high[1]),
+                    rand_range(far_low[2], far_high[2]));
+      repeat (64)
+        t.add_query(rand_range(query_low, query_high), rand_range(query_low, query_high),
+                    rand_range(query_low, query_high));
+      t.order_beats(2);
+      t.prepare();
+      return t;
+    endfunction
+
+    task run_short_walk(tile_c t, int last_shell, int most_visits);
+      for (int b = 0; b < t.batches; b++)
+        if (t.batch_shells[b] > last_shell || t.batch_visits[b] > most_visits)
+          fail($sformatf("bench: batch %0d of %s walks %0d shells over %0d points", b, t.name, t.batch_shells[b] + 1,
+                         t.batch_visits[b]));
+      scenario(t.name);
+      run_tile(t);
+    endtask
+
+    task short_walks();
+      tile_c t;
+      int    near_low[3];
+      int    near_high[3];
+      int    far_low[3];
+      int    far_high[3];
+
+      // queries and their neighbours below the origin, clamped into
+      // cell (0,0,0), the 700 in cell (7,7,7)
+      near_low = '{9700, 9700, 9700};
+      near_high = '{9900, 9900, 9900};
+      far_low = '{11800, 11800, 11800};
+      far_high = '{12000, 12000, 12000};
+      t = short_walk_tile("short walks below the origin", 9750, 9850, near_low, near_high, far_low, far_high);
+      run_short_walk(t, 0, 64);
+
+      // home cell (5,5,5), the 700 in cell (7,7,7)
+      near_low = '{11344, 11344, 11344};
+      near_high = '{11472, 11472, 11472};
+      t = short_walk_tile("short walks from cell 555", 11376, 11440, near_low, near_high, far_low, far_high);
+      run_short_walk(t, 0, 64);
+
+      // Home cell (3,3,3) holds no point and its neighbours lie just
+      // across the face towards (4,3,3), so every batch exits after
+      // shell 1 and only by the bound of shell 1. The 700 lie in cell
+      // (1,3,3) of shell 2.
+      near_low = '{11040, 10880, 10880};
+      near_high = '{11072, 10912, 10912};
+      far_low = '{10300, 10800, 10800};
+      far_high = '{10450, 11000, 11000};
+      t = short_walk_tile("exit after shell 1", 10880, 10912, near_low, near_high, far_low, far_high);
+      run_short_walk(t, 1, 64);
+
+      // Queries of cells (3,3,0), (3,3,2), (3,3,4) and (3,3,6) arrive in
+      // turn, each cell with 16 points close by. Sorted by cell, every
+      // batch holds four queries of one cell. Sorted by arrival, a batch
+      // would span planes 0 to 6 and walk into cell (7,7,3) with the 700.
+      t = new("queries of four planes in turn", 10000, 10000, 10000, 8, 1);
+      for (int plane = 0; plane < 4; plane++)
+        repeat (16)
+          t.add_point(rand_range(10832, 10960), rand_range(10832, 10960), rand_range(10064, 10192) + 512 * plane);
+      repeat (700)
+        t.add_point(rand_range(11800, 12000), rand_range(11800, 12000), rand_range(10800, 11000));
+      for (int q = 0; q < 64; q++)
+        t.add_query(rand_range(10864, 10928), rand_range(10864, 10928), rand_range(10096, 10160) + 512 * (q % 4));
+      t.order_beats(1);
+      t.prepare();
+      run_short_walk(t, 0, 16);
+    endtask
+
+    // ------------------------------------------------------------
+    //  Exit bounds taken from the nearest face
+    // ------------------------------------------------------------
+    // In each tile one query finds a point inside the cube that lies
+    // between its bound and the bound of the second nearest face, and
+    // the true nearest point just across the nearest face. A bound from
+    // any other face ends the walk one shell early.
+    task run_exit_tile(tile_c t, int exit_shell);
+      t.order_beats(1);
+      t.prepare();
+      for (int b = 0; b < t.batches; b++)
+        if (t.batch_shells[b] != exit_shell)
+          fail($sformatf("bench: batch %0d of %s exits after shell %0d", b, t.name, t.batch_shells[b]));
+      scenario(t.name);
+      run_tile(t);
+    endtask
+
+    task exit_bound_tiles();
+      tile_c t;
+
+      // One query in cell (3,3,3) of cells 4 wide, 5 from x high and 7
+      // from x low at shell 1. The point of shell 1 lies at 30 against a
+      // bound of 25, and shell 2 holds one at 25.
+      t = new("exit bound from x high", 100, 100, 100, 2, 1);
+      t.add_point(110, 116, 115);
+      t.add_point(120, 114, 114);
+      t.add_query(115, 114, 114);
+      run_exit_tile(t, 2);
+
+      // Four queries in cell (3,3,3) of cells 256 wide. The last of them
+      // in cell order lies 10 above z low with a point inside at 400 and
+      // one across the face at 121. The first three sit on points of
+      // their own, far from the others.
+      t = new("exit bound from z low in lane 3", 10000, 10000, 10000, 8, 1);
+      for (int q = 0; q < 3; q++) begin
+        t.add_query(10880 + 16 * q, 10896, 10896);
+        t.add_point(10880 + 16 * q, 10896, 10896);
+      end
+      t.add_query(10896, 10896, 10778);
+      t.add_point(10916, 10896, 10778);
+      t.add_point(10896, 10896, 10767);
+      run_exit_tile(t, 1);
     endtask
 
     // ------------------------------------------------------------
@@ -2022,6 +2234,8 @@ package knn_bench_pkg;
 
     task core_reset_during(string phase, int amount, real fraction, bit at_release);
       tile_c t;
+      scenario($sformatf("rst_core_n alone during %s, %0.2f of a cycle after the edge%s", phase, fraction,
+                         at_release ? ", access in the first clk_reg cycle after the pin rises" : ""));
       t = uniform_tile({"reset in ", phase}, 300, 48, 10, 8);
       t.prepare();
       out_hold_low = (phase == "search" || phase == "collect");
@@ -2068,6 +2282,7 @@ package knn_bench_pkg;
       bit completed;
       tile_c t;
 
+      scenario("register write, read and START pending across rst_core_n");
       reg_write(ORIGIN_X, 32'h1111);
       fork
         core_reset_pulse(0.3, 24);
@@ -2124,6 +2339,47 @@ package knn_bench_pkg;
       finish_tile(t);
     endtask
 
+    // rst_core_n in each cycle around the start of the build, and START
+    // for a tile of the reset configuration written in the first clk_reg
+    // cycle after the pin rises, so that its build follows the reset
+    // closely
+    task core_reset_at_build_start();
+      for (int offset = 0; offset < 10; offset++) begin
+        tile_c t;
+        tile_c next;
+        bit    accepted;
+        scenario($sformatf("rst_core_n %0d cycles after in_last, START in the first clk_reg cycle after the pin rises",
+                           offset));
+        t = uniform_tile($sformatf("reset %0d cycles after in_last", offset), 150, 20, 4, 8);
+        t.prepare();
+        start_tile(t);
+        fork
+          drive_ingest(t, 0, 1);
+          begin
+            while (in_last_cycle < 0)
+              @(vif.core_cb);
+            repeat (offset) @(vif.core_cb);
+            core_reset_pulse(0.3, 4);
+          end
+        join
+
+        next = new($sformatf("START after the reset %0d cycles after in_last", offset), 0, 0, 0, 0, 16);
+        repeat (60)
+          next.add_point(rand_range(0, 12), rand_range(0, 12), rand_range(0, 12));
+        repeat (10)
+          next.add_query(rand_range(0, 12), rand_range(0, 12), rand_range(0, 12));
+        next.order_beats(2);
+        next.prepare();
+        begin_tile(next);
+        write_start(accepted);
+        wait_core_reset_over();
+        model_error = 1'b0;
+        model_error_known = 1'b1;
+        drive_ingest(next, 0, 1);
+        finish_tile(next);
+      end
+    endtask
+
     task test_reset_core();
       tile_c t;
       real   fractions[4];
@@ -2140,7 +2396,9 @@ package knn_bench_pkg;
       core_reset_during("collect", 130, 0.45, 1);
       core_reset_during("collect", 203, 0.15, 0);
       pending_across_core_reset();
+      core_reset_at_build_start();
 
+      scenario("full tile after the resets");
       t = uniform_tile("full tile after resets", 1024, 256, 16, 10);
       t.prepare();
       run_tile(t, 5, 2);
@@ -2203,6 +2461,40 @@ package knn_bench_pkg;
       end
     endtask
 
+    // rst_reg_n at its minimum length, then a write and a read whose
+    // request rises with the pin. The clk_reg half leaves its reset four
+    // edges later and must then take the request as a new access.
+    task access_after_reg_reset();
+      logic [31:0] data;
+      bit completed;
+      scenario("access in the first clk_reg cycle after rst_reg_n");
+      for (int pass = 0; pass < 2; pass++) begin
+        int    value;
+        string kind;
+        value = (model_origin[1] + 16'h0F0F) & 16'hFFFF;
+        fork
+          reg_reset_pulse(0.4, 2);
+          begin
+            wait (vif.rst_reg_n === 1'b0);
+            reg_access(pass == 0, pass ? K_VALUE : ORIGIN_Y, 32'(value), data, completed, 1'b1);
+          end
+        join
+        kind = pass ? "read" : "write";
+        note($sformatf("%s in the first clk_reg cycle after rst_reg_n: reg_ack seen at clk_reg edge %0d after the request",
+                       kind, last_ack_rise));
+        if (!completed)
+          fail($sformatf("%s in the first clk_reg cycle after rst_reg_n was not acknowledged", kind));
+        else if (last_ack_rise > 4 + ACK_EDGES)
+          fail($sformatf("%s in the first clk_reg cycle after rst_reg_n: reg_ack seen at clk_reg edge %0d after the request",
+                         kind, last_ack_rise));
+        if (pass == 0)
+          model_origin[1] = value;
+        else if (data !== 32'(model_k))
+          fail($sformatf("read in the first clk_reg cycle after rst_reg_n gives K = %h, not %h", data, model_k));
+        check_config($sformatf("%s in the first clk_reg cycle after rst_reg_n", kind));
+      end
+    endtask
+
     task test_reset_reg();
       logic [31:0] data;
       bit completed;
@@ -2215,6 +2507,7 @@ package knn_bench_pkg;
       note($sformatf("a register write takes %0d clk_reg cycles", cycles - 1));
 
       // writes and reads cut off while a tile runs
+      scenario("rst_reg_n alone in each clk_reg cycle of a register write and read during a tile");
       t = cluster_tile("tile across clk_reg resets", 1024, 256, 16, 6);
       t.prepare();
       out_ready_percent = 30;
@@ -2227,12 +2520,14 @@ package knn_bench_pkg;
           reg_reset_pulse(0.55, 2);
           wait_reg_reset_over();
           check_config("clk_reg reset between accesses");
+          access_after_reg_reset();
         end
       join
       finish_tile(t);
       out_ready_percent = 100;
 
       // START cut off in each cycle
+      scenario("rst_reg_n alone in each clk_reg cycle of a START write");
       for (int cycle = 0; cycle <= cycles; cycle++) begin
         t = small_tile($sformatf("START cut off in clk_reg cycle %0d", cycle));
         configure(t);
@@ -2262,13 +2557,66 @@ package knn_bench_pkg;
     // ------------------------------------------------------------
     //  Test: reset_min
     // ------------------------------------------------------------
+    // rst_reg_n at its minimum length in each clk_core cycle of one
+    // register write and read, since the clk_core half of the handshake
+    // sees it on its own clock
+    task reg_reset_in_core_cycles(int cycles);
+      logic [31:0] data;
+      bit completed;
+      scenario("rst_reg_n at its minimum length in each clk_core cycle of a register write and read");
+      for (int cycle = 0; cycle <= cycles; cycle++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          int old_value;
+          int new_value;
+          int start_count;
+          old_value = model_origin[2];
+          new_value = (old_value + 16'h0357 + cycle) & 16'hFFFF;
+          start_count = req_count;
+          fork
+            reg_access(pass == 0, pass ? CELL_SHIFT : ORIGIN_Z, 32'(new_value), data, completed);
+            begin
+              wait (req_count != start_count);
+              repeat (cycle) @(vif.core_cb);
+              #(0.3 * period_ns);
+              vif.rst_reg_n = 1'b0;
+              #(2.0 * REG_PERIOD);
+              vif.rst_reg_n = 1'b1;
+            end
+          join
+          wait_reg_reset_over();
+          if (pass == 0) begin
+            reg_read(ORIGIN_Z, data);
+            if (data !== 32'(old_value) && data !== 32'(new_value))
+              fail($sformatf("write with rst_reg_n in clk_core cycle %0d leaves ORIGIN_Z = %h, neither %h nor %h",
+                             cycle, data, old_value, new_value));
+            if (completed && data !== 32'(new_value))
+              fail($sformatf("acknowledged write with rst_reg_n in clk_core cycle %0d was not performed", cycle));
+            model_origin[2] = int'(data);
+          end else if (completed && data !== 32'(model_shift)) begin
+            fail($sformatf("acknowledged read with rst_reg_n in clk_core cycle %0d gives CELL_SHIFT = %h, not %h",
+                           cycle, data, model_shift));
+          end
+        end
+      end
+      check_config("after rst_reg_n in each clk_core cycle of a register access");
+      check_status("after the clk_reg resets", 0, -1, -1, -1, data);
+    endtask
+
     task test_reset_min();
       logic [31:0] data;
       bit completed;
       int cycles;
       tile_c t;
 
+      // this run powered up through the synchronizers
+      scenario("power-on through the reset synchronizers, both resets at their minimum lengths from time 0");
+      check_config("power-on");
+      check_status("power-on", 0, 0, 0, 0, data);
+      t = small_tile("tile after power-on");
+      run_tile(t);
+
       // clk_core alone, 4 cycles, during ingest
+      scenario("rst_core_n alone at its minimum length during ingest");
       t = uniform_tile("minimum clk_core reset", 300, 40, 8, 8);
       t.prepare();
       start_tile(t);
@@ -2283,6 +2631,7 @@ package knn_bench_pkg;
       after_core_reset("minimum clk_core reset", 1);
 
       // clk_reg alone, 2 cycles, while a tile searches
+      scenario("rst_reg_n alone at its minimum length during a search");
       t = uniform_tile("minimum clk_reg reset", 500, 64, 12, 8);
       t.prepare();
       start_tile(t);
@@ -2299,6 +2648,7 @@ package knn_bench_pkg;
       finish_tile(t);
 
       // both together
+      scenario("both resets at their minimum lengths together during ingest");
       t = uniform_tile("minimum resets together", 400, 40, 16, 8);
       t.prepare();
       start_tile(t);
@@ -2317,6 +2667,7 @@ package knn_bench_pkg;
       after_core_reset("minimum resets together", 0);
 
       // rst_core_n in each clk_core cycle of one register transfer
+      scenario("rst_core_n at its minimum length in each clk_core cycle of a register write and read");
       reg_write(ORIGIN_Z, 32'h0077);
       cycles = int'(last_access_core_cycles) + 1;
       note($sformatf("a register write takes %0d clk_core cycles", cycles - 1));
@@ -2357,6 +2708,9 @@ package knn_bench_pkg;
       end
       check_status("after the clk_core resets", 0, -1, -1, -1, data);
 
+      reg_reset_in_core_cycles(cycles);
+
+      scenario("full tile after the minimum resets");
       t = uniform_tile("full tile after minimum resets", 1024, 256, 16, 9);
       t.prepare();
       run_tile(t, 10, 2);
@@ -2470,7 +2824,10 @@ package knn_bench_pkg;
         watchdog();
         error_watch();
       join_none
-      power_on_reset();
+      if (vif.test_mode)
+        power_on_reset();
+      else
+        power_on_functional();
 
       case (test_name)
         "basic":        test_basic();
