@@ -696,17 +696,18 @@ partition supply pin of one rail gets a stack of three cuts down to M5,
 and the layout holds 483 to 486 cuts a rail from M5 up in each partition
 (section 10.5).
 
-Feed points for IR analysis model the bump pads. Each rail has 16 um
-pads every 50 um in two rows at y = 40.61 um and 90.61 um, VDD from
-x = 22.336 um (13 columns) and VSS from x = 47.336 um (12 columns). The
-25 columns alternate every 25 um and stand symmetric about the middle of
-the strip (x = 322.336 um). An M9 pair is centred under each pad and
-midway between two, with the VDD strap 1.3 um east and the VSS strap
-1.3 um west of the pair's centre, so that every pad lands on a strap of
-its rail. Each pad is modelled by four feed points on that strap, 2 um
-and 6 um either side of the pad's centre, which gives 104 VDD and 96 VSS
-feed points. A partition has no feed points of its own and is fed over
-all of its M5 supply pins.
+Feed points for IR analysis model the bump pads. The pads are 16 um
+square in 26 columns 25 um apart, from x = 9.836 um to 634.836 um, which
+stand symmetric about the middle of the strip (x = 322.336 um), and in
+three rows at y = 40.61, 65.61 and 90.61 um. The rails alternate along
+each row, and the middle row has them swapped, so that each rail has 39
+pads and a pad within half a step of the lanes' band and of both ends of
+the strip. M9 runs at a quarter of the bump step, so every pad covers at
+least two straps of its rail, and each is modelled by feed points 4 um
+apart along every strap of its rail under it. The feed points are
+written from the bump settings and the built grid by the flow, and make
+signoff stops if the committed list differs. A partition has no feed
+points of its own and is fed over all of its M5 supply pins.
 
 9.5 Placed partition
 --------------------
@@ -1002,14 +1003,17 @@ added stream hid that wait.
 11.4 Assertions
 ---------------
 
-The RTL carries two assertions. The offset-read-to-accept depth is at most
-nine cycles (section 10.4), and each heap SRAM receives at most one
-request per cycle.
+The RTL carries 28 assertions in twelve of its modules. They check the
+hazards that no port shows, among them the offset-read-to-accept depth of
+at most nine cycles (section 10.4), one request per cycle on each heap
+SRAM, no read and write of a point or offset SRAM in one cycle, and no
+phase of the build that starts before the one ahead has ended. The
+Engine Design, section 9, lists those of the engine.
 
 The testbench turns every assertion off at time 0 and on again at the
 fifth clk_reg edge after both reset pins are high, when both
-synchronized resets have reached the logic and left it again. Until then a gate-level run holds the
-random state it started with.
+synchronized resets have reached the logic and left it again. Until then
+a gate-level run holds the random state it started with.
 
 11.5 Coverage and mutants
 -------------------------
