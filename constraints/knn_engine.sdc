@@ -25,12 +25,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 #  Test mode
 # ---------------------------------------------------------------
 if {$sdc_mode eq "func"} {
-  # No shift, reset synchronizers in the path
+  # Functional mode never shifts, so the scan enable is held low
   set_case_analysis 0 [get_ports scan_en]
+  # Functional mode keeps the reset synchronizers in the path
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$sdc_mode eq "shift"} {
-  # Reset synchronizers bypassed
+  # Scan shift bypasses the reset synchronizers
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -118,12 +119,14 @@ set_output_delay {*}$reg_edge -min 0            $reg_scan_output
 # nothing.
 set crossing_bound 1250
 
-# clk_reg to clk_core
+# Register requests into clk_core, bounded by one clk_core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
-# clk_core to clk_reg
+# Acknowledges and read data into clk_reg, bounded the same way
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # ---------------------------------------------------------------

@@ -23,7 +23,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 #  Test mode
 # ---------------------------------------------------------------
 if {$sdc_mode eq "func"} {
-  # No shift
+  # Functional mode never shifts, so the scan enable is held low
   set_case_analysis 0 [get_ports scan_en]
 }
 
