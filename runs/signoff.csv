@@ -1,0 +1,32 @@
+name,figure,value
+knn_engine,bench_build_points_per_cycle,1
+knn_engine,bench_cycles,59732
+knn_engine,bench_stream_points_per_cycle,1
+knn_engine,cell_area_um2,2076.12
+knn_engine,core_area_um2,12416.9
+knn_engine,die_area_um2,84593.9
+knn_engine,excepted_endpoints,2272
+knn_engine,exceptions,11
+knn_engine,hold_slack_ns,0.009061
+knn_engine,max_delays_ns,17
+knn_engine,period_ns,1.25
+knn_engine,power_mw,236.649
+knn_engine,setup_slack_ns,0.108078
+knn_engine,synth_cells,8282
+knn_engine,timed_endpoints,17359
+knn_engine,wire_length_um,191496
+knn_search,bench_build_points_per_cycle,1
+knn_search,bench_cycles,59732
+knn_search,bench_stream_points_per_cycle,1
+knn_search,cell_area_um2,4243.89
+knn_search,core_area_um2,15957.5
+knn_search,die_area_um2,16507.9
+knn_search,excepted_endpoints,0
+knn_search,exceptions,1
+knn_search,hold_slack_ns,0.010276
+knn_search,period_ns,1.25
+knn_search,power_mw,48.7041
+knn_search,setup_slack_ns,0.065462
+knn_search,synth_cells,25232
+knn_search,timed_endpoints,24538
+knn_search,wire_length_um,175168
