@@ -10,20 +10,25 @@ WNS and hold are at SS and FF respectively, in ps, from the flow's own
 report unless marked (s) for the sign-off command's slack check. The
 record that explains a row is named in the last column.
 
-======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======
-Run     Level        Stage reached   WNS         TNS (ns)  Hold      Overflow   DRC    Area, utilization  Record
-======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======
-1       both         synthesis       +16, +8     0         n/a       n/a        n/a    8,089 / 5,722 um2  001
-2       knn_search   6_dplace        +45         0         n/a       0          n/a    54.7%              002
-3       knn_engine   6_dplace        -38         -0.075    n/a       0          n/a    89.1%              002
-4       knn_search   9_droute        n/a         n/a       n/a       0          stop   n/a                003
-5       knn_search   10_finish       n/a         n/a       n/a       0          3      n/a                003
-6       knn_search   10_finish       +45, +54 s  0         +9.5 s    0          0      55.7%              003
-7       knn_search   10_finish       +53, +66 s  0         +9.3 s    0          0      55.8%, 8,909 um2   003
-8       knn_engine   7_cts           -77         -0.61     n/a       n/a        n/a    n/a                004
-9       knn_engine   10_finish       +62, +89 s  0         +4.5 s    0          1,366  89.4%              004
-10      both         sign-off logic  see 005     n/a       n/a       n/a        n/a    n/a                005
-11      both         10_finish       +54, +119 s 0         +10, +11  0          0      see 006            006
-12      knn_search   sign-off        +65 s       0         +10 s     0          0      55.9%              007
-13      knn_engine   sign-off        +108 s      0         +9 s      0          0      84,594 um2 die     007
-======  ===========  ==============  ==========  ========  ========  =========  =====  =================  ======
+===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
+Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC    Area, utilization  Record
+===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
+1    both        synthesis       +16, +8      0         n/a        n/a       n/a    8,089 / 5,722 um2  001
+2    knn_search  6_dplace        +45          0         n/a        0         n/a    54.7%              002
+3    knn_engine  6_dplace        -38          -0.075    n/a        0         n/a    89.1%              002
+4    knn_search  9_droute        n/a          n/a       n/a        0         stop   n/a                003
+5    knn_search  10_finish       n/a          n/a       n/a        0         3      n/a                003
+6    knn_search  10_finish       +45, +54 s   0         +9.5 s     0         0      55.7%              003
+7    knn_search  10_finish       +53, +66 s   0         +9.3 s     0         0      55.8%, 8,909 um2   003
+8    knn_engine  7_cts           -77          -0.61     n/a        n/a       n/a    n/a                004
+9    knn_engine  10_finish       +62, +89 s   0         +4.5 s     0         1,366  89.4%              004
+10   both        sign-off logic  see 005      n/a       n/a        n/a       n/a    n/a                005
+11   both        10_finish       +54, +119 s  0         +10, +11   0         0      see 006            006
+12   knn_search  sign-off        +65 s        0         +10 s      0         0      55.9%              007
+13   knn_engine  sign-off        +108 s       0         +9 s       0         0      84,594 um2 die     007
+14   both        10_finish       +54, +80     0         +11, +9    0         0      see 008            008
+15   knn_search  sign-off        +65 s        0         +10 s      0         0      55.9%              008
+16   knn_engine  sign-off ir     n/a          n/a       n/a        n/a       n/a    n/a                008
+17   knn_search  sign-off        +65 s        0         +10 s      0         0      55.9%              008
+18   both        sign-off        +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  008
+===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
