@@ -31,4 +31,5 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 16   knn_engine  sign-off ir     n/a          n/a       n/a        n/a       n/a    n/a                008
 17   knn_search  sign-off        +65 s        0         +10 s      0         0      55.9%              008
 18   both        sign-off        +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  008
+19   both        release         +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  009
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
