@@ -32,7 +32,7 @@ Instance               Module           Function
 ``u_handshake_reset``  ``reset_sync``   ``rst_reg_n`` into clk_core
 =====================  ===============  ===================================================
 
-``ingest`` and ``build`` share two helper modules. ``quantize`` computes the
+``ingest`` and ``build`` share two small modules. ``quantize`` computes the
 cell of a point or query in two stages, and ``count_update`` adds one to a
 16-bit field of the counts memory at one request per cycle. ``build`` also
 holds ``prefix_sum``.
