@@ -213,3 +213,88 @@ A second review of the fixed specification raised the two cases below.
        the insertion delay is not charged to a port. Registers on port
        paths lie within 30 ps of the mean arrival (Spec 8.1).
      - Flat timing and port skew checks after the clock tree
+
+3 Release 1.1 review
+====================
+
+The plan of the TILE_CYCLES change (Spec 12) was reviewed before the patch
+was written, against the requirements and the plan alone, by a reviewer
+who worked concrete cases through it. The findings and what settled each
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-01
+     - The routed release database has filler in every free site. With
+       every start cell locked there is no site for the new cells, and a
+       sweep of all cells that drive nothing would remove taps and
+       filler, outside the changed cones.
+     - Serious
+     - The stage takes the filler out before placing and puts it back at
+       the end. Only gates of the release cones of the changed registers
+       are candidates for removal (Spec 12.4, 12.5).
+     - The ECO stage's own count of moved and removed cells, and the
+       frozen check of the ECO's sign-off run
+   * - R3-02
+     - A tile with no query ends inside the engine, and the plan gave
+       only a lower bound, so a count off by a few cycles would pass. A
+       read during a tile returns P - 1 - S with P not seen at the ports.
+     - Medium
+     - The end of such a tile is stated exactly, F = I + 1230 + N. A read
+       is bounded by the first clk_core edge after ``reg_req`` rises and
+       the last before ``reg_ack`` rises (Spec 12.1).
+     - ``test=edges`` and ``test=registers`` (tiles with no query, reads
+       during tiles)
+   * - R3-03
+     - "``in_ready`` high at S + 131" can be read as the edge that
+       launches ``in_ready`` or the edge that samples it, one cycle apart,
+       so the testbench and the RTL can disagree.
+     - Medium
+     - Every edge in the definition is one at which signals are sampled,
+       and R is the first edge after the START that samples ``in_ready``
+       high (Spec 12.1).
+     - Every run, on every tile
+   * - R3-04
+     - A START accepted just after a clk_core reset, while the counts
+       memory is still being cleared, could see ``in_ready`` earlier than
+       S + 131.
+     - Medium
+     - Every accepted START clears the counts memory again, so R = S + 131
+       also then. This was measured on the RTL in all 57 STARTs of the
+       three reset runs before it was written down (Spec 12.1).
+     - ``test=reset_core`` (START in the first clk_reg cycle after the pin
+       rises)
+   * - R3-05
+     - A read of TILE_CYCLES performed shortly before a clk_core reset
+       takes effect: the plan did not say what it returns.
+     - Medium
+     - It returns the count before the reset or 0, as the other registers
+       do (Interface 9.4). ``access_rdata`` has no reset but its clock gate
+       is open during a reset, so it is reloaded with the reset value. If
+       that reload falls within a clk_reg cycle of the capture in
+       ``reg_bridge``, the bits may mix. This is the release 1.0 behaviour
+       of every register and is not changed by the ECO.
+     - ``test=reset_min`` (rst_core_n in each clk_core cycle of a read)
+   * - R3-06
+     - Stitching the new flops between two chain flops can leave the
+       hold buffers of the old link without a load, and cones copied from
+       the netlist before the scan swap hold plain flops.
+     - Minor
+     - The first new flop takes the old scan input net with its buffers,
+       and the new registers are created as scan flops (Spec 12.3, 12.4).
+     - Scan shift simulation of the ECO layout
+   * - R3-07
+     - A chain of 431 flops among chains of 399 contradicts the even
+       sharing of Spec 8.4.
+     - Minor
+     - Kept in one chain so that the stitch touches one link. The longest
+       chains are the partitions' 580, so the shift time is unchanged.
+       Spec 12.3 states the exception to 8.4.
+     - Scan shift simulation of the ECO layout

@@ -1177,3 +1177,171 @@ parts in angle brackets.
 
        rst_reg_n at its minimum length in each clk_core cycle of a
        register write and read
+
+12 Release 1.1
+==============
+
+Release 1.1 adds one read-only register, TILE_CYCLES, so that chip
+software can balance tiles over the clusters by their search time. The
+change is made as an engineering change order (ECO) on the routed engine
+of release 1.0. The released RTL, testbench, constraints and flow scripts
+stay as they are, so the build still gives release 1.0 exactly, and the
+change is applied on top of it. The partitions are not touched.
+
+12.1 TILE_CYCLES
+----------------
+
+TILE_CYCLES is read at address 0x01C. Its fields are listed below.
+
+========  ============  ======  ========  ==============================================
+Address   Name          Access  Reset     Fields
+========  ============  ======  ========  ==============================================
+0x01C     TILE_CYCLES   R       0         [31:0] clk_core cycles of the last or current tile
+========  ============  ======  ========  ==============================================
+
+The register counts the clk_core rising edges at which BUSY is 1 before
+the edge. Let S be the edge at which a START is performed (accepted) and
+F the edge at which BUSY falls at the end of that tile. An accepted START
+clears the count at S, and the edges S+1 to F are counted, so after the
+tile TILE_CYCLES holds F - S. It then holds that value until the next
+accepted START. A refused START does not change it, also when it is
+refused at F.
+
+Neither S nor F is seen at the ports directly, but both stand at fixed
+distances from edges that are. Every edge below is a rising edge of
+clk_core at which the named signals are sampled.
+
+* R is the first edge after the START at which ``in_ready`` is sampled
+  high, so a beat offered there transfers at R. Every accepted START,
+  also one just after a reset, clears the counts memory again, and
+  R = S + 131.
+* For a tile with at least one query, BUSY falls at F = L + 2, where L is
+  the edge at which the last record of the tile transfers on ``out_``.
+* For a tile with no query, BUSY falls at F = I + 1230 + N, where I is the
+  edge at which the ``in_last`` beat transfers and N is the number of
+  points that the tile kept (at most 1,024).
+
+After a tile with a query TILE_CYCLES therefore holds (L - R) + 133, and
+after a tile with no query (I - R) + 1361 + N.
+
+A read returns the value held before the edge at which it is performed.
+During a tile a read performed at edge P returns P - 1 - S, so two reads
+in one tile never return a lower value the second time, and no read
+returns more than the tile's final value. The access is performed between
+the first clk_core edge after ``reg_req`` rises and the last one before
+``reg_ack`` rises, which bounds the value that a read can return. The
+count stops at 0xFFFFFFFF and holds there until the next accepted START,
+because a tile held up by ``out_ready`` low has no bound on its length.
+
+Writes to 0x01C are ignored and do not set STATUS.ERROR, as for an
+unmapped address. A reset of clk_core clears TILE_CYCLES to 0 together
+with BUSY. A read still waiting when that reset takes effect is performed
+after it and returns 0. A read performed before the reset takes effect
+returns the count before the reset or 0, as for the other registers
+(Interface Specification, section 9.4). A reset of clk_reg alone does not
+change TILE_CYCLES, which goes on counting if a tile is running.
+
+12.2 Logic that changes
+-----------------------
+
+Only ``csr`` changes. The registers of the change are listed below.
+
+====================================  =====  ==========================================================
+Registers                             Flops  Change
+====================================  =====  ==========================================================
+``u_csr.tile_cycles[31:0]``           32     new: cleared by START or reset, incremented while BUSY
+``u_csr.access_rdata[15:0]``          16     changed: the read multiplexer gains the 0x01C term
+``u_csr.access_rdata[31:16]``         16     changed: loaded from TILE_CYCLES, where release 1.0 tied D low
+====================================  =====  ==========================================================
+
+The new count reads only registers that exist in release 1.0: the held
+access in ``reg_bridge`` (address, write enable, write data), the
+request synchronizer and acknowledge, ``busy`` and the core reset. The
+cones of the changed registers add ``tile_cycles`` and the 0x01C decode
+to the existing multiplexer. No other register's next state changes, and
+the clk_reg side of the read path (``reg_bridge.reg_rdata``) already
+takes all 32 bits. No clock gate is added. The counter is a plain
+register with an enable, because it changes in every cycle of a tile.
+
+The synthesized patch holds 307 cells, of which 32 are flops. The read
+multiplexer is copied whole for all 32 bits, which gives 275 gates with
+the counter. Its timing is short against the 1.25 ns period. The longest
+new path is the 32-bit increment with the saturation test, about 15
+gates at SS, and the read multiplexer gains one level.
+
+12.3 Scan
+---------
+
+The 32 new flops are created as scan flops (SDFHx1) and are stitched into
+the one engine chain on clk_core that passes nearest to them, in a
+nearest-neighbour order. They go in just ahead of a flop of that chain,
+and the first new flop takes that flop's old scan input net, with any
+hold buffers on it, so no cell of the chain is left without a load. The
+chain grows from 399 to 431 flops, so release 1.1 no longer shares the
+engine's flops evenly over its chains (section 8.4). The longest chains
+are still the partitions' 580, so the load time in the shift mode is
+unchanged. The end of the chain stays where it was, and no new flop is
+the first stage of a synchronizer. Each new flop takes the scan enable
+net of the flop that follows it.
+
+12.4 ECO stage
+--------------
+
+The ECO stage is a script on the signed-off routed engine database of
+release 1.0. Its steps are listed below.
+
+#. The patched RTL is synthesized with the release settings.
+#. For every new or changed register, its fan-in cone is taken from the
+   patched netlist, down to register outputs, ports, macro pins and the
+   cells that the RTL instantiates by name (clock gates and reset cells).
+   The cone's cells are copied into the database under new names, and
+   its edges are joined to the nets of the cells of the same name. The
+   new registers are made as scan flops, and the changed registers' D
+   pins are moved to the new cones.
+#. Gates of the release cones of the changed registers that drive nothing
+   any more are removed, repeatedly. No other cell is a candidate, so
+   taps and filler are never removed as dead.
+#. The filler cells are taken out. The new cells are placed at the mean
+   of their placed neighbours and legalized with every start cell
+   locked.
+#. Each new flop's clock pin is joined to the clock tree leaf net of the
+   nearest register on the ungated clk_core, at most four new flops a
+   leaf. The flops are stitched into the chain of section 12.3.
+#. Nets whose pins changed are rerouted incrementally. Timing is repaired
+   with every start cell held, so repair can only add buffers and resize
+   new cells. Filler is put back, and the netlist, parasitics and GDS are
+   written.
+
+12.5 Frozen set and targets
+---------------------------
+
+The ECO has a sign-off configuration of its own, with the same locked
+limits as release 1.0 and a frozen table whose start is the release 1.0
+routed database. Ports, pins, pin order, outline, placement and the clock
+tree are kept. The exceptions are listed below, each with its reason.
+
+=====================  ====================================================================
+Kept item              Exception
+=====================  ====================================================================
+placement              the cells removed from the release cones of ``u_csr.access_rdata``
+clock_tree             the 32 new ``u_csr.tile_cycles`` flops on existing leaf nets
+=====================  ====================================================================
+
+Filler cells are taken out and put back by the stage and are not start
+cells of the comparison.
+
+The ECO has three targets of its own, set as goals in its configuration.
+No start cell is moved, at most twice the synthesized patch's cell count
+is added, and cells are removed only from the changed cones (the
+placement exception holds exactly those).
+
+12.6 Verification of the change
+-------------------------------
+
+The testbench checks TILE_CYCLES after every tile against its own count
+of the edges of section 12.1, reads it during tiles, after tiles and
+after each reset, and writes it. The saturation at 0xFFFFFFFF cannot be
+reached in simulation and is proved on ``csr`` instead, and the proof is
+seen to fail on a counter that wraps. Mutants of the patched RTL run
+with the release bars. The scan shift simulation, the equivalence proof,
+the four-state reset simulation and flat timing run on the ECO netlist.
