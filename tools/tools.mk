@@ -32,6 +32,10 @@ PNR_SDC_WARNINGS := not found|does nothing
 # bound it spent 190 ps of skew on data paths in the partition.
 CTS_ARGS := -max_skew 40
 
+# Repair in the functional ECO moves no cell that was placed before it
+# and does not place the die again behind the tree
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again
+
 # ---------------------------------------------------------------
 #  Simulation
 # ---------------------------------------------------------------
