@@ -256,3 +256,4 @@ clean:
 # ---------------------------------------------------------------
 include mk/backend.mk
 include mk/signoff.mk
+include mk/eco.mk

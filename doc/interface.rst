@@ -267,14 +267,19 @@ Address   Name          Access  Reset     Fields
 0x010     K             RW      16        [4:0] neighbours per query, 1 to 16
 0x014     START         W       0         [0] write 1 to start a tile
 0x018     STATUS        R/W1C   0         section 6.3
+0x01C     TILE_CYCLES   R       0         section 6.4
 ========  ============  ======  ========  ==============================================
+
+TILE_CYCLES is added in release 1.1. In release 1.0, address 0x01C is
+unused and reads 0.
 
 6.2 Writes and reads
 --------------------
 
 Bits outside a register's fields read 0 and are ignored on write.
 Every other address, including one with ``reg_addr[1:0]`` not 0, reads 0
-and ignores writes without setting ERROR. START reads 0.
+and ignores writes without setting ERROR. START reads 0. Writes to
+TILE_CYCLES are ignored as well and do not set ERROR.
 
 Writes to ORIGIN_X, ORIGIN_Y, ORIGIN_Z, CELL_SHIFT and K take effect in
 the register at once, and a read returns the new value. A tile uses the
@@ -308,6 +313,52 @@ Writing 1 to bit 1 clears ERROR. Writes to the other bits have no effect.
 An accepted START sets BUSY and clears POINT_OVERFLOW, QUERY_OVERFLOW and
 DONE, and leaves ERROR as it is. BUSY falls and DONE rises together, at
 most 16 clk_core cycles after the tile ends (section 7.1).
+
+6.4 TILE_CYCLES
+---------------
+
+TILE_CYCLES [31:0] holds the clk_core cycles of the last or current tile.
+The register counts the clk_core rising edges at which BUSY is 1 before
+the edge. Let S be the edge at which a START is performed (accepted) and
+F the edge at which BUSY falls at the end of that tile. An accepted START
+clears the count at S, and the edges S+1 to F are counted, so after the
+tile TILE_CYCLES holds F - S. It then holds that value until the next
+accepted START. A refused START does not change it, also when it is
+refused at F.
+
+Neither S nor F is seen at the ports directly, but both stand at fixed
+distances from edges that are. Every edge below is a rising edge of
+clk_core at which the named signals are sampled.
+
+* R is the first edge after the START at which ``in_ready`` is sampled
+  high, so a beat offered there transfers at R. Every accepted START,
+  also one just after a reset, clears the counts memory again, and
+  R = S + 131.
+* For a tile with at least one query, BUSY falls at F = L + 2, where L is
+  the edge at which the last record of the tile transfers on ``out_``.
+* For a tile with no query, BUSY falls at F = I + 1230 + N, where I is the
+  edge at which the ``in_last`` beat transfers and N is the number of
+  points that the tile kept (at most 1,024).
+
+After a tile with a query TILE_CYCLES therefore holds (L - R) + 133, and
+after a tile with no query (I - R) + 1361 + N.
+
+A read returns the value held before the edge at which it is performed.
+During a tile a read performed at edge P returns P - 1 - S, so two reads
+in one tile never return a lower value the second time, and no read
+returns more than the tile's final value. The access is performed between
+the first clk_core edge after ``reg_req`` rises and the last one before
+``reg_ack`` rises, which bounds the value that a read can return. The
+count stops at 0xFFFFFFFF and holds there until the next accepted START,
+because a tile held up by ``out_ready`` low has no bound on its length.
+
+Writes to 0x01C are ignored and do not set STATUS.ERROR, as for an
+unmapped address. A reset of clk_core clears TILE_CYCLES to 0 together
+with BUSY. A read still waiting when that reset takes effect is performed
+after it and returns 0. A read performed before the reset takes effect
+returns the count before the reset or 0, as for the other registers
+(section 9.4). A reset of clk_reg alone does not change TILE_CYCLES,
+which goes on counting if a tile is running.
 
 7 Tile sequence
 ===============

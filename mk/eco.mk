@@ -1,0 +1,109 @@
+# ==============================================================
+#  eco.mk   release 1.1 change on the routed release 1.0 engine
+# ==============================================================
+
+.PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen
+
+ECO_DIR   := build/knn_engine_eco
+ECO_SRC   := $(ECO_DIR)/src
+ECO_PATCH := eco/tile_cycles.patch
+
+# The patched copy holds the same files as the release
+ECO_COPIED   := rtl tb model sim
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_knn_engine))
+ECO_RELEASED := $(sort $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f)))
+
+# ---------------------------------------------------------------
+#  Patched sources
+# ---------------------------------------------------------------
+# The released files are copied and the patch is applied to the copy,
+# so that the release itself is never edited
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_DIR)/src.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) $@ $(ECO_PATCH) $(ECO_RELEASED)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# ---------------------------------------------------------------
+#  Synthesis of the patched engine
+# ---------------------------------------------------------------
+# The release settings and constraints, on the patched RTL
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.sha: FORCE | $(TECH_DIR)/manifest.json $(ECO_SRC)/applied
+	@$(STAMP) $@ tools/synth.tcl constraints/knn_engine.sdc $(TECH_DIR)/manifest.tcl $(ECO_RTL) \
+	  --text "$(SYNTH_VERSION)" --text "$(BLACKBOXES_knn_engine)"
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
+	@mkdir -p $(ECO_DIR)/logs
+	LEVEL=knn_engine BUILD_DIR=$(ECO_DIR) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(ECO_RTL)" BLACKBOXES="$(BLACKBOXES_knn_engine)" \
+	  $(SYNTH) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -30 $(ECO_DIR)/logs/synth.log; exit 1; }
+	@$(call synth_summary,$(ECO_DIR)/logs/synth.log)
+
+# ---------------------------------------------------------------
+#  Cones of the change
+# ---------------------------------------------------------------
+# Read from the patched netlist, written as a Tcl patch for the stage
+ECO_SETTINGS := flow/knn_engine_eco.tcl flow/knn_engine.tcl $(FLOW_HELPERS)
+
+eco_session = LEVEL=knn_engine TECH_DIR=$(TECH_DIR) BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) $(2) \
+  $(PNR) flow/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -40 $(ECO_DIR)/logs/$(1).log; exit 1; }
+
+$(ECO_DIR)/eco_cones.sha: FORCE | $(ECO_DIR)/synth.v $(STAGE_INPUTS_knn_engine)
+	@$(STAMP) $@ flow/eco_cones.tcl $(ECO_SETTINGS) $(ECO_DIR)/synth.v $(STAGE_INPUTS_knn_engine) \
+	  --text "$(PNR_VERSION)"
+
+$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/eco_cones.sha
+	$(call eco_session,eco_cones)
+	@grep -h "^eco cones:" $(ECO_DIR)/logs/eco_cones.log
+
+# ---------------------------------------------------------------
+#  ECO stage
+# ---------------------------------------------------------------
+# Starts from the routed release engine and ends with its hand-off
+# files beside the stage's database
+ECO_START := build/knn_engine/10_finish.odb
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/11_eco.sha: FORCE | $(ECO_DIR)/eco_cones.tcl $(ECO_START) $(STAGE_INPUTS_knn_engine)
+	@$(STAMP) $@ flow/11_eco.tcl $(ECO_SETTINGS) $(ECO_DIR)/eco_cones.tcl $(ECO_START) \
+	  $(STAGE_INPUTS_knn_engine) --text "$(PNR_VERSION)" --text "$(ECO_REPAIR_ARGS)"
+
+$(ECO_DIR)/11_eco.odb: $(ECO_DIR)/11_eco.sha
+	$(call eco_session,11_eco,ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)")
+	@grep -h "^eco:" $(ECO_DIR)/logs/11_eco.log
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/11_eco.odb
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/11_eco.odb scripts/merge_gds.py build/knn_search/final.gds
+	$(PYTHON) scripts/merge_gds.py --tech-dir $(TECH_DIR) --block build/knn_search/final.gds \
+	  --lef $(ABSTRACT_DIR)/knn_search.lef $(ECO_DIR)/final.def $@ > $(ECO_DIR)/logs/merge_gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/merge_gds.log; exit 1; }
+
+# ---------------------------------------------------------------
+#  Frozen set
+# ---------------------------------------------------------------
+# The configuration's frozen table and size goals come from the
+# stage's lists. check-eco-frozen stops sign-off when they drift.
+ECO_FROZEN := $(ECO_DIR)/eco_frozen.toml
+
+$(ECO_FROZEN): $(ECO_DIR)/11_eco.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --summary $(ECO_DIR)/eco_summary.txt --removed $(ECO_DIR)/eco_removed.txt \
+	  --start build/knn_engine/final.def --new-flops "u_csr.tile_cycles*" $@
+
+eco-frozen: $(ECO_FROZEN)
+	cp $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml
+
+check-eco-frozen: $(ECO_FROZEN)
+	@cmp -s $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml \
+	  || { diff $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml | head -20; \
+	       echo "check-eco-frozen: signoff/knn_engine_eco_frozen.toml differs from the ECO stage (make eco-frozen)"; exit 1; }
+	@echo "check-eco-frozen: frozen table matches the ECO stage"
