@@ -4,6 +4,16 @@
 
 PYTHON ?= python3
 
+# The engine that sign-off and hand-off judge: release 1.1, the ECO on
+# the routed release 1.0 engine. make signoff-release-1.0 sets these
+# back to release 1.0.
+ENGINE_DIR     := build/knn_engine_eco
+ENGINE_CONFIG  := signoff/knn_engine_eco.toml
+ENGINE_SOURCE  := build/knn_engine_eco/src
+ENGINE_PREPARE := eco-sources
+ENGINE_CHECKS  := check-eco-frozen
+ENGINE_SCRIPTS := eco-equiv check-reset-netlist
+
 include tools/tools.mk
 include mk/checks.mk
 
@@ -178,7 +188,8 @@ check: check-vt-selftest check-vt
 
 # Every netlist, placement and GDS at hand, for each level. SLVT
 # fails, and so does an RVT share under MIN_RVT.
-VT_VIEWS = $(LEVELS:%=build/%/synth.v) $(wildcard $(LEVELS:%=build/%/6_dplace.def) $(LEVELS:%=build/%/final.gds))
+VT_VIEWS = $(LEVELS:%=build/%/synth.v) $(wildcard $(LEVELS:%=build/%/6_dplace.def) $(LEVELS:%=build/%/final.gds) \
+  $(ENGINE_DIR)/synth.v $(ENGINE_DIR)/final.gds)
 
 check-vt: synth
 	$(PYTHON) scripts/vt_report.py --min-rvt $(MIN_RVT) --block knn_search $(VT_VIEWS)
@@ -226,14 +237,15 @@ check-floorplan-selftest:
 SIGNOFF_J     := 4
 SIGNOFF_CHECK := lock,design,bench,coverage,mutants
 
-signoff-function:
+# The engine's checks run on the patched copy of the sources
+signoff-function: $(ENGINE_PREPARE)
 	signoff run signoff/knn_search.toml --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_search.function
-	signoff run signoff/knn_engine.toml --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_engine.function
+	signoff run $(ENGINE_CONFIG) --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_engine.function
 
 # The partition is judged on its placement, the engine on its netlist
-signoff-early: build/knn_search/6_dplace.odb build/knn_engine/synth.v
+signoff-early: build/knn_search/6_dplace.odb $(ENGINE_DIR)/synth.v
 	signoff run signoff/knn_search.toml --early build/knn_search/6_dplace.def -j $(SIGNOFF_J) --out build/signoff/knn_search.early
-	signoff run signoff/knn_engine.toml --early build/knn_engine/synth.v -j $(SIGNOFF_J) --out build/signoff/knn_engine.early
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/synth.v -j $(SIGNOFF_J) --out build/signoff/knn_engine.early
 
 # ---------------------------------------------------------------
 #  Model

@@ -9,8 +9,8 @@ CHECKS_DIR := build/checks
 # ---------------------------------------------------------------
 #  Four-state reset simulation
 # ---------------------------------------------------------------
-check-reset:
-	SIM="$(SIM)" scripts/reset_xsim.sh --build $(CHECKS_DIR)/reset_xsim
+check-reset: $(ENGINE_PREPARE)
+	SIM="$(SIM)" scripts/reset_xsim.sh --root $(ENGINE_SOURCE) --build $(CHECKS_DIR)/reset_xsim
 
 # Each patch under tests/cases breaks a copy of the RTL, which must fail
 check-reset-selftest:
@@ -19,10 +19,20 @@ check-reset-selftest:
 # ---------------------------------------------------------------
 #  Scan shift simulation
 # ---------------------------------------------------------------
-# The latest layout of each level from the stitch on is simulated,
-# the engine with the partition's netlist in every instance.
-check-scan: build/knn_search/5_scan_stitch.odb build/knn_engine/5_scan_stitch.odb
-	SIM="$(SIM)" $(PYTHON) scripts/scan_shift_sim.py --build $(CHECKS_DIR)/scan_shift
+# The partition's latest layout from the stitch on and the engine's
+# final layout are simulated, the engine with the partition's netlist
+# in every instance.
+check-scan: build/knn_search/5_scan_stitch.odb $(ENGINE_DIR)/final.def
+	SIM="$(SIM)" $(PYTHON) scripts/scan_shift_sim.py --engine $(ENGINE_DIR)/final.def --build $(CHECKS_DIR)/scan_shift
 
 check-scan-selftest: build/knn_search/5_scan_stitch.odb
 	SIM="$(SIM)" $(PYTHON) scripts/scan_shift_sim.py --selftest --build $(CHECKS_DIR)/scan_selftest
+
+# ---------------------------------------------------------------
+#  Four-state reset simulation of the engine netlist
+# ---------------------------------------------------------------
+.PHONY: check-reset-netlist
+
+check-reset-netlist: $(ENGINE_DIR)/final.v build/knn_search/final.v
+	SIM="$(SIM)" scripts/reset_xsim.sh --netlist $(ENGINE_DIR)/final.v --partition-netlist build/knn_search/final.v \
+	  --build $(CHECKS_DIR)/reset_netlist

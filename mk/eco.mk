@@ -2,7 +2,7 @@
 #  eco.mk   release 1.1 change on the routed release 1.0 engine
 # ==============================================================
 
-.PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen
+.PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen eco-pictures
 
 ECO_DIR   := build/knn_engine_eco
 ECO_SRC   := $(ECO_DIR)/src
@@ -107,3 +107,62 @@ check-eco-frozen: $(ECO_FROZEN)
 	  || { diff $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml | head -20; \
 	       echo "check-eco-frozen: signoff/knn_engine_eco_frozen.toml differs from the ECO stage (make eco-frozen)"; exit 1; }
 	@echo "check-eco-frozen: frozen table matches the ECO stage"
+
+# ---------------------------------------------------------------
+#  Equivalence of the ECO netlist
+# ---------------------------------------------------------------
+# The routed netlist with its stitched chains against the patched RTL,
+# with scan_out left out and scan_en held low
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_DIR)/eq_final/report.json
+
+$(ECO_DIR)/final_proof.v: $(ECO_DIR)/11_eco.odb
+	LEVEL=knn_engine DB=$(ECO_DIR)/final.odb NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
+	  > $(ECO_DIR)/logs/write_netlist.log 2>&1
+
+$(ECO_DIR)/place_ref.v: $(ECO_DIR)/synth.v
+	$(call synth_reference,knn_engine,$(BLACKBOXES_knn_engine),$(REFERENCE_LIBS),$@,$(ECO_RTL)) \
+	  > $(ECO_DIR)/logs/place_ref.log 2>&1
+
+$(ECO_DIR)/eq_final/report.json: $(ECO_DIR)/final_proof.v $(ECO_DIR)/place_ref.v
+	$(EQUIV_JOB) --top knn_engine --reference $(ECO_DIR)/place_ref.v \
+	  --netlist $(ECO_DIR)/final_proof.v --scan $(CLOCKS_knn_engine) --out $(ECO_DIR)/eq_final
+	$(call equiv,$(ECO_DIR)/eq_final)
+
+# ---------------------------------------------------------------
+#  Release 1.0
+# ---------------------------------------------------------------
+# Builds and signs off release 1.0 as released, with its own engine
+# layout, configuration and sources, into folders of its own
+.PHONY: signoff-release-1.0 handoff-release-1.0
+
+RELEASE_1_0 := ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
+  ENGINE_PREPARE= ENGINE_CHECKS= ENGINE_SCRIPTS= CHECKS_DIR=build/release_1.0/checks \
+  FLAT_DIR=build/release_1.0/flat_timing HANDOFF_DIR=build/release_1.0/handoff
+
+signoff-release-1.0:
+	$(MAKE) signoff $(RELEASE_1_0)
+
+handoff-release-1.0:
+	$(MAKE) handoff handoff-selftest $(RELEASE_1_0)
+
+# ---------------------------------------------------------------
+#  Pictures
+# ---------------------------------------------------------------
+# The new flops and the copied cone cells in colours of their own,
+# over the whole strip and over the register block
+.PHONY: eco-pictures
+
+ECO_GROUPS := --group '^u_csr\.tile_cycles' --group '^eco_' --rest
+
+eco-pictures: $(ECO_DIR)/final.png $(ECO_DIR)/eco_cells.png
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/11_eco.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $@ $(ECO_GROUPS) --indexed \
+	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+
+$(ECO_DIR)/eco_cells.png: $(ECO_DIR)/11_eco.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $@ $(ECO_GROUPS) --indexed \
+	  --area 296 80 376 131.22 --width 1200 > $(ECO_DIR)/logs/picture_cells.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/picture_cells.log; exit 1; }

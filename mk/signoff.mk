@@ -13,10 +13,10 @@ FLAT_CORNERS := SS TT FF
 $(foreach level,$(LEVELS),$(eval build/$(level)/final.spef: build/$(level)/10_finish.odb))
 
 FLAT_INPUTS := $(TECH_DIR)/manifest.json scripts/flat_timing.tcl \
-  $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.spef)
+  build/knn_search/final.v build/knn_search/final.spef $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef
 
 # $(1) mode, $(2) corner, $(3) output folder, $(4) further settings
-flat_session = MODE=$(1) CORNER=$(2) OUT_DIR=$(3) TECH_DIR=$(TECH_DIR) $(4) \
+flat_session = MODE=$(1) CORNER=$(2) OUT_DIR=$(3) TECH_DIR=$(TECH_DIR) ENGINE_DIR=$(ENGINE_DIR) $(4) \
   $(PNR) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
 # ---------------------------------------------------------------
@@ -72,17 +72,17 @@ clock-report-selftest:
 # ---------------------------------------------------------------
 #  Engine views
 # ---------------------------------------------------------------
-ENGINE_VIEWS_DIR := build/knn_engine/abstract
+ENGINE_VIEWS_DIR := $(ENGINE_DIR)/abstract
 ENGINE_VIEWS     := $(ENGINE_VIEWS_DIR)/knn_engine.lef $(CORNERS:%=$(ENGINE_VIEWS_DIR)/knn_engine_%.lib)
 
 engine-views: $(ENGINE_VIEWS)
 
-$(ENGINE_VIEWS_DIR)/knn_engine_%.lib: build/knn_engine/10_finish.odb build/knn_engine/final.spef \
+$(ENGINE_VIEWS_DIR)/knn_engine_%.lib: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef \
     $(ABSTRACT_VIEWS) scripts/engine_views.tcl constraints/knn_engine.sdc constraints/knn_engine_views.sdc
-	@mkdir -p $(ENGINE_VIEWS_DIR) build/knn_engine/logs
-	CORNER=$* OUT_DIR=$(ENGINE_VIEWS_DIR) TECH_DIR=$(TECH_DIR) $(PNR) scripts/engine_views.tcl \
-	  > build/knn_engine/logs/engine_views_$*.log 2>&1 \
-	  || { tail -20 build/knn_engine/logs/engine_views_$*.log; exit 1; }
+	@mkdir -p $(ENGINE_VIEWS_DIR) $(ENGINE_DIR)/logs
+	CORNER=$* ENGINE_DIR=$(ENGINE_DIR) OUT_DIR=$(ENGINE_VIEWS_DIR) TECH_DIR=$(TECH_DIR) $(PNR) scripts/engine_views.tcl \
+	  > $(ENGINE_DIR)/logs/engine_views_$*.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/logs/engine_views_$*.log; exit 1; }
 
 $(ENGINE_VIEWS_DIR)/knn_engine.lef: $(ENGINE_VIEWS_DIR)/knn_engine_SS.lib
 
@@ -101,21 +101,24 @@ HANDOFF_VIEWS_knn_engine := $(ENGINE_VIEWS)
 
 handoff: $(LEVELS:%=$(HANDOFF_DIR)/%/SHA256SUMS) $(HANDOFF_DIR)/tech/SHA256SUMS $(HANDOFF_DIR)/vt_report.txt
 
+LAYOUT_DIR_knn_search := build/knn_search
+LAYOUT_DIR_knn_engine := $(ENGINE_DIR)
+
 define handoff_rule
-$(HANDOFF_DIR)/$(1)/SHA256SUMS: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def \
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/final.def \
     $$(HANDOFF_VIEWS_$(1)) $(wildcard constraints/$(1)*.sdc) scripts/check_handoff.py $(TECH_DIR)/manifest.json
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp build/$(1)/final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp build/$(1)/final.v    $(HANDOFF_DIR)/$(1)/$(1).v
-	cp build/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(2)/final.gds  $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/final.v    $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $$(HANDOFF_VIEWS_$(1)) $(wildcard constraints/$(1)*.sdc) $(HANDOFF_DIR)/$(1)/
 	$(PYTHON) scripts/check_handoff.py --level $(1) --block knn_search --tech-dir $(TECH_DIR) \
-	  --def build/$(1)/final.def $(HANDOFF_DIR)/$(1) > $(HANDOFF_DIR)/$(1)/check.log
+	  --def $(2)/final.def $(HANDOFF_DIR)/$(1) > $(HANDOFF_DIR)/$(1)/check.log
 	@tail -1 $(HANDOFF_DIR)/$(1)/check.log
 	cd $(HANDOFF_DIR)/$(1) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(LAYOUT_DIR_$(level)))))
 
 # Technology set-up script and the listing of the views it derives
 $(HANDOFF_DIR)/tech/SHA256SUMS: $(TECH_DIR)/manifest.json setup/asap7_setup.py
@@ -140,7 +143,7 @@ handoff_case = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$
   && cp -s $(abspath $(HANDOFF_DIR)/knn_engine)/*.* $(HANDOFF_SELFTEST)/$(1)/ \
   && rm $(HANDOFF_SELFTEST)/$(1)/$(2)
 handoff_check = ! $(PYTHON) scripts/check_handoff.py --level knn_engine --block knn_search --tech-dir $(TECH_DIR) \
-  --def build/knn_engine/final.def $(HANDOFF_SELFTEST)/$(1) > $(HANDOFF_SELFTEST)/$(1).log 2>&1
+  --def $(ENGINE_DIR)/final.def $(HANDOFF_SELFTEST)/$(1) > $(HANDOFF_SELFTEST)/$(1).log 2>&1
 
 handoff-selftest: $(LEVELS:%=$(HANDOFF_DIR)/%/SHA256SUMS)
 	$(call handoff_case,empty,knn_engine_TT.lib) && touch $(HANDOFF_SELFTEST)/empty/knn_engine_TT.lib
@@ -173,12 +176,12 @@ wait_for_memory = for minute in $$(seq 30); do \
 # the release bars
 SIGNOFF_FLAGS :=
 
-signoff-levels: backend gds check-bumps
+signoff-levels: backend gds $(ENGINE_DIR)/final.gds check-bumps $(ENGINE_CHECKS)
 	signoff run signoff/knn_search.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	@$(wait_for_memory)
-	signoff run signoff/knn_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-# Both levels are rebuilt first, and the own scripts follow the
-# sign-off command, one after the other
+# Both levels are rebuilt first, the ECO is applied, and the own
+# scripts follow the sign-off command, one after the other
 signoff: backend gds signoff-levels check-reset check-scan check-vt flat-timing clock-report check-floorplan \
-         handoff handoff-selftest
+         handoff handoff-selftest $(ENGINE_SCRIPTS)

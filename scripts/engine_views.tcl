@@ -4,7 +4,8 @@
 
 set corner   $::env(CORNER)
 set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
-set out_dir  [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/knn_engine/abstract"}]
+set top_dir  [expr {[info exists ::env(ENGINE_DIR)] ? $::env(ENGINE_DIR) : "build/knn_engine"}]
+set out_dir  [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$top_dir/abstract"}]
 set level    knn_engine
 file mkdir $out_dir
 
@@ -22,7 +23,7 @@ foreach lib [concat [dict get $manifest liberty $corner] [dict get $manifest mac
   read_liberty $lib
 }
 read_liberty build/knn_search/abstract/knn_search_$corner.lib
-read_db build/$level/final.odb
+read_db $top_dir/final.odb
 
 # ---------------------------------------------------------------
 #  Abstract
@@ -39,6 +40,6 @@ if {$corner eq "SS"} {
 set clock_tree_built 1
 read_sdc constraints/${level}_views.sdc
 set_propagated_clock [all_clocks]
-read_spef build/$level/final.spef
+read_spef $top_dir/final.spef
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 puts "engine_views: $corner view written"
