@@ -12,7 +12,7 @@ ENGINE_CONFIG  := signoff/knn_engine_eco.toml
 ENGINE_SOURCE  := build/knn_engine_eco/src
 ENGINE_PREPARE := eco-sources
 ENGINE_CHECKS  := check-eco-frozen
-ENGINE_SCRIPTS := eco-equiv check-reset-netlist
+ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-tile-cycles check-tile-cycles-selftest
 
 include tools/tools.mk
 include mk/checks.mk
@@ -258,7 +258,8 @@ model-test:
 # ---------------------------------------------------------------
 ci: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \
     signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
-    check-placed check-placed-selftest check-floorplan check-vt signoff-early
+    check-placed check-placed-selftest check-floorplan check-vt signoff-early \
+    eco-model-test check-tile-cycles check-tile-cycles-selftest
 
 clean:
 	rm -rf $(LEVELS:%=build/%) $(TECH_DIR) build/tech.sha build/selftest

@@ -13,8 +13,8 @@ check-reset: $(ENGINE_PREPARE)
 	SIM="$(SIM)" scripts/reset_xsim.sh --root $(ENGINE_SOURCE) --build $(CHECKS_DIR)/reset_xsim
 
 # Each patch under tests/cases breaks a copy of the RTL, which must fail
-check-reset-selftest:
-	SIM="$(SIM)" scripts/reset_xsim.sh --selftest --build $(CHECKS_DIR)/reset_selftest
+check-reset-selftest: $(ENGINE_PREPARE)
+	SIM="$(SIM)" scripts/reset_xsim.sh --selftest --root $(ENGINE_SOURCE) --build $(CHECKS_DIR)/reset_selftest
 
 # ---------------------------------------------------------------
 #  Scan shift simulation

@@ -166,3 +166,23 @@ $(ECO_DIR)/eco_cells.png: $(ECO_DIR)/11_eco.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $@ $(ECO_GROUPS) --indexed \
 	  --area 296 80 376 131.22 --width 1200 > $(ECO_DIR)/logs/picture_cells.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/picture_cells.log; exit 1; }
+
+# ---------------------------------------------------------------
+#  TILE_CYCLES proof
+# ---------------------------------------------------------------
+# The top of the count cannot be reached in simulation. It is proved
+# on the patched csr, and the self-test sees the proof fail on copies
+# that wrap or stop early.
+.PHONY: check-tile-cycles check-tile-cycles-selftest
+
+check-tile-cycles: eco-sources
+	scripts/prove_tile_cycles.sh --rtl $(ECO_SRC)/rtl --build $(CHECKS_DIR)/tile_cycles
+
+check-tile-cycles-selftest: eco-sources
+	scripts/prove_tile_cycles.sh --selftest --rtl $(ECO_SRC)/rtl --build $(CHECKS_DIR)/tile_cycles_selftest
+
+# The patched reference model's self-test
+.PHONY: eco-model-test
+
+eco-model-test: eco-sources
+	$(PYTHON) -m pytest -q $(ECO_SRC)/model
