@@ -394,11 +394,12 @@ def write_module(level, handle):
     handle.write("endmodule\n\n")
 
 
-def write_lvt_wrappers(levels, cell_ports, handle):
-    masters = set()
-    for level in levels:
-        masters.update(m for m in level.design.masters.values() if m.endswith("_ASAP7_75t_L"))
-    for master in sorted(masters):
+def level_masters(levels):
+    return {master for level in levels for master in level.design.masters.values()}
+
+
+def write_lvt_wrappers(masters, cell_ports, handle):
+    for master in sorted(m for m in masters if m.endswith("_ASAP7_75t_L")):
         twin = rvt_twin(master)
         pins = cell_ports.get(twin)
         if not pins:
@@ -414,13 +415,11 @@ def write_lvt_wrappers(levels, cell_ports, handle):
 # Zero-delay cells let a chain race through two flops in one edge when
 # their clocks pass different numbers of gates, so every flop gets a
 # small clock-to-output delay.
-def write_sdf(levels, path):
-    masters = set()
-    for level in levels:
-        masters.update(rvt_twin(m) for m in level.design.masters.values() if SEQUENTIAL.match(m))
+def write_sdf(masters, path):
+    sequential = {rvt_twin(m) for m in masters if SEQUENTIAL.match(m)}
     with open(path, "w") as handle:
         handle.write('(DELAYFILE\n  (SDFVERSION "3.0")\n  (TIMESCALE 1ps)\n')
-        for master in sorted(masters):
+        for master in sorted(sequential):
             handle.write('  (CELL (CELLTYPE "%s") (INSTANCE *)\n' % master)
             handle.write("    (DELAY (ABSOLUTE (IOPATH (posedge CLK) QN (%d) (%d)))))\n" %
                          (CLOCK_TO_OUTPUT_PS, CLOCK_TO_OUTPUT_PS))
@@ -528,8 +527,8 @@ def simulate(folder, top_level, levels, cell_ports):
             write_module(level, handle)
     wrappers = os.path.join(folder, "lvt_cells.v")
     with open(wrappers, "w") as handle:
-        write_lvt_wrappers(levels, cell_ports, handle)
-    write_sdf(levels, os.path.join(folder, "cells.sdf"))
+        write_lvt_wrappers(level_masters(levels), cell_ports, handle)
+    write_sdf(level_masters(levels), os.path.join(folder, "cells.sdf"))
 
     with open(os.path.join(folder, "files.f"), "w") as handle:
         for name in CELL_FILES:
