@@ -282,10 +282,21 @@ module reset_xsim_tb;
   // ------------------------------------------------------------
   // A positive core_lag makes rst_core_n fall that many core cycles
   // after rst_reg_n, and a negative one makes rst_reg_n fall later.
-  int core_lag = 0;
+  // rst_reg_n stays low for its minimum of two clk_reg cycles unless
+  // reg_reset_cycles asks for more.
+  int    core_lag         = 0;
+  int    reg_reset_cycles = 2;
+  string delay_file;
 
   initial begin
     void'($value$plusargs("core_lag=%d", core_lag));
+    void'($value$plusargs("reg_reset_cycles=%d", reg_reset_cycles));
+
+    // A gate-level run gives every flop a clock-to-output delay, since
+    // zero-delay flops race where clock paths differ in gate count.
+    if ($value$plusargs("sdf=%s", delay_file)) begin
+      $sdf_annotate(delay_file, dut);
+    end
 
     // The design's assertions sample unknown resets until the
     // synchronizers assert, so they are enabled from the release on.
@@ -303,7 +314,7 @@ module reset_xsim_tb;
           #(-core_lag * CORE_PERIOD);
         end
         rst_reg_n = 1'b0;
-        #(2 * REG_PERIOD);
+        #(reg_reset_cycles * REG_PERIOD);
         rst_reg_n = 1'b1;
       end
       begin
