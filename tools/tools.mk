@@ -44,6 +44,11 @@ ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again
 SIM         := $(CURDIR)/tools/simulate.sh
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
+# Warnings of the simulator for a delay file that it could not read or
+# applied only in part. It runs on regardless, so gate-level runs fail on
+# them instead.
+SIM_SDF_WARNINGS := the SDF file|entries were not applied
+
 # ---------------------------------------------------------------
 #  Equivalence
 # ---------------------------------------------------------------
