@@ -91,6 +91,13 @@ check, the Vt report, the four-state reset simulation, and the early
 sign-off of both levels, each of the project's own checks together with
 the bad input that it must reject.
 
+`make check-reset-netlist` runs the four-state reset simulation on a
+routed netlist, by default the engine after the functional ECO
+(`RESET_NETLIST` names another), with the partition's netlist in each of
+its four instances. `make check-reset-netlist-selftest` ties off the
+reset of the in_ready register in a copy of that netlist, which must
+fail, while the netlist itself must pass.
+
 `make backend` builds both levels to GDS (partition first, then the
 engine against the routed partition's views). `make handoff` collects the
 hand-off views under `build/handoff/`: for each level the GDS (partitions
