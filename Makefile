@@ -12,7 +12,7 @@ ENGINE_CONFIG  := signoff/knn_engine_eco.toml
 ENGINE_SOURCE  := build/knn_engine_eco/src
 ENGINE_PREPARE := eco-sources
 ENGINE_CHECKS  := check-eco-frozen
-ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-tile-cycles check-tile-cycles-selftest
+ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest
 
 include tools/tools.mk
 include mk/checks.mk

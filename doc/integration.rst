@@ -155,9 +155,10 @@ the pin, with hold not checked. In the shift mode ``rst_reg_n`` clears
 ``rst_core_n`` and ``rst_reg_n`` are active low and may fall at any time.
 Each is synchronized into the domain of its clock, which is reset from
 the second rising clock edge after the pin falls to the fourth rising
-edge after it rises. Both clocks must run during either reset, because the clk_core half
-of the register handshake is reset from ``rst_reg_n``. Each pin must stay
-low for at least the time below (Interface Specification, section 9.1).
+edge after it rises. Both clocks must run during either reset, because
+the clk_core half of the register handshake is reset from ``rst_reg_n``.
+Each pin must stay low for at least the time below (Interface
+Specification, section 9.1).
 
 ==============  ==========================  =======
 Pin             Minimum low time            Time
@@ -165,6 +166,14 @@ Pin             Minimum low time            Time
 ``rst_core_n``  4 clk_core cycles           5 ns
 ``rst_reg_n``   2 clk_reg cycles            20 ns
 ==============  ==========================  =======
+
+At power-on both pins must be low from the start. The clk_core half of
+the register handshake has no other reset than ``rst_reg_n``, so a
+power-on sequence that leaves ``rst_reg_n`` high until after
+``rst_core_n`` has been released can perform one access with whatever
+address and data the handshake powered up with. The four-state
+simulation of the routed netlists shows this case unknown, and passes
+the power-on sequence above at every lag that it tries.
 
 A reset of clk_core alone abandons the tile in progress, withdraws an
 offered record, clears the partitions and returns the configuration

@@ -592,7 +592,12 @@ The two resets may overlap in any way. Each then acts as if it were alone.
 
 At power-on both pins are low from the start. Until the second rising
 edge of its clock each domain holds whatever state it powered up in, and
-its outputs are undefined.
+its outputs are undefined. The clk_core half of the register handshake
+is reset only from ``rst_reg_n``, so a power-on in which ``rst_reg_n``
+rises before it has ever been low, or is pulsed only after ``rst_core_n``
+has been released, leaves the handshake in its power-up state. It may
+then perform one access with the held address and data that it powered
+up with.
 
 9.2 Reset of clk_core alone
 ---------------------------

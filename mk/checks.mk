@@ -20,17 +20,21 @@ check-reset-selftest: $(ENGINE_PREPARE)
 # ---------------------------------------------------------------
 #  Four-state reset simulation of the netlists
 # ---------------------------------------------------------------
-# The routed engine after the functional ECO, with the partition's
-# netlist in every instance. RESET_NETLIST names another engine netlist.
-RESET_NETLIST ?= build/knn_engine_eco/final.v
-RESET_SIM     := SIM="$(SIM)" SIM_SDF_WARNINGS="$(SIM_SDF_WARNINGS)" scripts/reset_xsim.sh
+# The engine's routed netlist, with the partition's netlist in every
+# instance, from the power-on state that the interface allows: both pins
+# low from the start. From an unknown state with both pins high, which it
+# does not allow, the register handshake leaves reset unknown at gate
+# level (lags 0 and -16), though the RTL hides it.
+RESET_SIM := SIM="$(SIM)" SIM_SDF_WARNINGS="$(SIM_SDF_WARNINGS)" scripts/reset_xsim.sh
 
-check-reset-netlist:
-	$(RESET_SIM) --netlist $(RESET_NETLIST) --build $(CHECKS_DIR)/reset_netlist
+check-reset-netlist: $(ENGINE_DIR)/final.v build/knn_search/final.v
+	$(RESET_SIM) --netlist $(ENGINE_DIR)/final.v --partition-netlist build/knn_search/final.v --power-on \
+	  --build $(CHECKS_DIR)/reset_netlist
 
 # A copy whose in_ready register keeps its start value must fail
-check-reset-netlist-selftest:
-	$(RESET_SIM) --netlist $(RESET_NETLIST) --selftest --build $(CHECKS_DIR)/reset_netlist_selftest
+check-reset-netlist-selftest: $(ENGINE_DIR)/final.v build/knn_search/final.v
+	$(RESET_SIM) --netlist $(ENGINE_DIR)/final.v --partition-netlist build/knn_search/final.v --selftest \
+	  --build $(CHECKS_DIR)/reset_netlist_selftest
 
 # ---------------------------------------------------------------
 #  Scan shift simulation
@@ -44,11 +48,3 @@ check-scan: build/knn_search/5_scan_stitch.odb $(ENGINE_DIR)/final.def
 check-scan-selftest: build/knn_search/5_scan_stitch.odb
 	SIM="$(SIM)" $(PYTHON) scripts/scan_shift_sim.py --selftest --build $(CHECKS_DIR)/scan_selftest
 
-# ---------------------------------------------------------------
-#  Four-state reset simulation of the engine netlist
-# ---------------------------------------------------------------
-.PHONY: check-reset-netlist
-
-check-reset-netlist: $(ENGINE_DIR)/final.v build/knn_search/final.v
-	SIM="$(SIM)" scripts/reset_xsim.sh --netlist $(ENGINE_DIR)/final.v --partition-netlist build/knn_search/final.v \
-	  --build $(CHECKS_DIR)/reset_netlist

@@ -6,7 +6,7 @@ set -uo pipefail
 
 usage() {
   echo "usage: $0 [--root DIR] [--build DIR] [--lags 'N ...'] [--selftest]" >&2
-  echo "       [--netlist ENGINE_V [--partition-netlist PARTITION_V] [--reg-reset CYCLES]]" >&2
+  echo "       [--netlist ENGINE_V [--partition-netlist PARTITION_V] [--reg-reset CYCLES]] [--power-on]" >&2
   exit 2
 }
 
@@ -18,6 +18,7 @@ selftest=0
 netlist=
 partition_netlist=$repo/build/knn_search/final.v
 reg_reset=2
+power_on=0
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -28,6 +29,7 @@ while [ $# -gt 0 ]; do
     --netlist)           netlist=$(realpath -m "$2"); shift 2 ;;
     --partition-netlist) partition_netlist=$(realpath -m "$2"); shift 2 ;;
     --reg-reset)         reg_reset=$2; shift 2 ;;
+    --power-on)          power_on=1; shift ;;
     *)                   usage ;;
   esac
 done
@@ -45,9 +47,8 @@ limit=${CHECK_TIMEOUT:-1800}
 #  Netlist self-test
 # ---------------------------------------------------------------
 # A copy of the engine netlist whose in_ready register keeps its start
-# value must fail with the finding below, while the netlist passes.
-# rst_reg_n is held three clk_reg cycles here: at its minimum of two the
-# released netlists fail on the register handshake.
+# value must fail with the finding below, while the netlist passes. Both
+# run the power-on sequence, with rst_reg_n at its minimum length.
 if [ "$selftest" -eq 1 ] && [ -n "$netlist" ]; then
   finding="in_ready unknown"
   copy=$build/bypassed/knn_engine.v
@@ -61,10 +62,10 @@ if [ "$selftest" -eq 1 ] && [ -n "$netlist" ]; then
   fi
   sed 's/^/reset_xsim selftest: /' "$build/bypass.txt"
 
-  "$0" --netlist "$netlist" --partition-netlist "$partition_netlist" --reg-reset 3 --lags 0 \
+  "$0" --netlist "$netlist" --partition-netlist "$partition_netlist" --power-on --lags 0 \
     --build "$build/good" > "$build/good.txt" 2>&1 &
   good=$!
-  "$0" --netlist "$copy" --partition-netlist "$partition_netlist" --reg-reset 3 --lags 0 \
+  "$0" --netlist "$copy" --partition-netlist "$partition_netlist" --power-on --lags 0 \
     --build "$build/bypassed" > "$build/bypassed.txt" 2>&1 &
   bypassed=$!
   wait "$good"
@@ -162,7 +163,7 @@ for cells in $cell_files; do
 done
 
 mkdir -p "$build"
-plusargs="+reg_reset_cycles=$reg_reset"
+plusargs="+reg_reset_cycles=$reg_reset +power_on=$power_on"
 
 # The engine's design file gives the RTL in reading order
 python3 - "$repo/designs/knn_engine.json" "$root" > "$build/rtl.f" <<'EOF' || exit 2

@@ -283,14 +283,21 @@ module reset_xsim_tb;
   // A positive core_lag makes rst_core_n fall that many core cycles
   // after rst_reg_n, and a negative one makes rst_reg_n fall later.
   // rst_reg_n stays low for its minimum of two clk_reg cycles unless
-  // reg_reset_cycles asks for more.
+  // reg_reset_cycles asks for more. With power_on both pins are low from
+  // time 0, as at power-on, and the lag moves their releases instead.
   int    core_lag         = 0;
   int    reg_reset_cycles = 2;
+  bit    power_on         = 1'b0;
   string delay_file;
 
   initial begin
     void'($value$plusargs("core_lag=%d", core_lag));
     void'($value$plusargs("reg_reset_cycles=%d", reg_reset_cycles));
+    void'($value$plusargs("power_on=%b", power_on));
+    if (power_on) begin
+      rst_core_n = 1'b0;
+      rst_reg_n  = 1'b0;
+    end
 
     // A gate-level run gives every flop a clock-to-output delay, since
     // zero-delay flops race where clock paths differ in gate count.
@@ -302,30 +309,49 @@ module reset_xsim_tb;
     // synchronizers assert, so they are enabled from the release on.
     $assertoff(0, dut);
 
-    // Unknown state with clocks running and both resets released
-    repeat (3) begin
-      @(posedge clk_reg);
-    end
-    #300;
+    if (power_on) begin
+      fork
+        begin
+          #(reg_reset_cycles * REG_PERIOD);
+          if (core_lag < 0) begin
+            #(-core_lag * CORE_PERIOD);
+          end
+          rst_reg_n = 1'b1;
+        end
+        begin
+          #(4 * CORE_PERIOD);
+          if (core_lag > 0) begin
+            #(core_lag * CORE_PERIOD);
+          end
+          rst_core_n = 1'b1;
+        end
+      join
+    end else begin
+      // Unknown state with clocks running and both resets released
+      repeat (3) begin
+        @(posedge clk_reg);
+      end
+      #300;
 
-    fork
-      begin
-        if (core_lag < 0) begin
-          #(-core_lag * CORE_PERIOD);
+      fork
+        begin
+          if (core_lag < 0) begin
+            #(-core_lag * CORE_PERIOD);
+          end
+          rst_reg_n = 1'b0;
+          #(reg_reset_cycles * REG_PERIOD);
+          rst_reg_n = 1'b1;
         end
-        rst_reg_n = 1'b0;
-        #(reg_reset_cycles * REG_PERIOD);
-        rst_reg_n = 1'b1;
-      end
-      begin
-        if (core_lag > 0) begin
-          #(core_lag * CORE_PERIOD);
+        begin
+          if (core_lag > 0) begin
+            #(core_lag * CORE_PERIOD);
+          end
+          rst_core_n = 1'b0;
+          #(4 * CORE_PERIOD);
+          rst_core_n = 1'b1;
         end
-        rst_core_n = 1'b0;
-        #(4 * CORE_PERIOD);
-        rst_core_n = 1'b1;
-      end
-    join
+      join
+    end
     $asserton(0, dut);
 
     // Four edges of release in each synchronizer, then a margin
