@@ -561,6 +561,34 @@ below with its outcome and the test that covers it.
    * - Register access across a reset of either domain
      - Section 9.4.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min``
+   * - TILE_CYCLES read at the edge at which BUSY falls
+     - The read returns the value before the edge, one less than the
+       final value. Every later read returns the final value.
+     - Not aimed at the edge. Every run reads TILE_CYCLES right after
+       the last record, a few clk_core cycles from the edge, and checks
+       the value against the read's request and acknowledge window.
+   * - START refused at the edge at which BUSY falls
+     - TILE_CYCLES keeps the final count of the tile that ended, which
+       includes that edge.
+     - ``test=registers`` ("START at the tile end", the refused cases read
+       TILE_CYCLES and check the ended tile's exact value)
+   * - START accepted while TILE_CYCLES holds a count
+     - The count is cleared at the START's edge and counts again from
+       the next edge. A read performed afterwards never returns the old
+       count.
+     - ``test=registers`` ("START clears TILE_CYCLES"), and every run
+       (TILE_CYCLES read after each START)
+   * - TILE_CYCLES written while it counts or holds
+     - The write is ignored, the count goes on or holds, and ERROR is not
+       set.
+     - ``test=registers`` ("TILE_CYCLES written during ingest", "during
+       the search", "after a tile", "at reset, written while idle")
+   * - TILE_CYCLES read across a reset
+     - A clk_core reset clears it, and a read waiting across that reset
+       returns 0. A clk_reg reset leaves it counting.
+     - ``test=reset_core`` ("TILE_CYCLES read pending across
+       rst_core_n"), ``test=reset_reg`` ("rst_reg_n alone while idle
+       leaves TILE_CYCLES"), ``test=reset_min``
 
 9 Resets
 ========
