@@ -258,6 +258,13 @@ configuration registers and the copy captured at START are clock-gated.
 A write to K is range-checked on the whole word. ``csr`` also gives
 STATUS.BUSY, which is the idle test for START.
 
+From release 1.1 ``csr`` also holds TILE_CYCLES, a 32-bit count that is
+cleared by an accepted START and by reset and counts every clk_core edge
+at which BUSY is set, up to 0xFFFFFFFF. It is a plain register with an
+enable and no clock gate, because it changes in every cycle of a tile.
+The read multiplexer takes it at 0x01C. In the layout it is added by the
+ECO of the specification, section 12.
+
 8 Resets
 ========
 
