@@ -1268,8 +1268,10 @@ release 1.0. Its steps are listed below.
    of their placed neighbours and legalized with every start cell
    locked.
 #. Each new flop's clock pin is joined to the clock tree leaf net of the
-   nearest register on the ungated clk_core, at most four new flops a
-   leaf. The flops are stitched into the chain of section 12.3.
+   nearest scan flop on the ungated clk_core, at most four new flops a
+   leaf. Only nets that drive registers alone count as leaves, because a
+   flop on a net that also drives clock buffers is clocked about 60 ps
+   early. The flops are stitched into the chain of section 12.3.
 #. Nets whose pins changed are rerouted incrementally. Timing is repaired
    with every start cell held, so repair can only add buffers and resize
    new cells. Filler is put back, and the netlist, parasitics and GDS are

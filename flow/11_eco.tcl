@@ -317,12 +317,34 @@ proc distance {first second} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
+# A net that also drives clock buffers sits higher in the tree, and a
+# flop on it is clocked about 60 ps ahead of the others, so only scan
+# flops on nets of registers alone are taken
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isSequential]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set peers {}
 foreach name $eco_clock_peers {
-  if {[dict exists $by_name $name]} {
-    lappend peers [dict get $by_name $name]
+  if {![dict exists $by_name $name]} {
+    continue
+  }
+  set peer [dict get $by_name $name]
+  if {[$peer findITerm SI] eq "NULL"} {
+    continue
+  }
+  set net [[$peer findITerm CLK] getNet]
+  if {$net ne "NULL" && [leaf_net $net]} {
+    lappend peers $peer
   }
 }
+puts "eco: [llength $peers] clock peers on leaf nets"
+
 set leaf_use [dict create]
 foreach flop $new_flops {
   set ranked [lsort -integer -index 0 [lmap peer $peers {list [distance $flop $peer] $peer}]]

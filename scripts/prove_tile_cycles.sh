@@ -2,18 +2,8 @@
 # ==============================================================
 #  prove_tile_cycles.sh   proof of TILE_CYCLES on csr
 # ==============================================================
-# Proves the count of the Interface Specification, section 6.4, on a csr
-# source with sby: cleared by reset or an accepted START, one more at each
-# edge with BUSY set, held at 0xFFFFFFFF, held while idle, and returned by
-# a read of 0x01C. Exits 0 only when every task reports PASS and all five
-# properties are in the model; a failed, undecided or crashed proof exits
-# non-zero.
-#
-#   --rtl DIR    csr.sv itself, a folder holding it, or an RTL root with
-#                engine/csr.sv and common/ (default: the repository's rtl)
-#   --build DIR  work folder (default: build/checks/tile_cycles)
-#   --selftest   the given csr must pass, and two broken copies (a count
-#                that wraps, and one that stops at 0xFFFFFFFE) must fail
+# Every task must report PASS. A failed, undecided or crashed proof
+# exits non-zero, and so does a missing tool.
 set -uo pipefail
 
 usage() {

@@ -1,19 +1,10 @@
 // ==============================================================
 //  tile_cycles_proof.sv   properties of TILE_CYCLES on csr
 // ==============================================================
-// The count of the Interface Specification, section 6.4, checked on the
-// csr module with every input free. The count's own initial value is
-// free as well, so the top of the range is part of the proof although
-// no simulation reaches it.
-//
-// An accepted START at an edge shows as the csr output start at the
-// next step, and a reset as rst_n low at the edge. Each property
-// relates two consecutive clk edges:
-//   reset or accepted START                  count becomes 0
-//   0xFFFFFFFF, no START, no reset           count stays 0xFFFFFFFF
-//   below 0xFFFFFFFF, BUSY, no START/reset   count grows by exactly 1
-//   BUSY 0, no START, no reset               count holds
-//   a read of 0x01C                          returns the count held
+// Every input of csr is free, and so is the count's own initial value,
+// so the top of the range is part of the proof although no simulation
+// reaches it. An accepted START shows as the csr output start one step
+// later, and a reset as rst_n low at the edge.
 
 module tile_cycles_proof (
   input wire        clk,
