@@ -18,6 +18,25 @@ by VDD and VSS at 0.7 V. Its ports, registers and behaviour are defined
 in the Interface Specification. Each measured figure below names the
 run of the Run Table that made it.
 
+This is release 1.1. Against release 1.0 it adds the read-only register
+TILE_CYCLES at 0x01C, which counts the clk_core cycles of the last or
+current tile (Interface Specification, section 6.4). The change was made
+as an ECO on the routed engine, so most of the block is unchanged, as
+listed below.
+
+===============================  ==================================================
+Item                             Release 1.1 against release 1.0
+===============================  ==================================================
+Ports, pins, outline, bumps      unchanged (checked by the ECO's frozen check)
+Register map                     0x01C reads TILE_CYCLES, where it read 0
+Partitions                       unchanged, the same GDS, LEF and Liberty
+Engine GDS, netlist, SPEF        new: 379 cells added and 63 removed in ``csr``
+Engine Liberty and LEF           rewritten from the ECO layout, pins unchanged
+Scan                             chain 4 holds 431 flops, the longest stay 580
+Clock tree                       32 new sinks on existing leaf nets
+Constraints                      unchanged
+===============================  ==================================================
+
 2 Hand-off views
 ================
 
@@ -53,15 +72,15 @@ as a whole. ``build/handoff/tech/`` holds the technology set-up script
 and its listing of the Liberty, LEF and GDS files of the kit that were
 used, with the cell lists and checksums. The listing names no SLVT view
 or cell. ``build/handoff/vt_report.txt`` counts the threshold voltages of
-the delivered netlists and GDS, summarized below for the GDS of runs 12
-and 13.
+the delivered netlists and GDS, summarized below for the GDS of
+release 1.1 (run 26).
 
 =============================  ========  =======  =======  ========
 Level                          Cells     RVT      LVT      SLVT
 =============================  ========  =======  =======  ========
 ``knn_search``, each           28,174    77.0%    23.0%    0
-``knn_engine`` alone           12,581    87.6%    12.4%    0
-whole strip                    125,277   78.1%    21.9%    0
+``knn_engine`` alone           12,897    87.9%    12.1%    0
+whole strip                    125,593   78.1%    21.9%    0
 =============================  ========  =======  =======  ========
 
 3 Outline and pins
@@ -213,8 +232,9 @@ crossings see no hold race in test. The chains are listed below.
 =========  ===============  ==========  ===========================  ======
 Chains     Level            Clock       Length (flops)               Run
 =========  ===============  ==========  ===========================  ======
-0 to 6     engine           clk_core    399, 398 in chain 6          13
-7          engine           clk_reg     83                           13
+0 to 6     engine           clk_core    399, 431 in chain 4 and      26
+                                        398 in chain 6
+7          engine           clk_reg     83                           26
 8 to 15    ``u_search0``    clk_core    580, 579 in chain 15         12
 16 to 23   ``u_search1``    clk_core    580, 579 in chain 23         12
 24 to 31   ``u_search2``    clk_core    580, 579 in chain 31         12

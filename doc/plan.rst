@@ -1055,6 +1055,10 @@ the rest, listed below.
   budgets, the 30 ps window of port registers, the skew and the insertion
   delay of section 8.1.
 * Utilization, the Vt mix and the absence of SLVT at each level.
+* From release 1.1, the same four-state reset simulation on the routed
+  netlists, from the power-on of the Interface Specification, section
+  9.1, the equivalence proof of the routed ECO netlist against the
+  patched RTL, and the proof of TILE_CYCLES on ``csr`` (section 12.6).
 * In CI, a check of the placed design and the flow's settings against the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers), and the early sign-off of every

@@ -8,7 +8,8 @@ Run Table
 Each row is one run of the flow or of the sign-off command, in order.
 WNS and hold are at SS and FF respectively, in ps, from the flow's own
 report unless marked (s) for the sign-off command's slack check. The
-record that explains a row is named in the last column.
+record that explains a row is named in the last column. Level "eco" is
+the release 1.1 engine, the ECO on the routed release 1.0 engine.
 
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
 Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC    Area, utilization  Record
@@ -32,4 +33,11 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 17   knn_search  sign-off        +65 s        0         +10 s      0         0      55.9%              008
 18   both        sign-off        +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  008
 19   both        release         +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  009
+20   eco         11_eco          n/a          n/a       n/a        n/a       n/a    n/a                010
+21   eco         11_eco          n/a          n/a       n/a        n/a       n/a    n/a                010
+22   eco         11_eco          +80          0         +9         0         0      89.5%              010
+23   eco         sign-off        +108 s       0         +9 s       0         0      84,594 um2 die     010
+24   both, eco   sign-off        +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
+25   eco         11_eco          +80          0         +9         0         0      89.5%              010
+26   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======

@@ -18,7 +18,7 @@ knn_engine,wire_length_um,191496
 knn_engine_eco,bench_build_points_per_cycle,1
 knn_engine_eco,bench_cycles,60692
 knn_engine_eco,bench_stream_points_per_cycle,1
-knn_engine_eco,cell_area_um2,2115.41
+knn_engine_eco,cell_area_um2,2113.14
 knn_engine_eco,core_area_um2,12416.9
 knn_engine_eco,die_area_um2,84593.9
 knn_engine_eco,excepted_endpoints,2528
@@ -26,11 +26,11 @@ knn_engine_eco,exceptions,11
 knn_engine_eco,hold_slack_ns,0.009058
 knn_engine_eco,max_delays_ns,17
 knn_engine_eco,period_ns,1.25
-knn_engine_eco,power_mw,236.702
-knn_engine_eco,setup_slack_ns,0.108202
+knn_engine_eco,power_mw,236.703
+knn_engine_eco,setup_slack_ns,0.108542
 knn_engine_eco,synth_cells,8491
 knn_engine_eco,timed_endpoints,17551
-knn_engine_eco,wire_length_um,193850
+knn_engine_eco,wire_length_um,193773
 knn_search,bench_build_points_per_cycle,1
 knn_search,bench_cycles,59732
 knn_search,bench_stream_points_per_cycle,1
