@@ -149,8 +149,32 @@ their own, and every other cell is dark blue.
 Release runs
 ------------
 
-The release runs (``signoff run --release`` at both levels) follow in
-the clean checkout of run 26, once its recorded figures are committed.
+Run 27 ran the sign-off command with ``--release`` at both levels, the
+partition first, in the clean checkout of run 26, moved to commit 16a45a7
+that holds the recorded figures, with no change to a source or a built
+file. The verdicts of runs 26 and 27 are listed below.
+
+================  =========================  =========================
+Level             Run 26, make signoff       Run 27, --release
+================  =========================  =========================
+knn_search        PASS, 28 passed            PASS, 29 passed
+knn_engine_eco    PASS, 30 passed            PASS, 31 passed
+================  =========================  =========================
+
+Lines from the release runs::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 44 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS knn_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Not applicable: antenna (the kit has no antenna rules), rebuilt (no
+committed view is compared), faults (no project-specific fault is
+listed), and at the partition frozen and levels. CI (``make ci``) passed
+on a clean clone of commit 16a45a7 in 15 minutes.
 
 Not run or not met
 ------------------

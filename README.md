@@ -43,7 +43,11 @@ equivalence proof of the routed ECO netlist, the TILE_CYCLES proof with
 its self-test, the Vt report, the floorplan check and the hand-off with
 its self-test (run 26, record `runs/010_eco_tile_cycles.rst`). The ECO
 added 379 cells, removed 63, and resized and moved none, against its own
-bound of 614 added cells. `signoff/pending` is empty.
+bound of 614 added cells. `signoff/pending` is empty. The sign-off
+command's release runs (`--release`) at commit 16a45a7, in the same
+clean checkout and on the same build, gave SIGNOFF PASS at both levels,
+the record check included (run 27). The figures below come from the
+layouts of run 26, and later commits change documents only.
 
 Release 1.0 stands as it was released (runs 18 and 19, records
 `runs/008_closure.rst` and `runs/009_release.rst`, commit 1d3a157).
