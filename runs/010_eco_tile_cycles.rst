@@ -176,6 +176,18 @@ committed view is compared), faults (no project-specific fault is
 listed), and at the partition frozen and levels. CI (``make ci``) passed
 on a clean clone of commit 16a45a7 in 15 minutes.
 
+Release 1.0 kept
+----------------
+
+Run 28 was ``make -k signoff-release-1.0`` in the working build at commit
+d459e2d, which signs off release 1.0's engine with its own configuration,
+layout and sources. It gave SIGNOFF PASS at ``knn_search`` (29 passed)
+and at ``knn_engine`` (30 passed, the record check against release 1.0's
+figures included), and its project scripts passed: flat timing (func SS
+setup +53.6 ps, FF hold +9.3 ps), the clock report (19 passed), scan
+shift (48 of 48), the four-state reset simulation, and the hand-off with
+its check and self-test. It was not repeated from a clean checkout.
+
 Not run or not met
 ------------------
 

@@ -41,4 +41,5 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 25   eco         11_eco          +80          0         +9         0         0      89.5%              010
 26   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
 27   both, eco   release         +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
+28   both        sign-off 1.0    +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======

@@ -52,7 +52,10 @@ layouts of run 26, and later commits change documents only.
 Release 1.0 stands as it was released (runs 18 and 19, records
 `runs/008_closure.rst` and `runs/009_release.rst`, commit 1d3a157).
 `make signoff-release-1.0` still builds and signs off release 1.0 as
-released, and `make handoff-release-1.0` delivers its views.
+released, and `make handoff-release-1.0` delivers its views. Run in the
+working build after the release (run 28), it gave SIGNOFF PASS at both
+levels, the record check against release 1.0's figures included, and
+its scripts passed.
 
 Known limits: the SRAM timing views are typical only, so figures on SRAM
 paths, power and IR drop are estimates. In the sign-off draw of mutants
