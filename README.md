@@ -58,11 +58,12 @@ levels, the record check against release 1.0's figures included, and
 its scripts passed.
 
 Known limits: the SRAM timing views are typical only, so figures on SRAM
-paths, power and IR drop are estimates. In the sign-off draw of mutants
-two survive, with reasons stated in the specification, section 11.5 (the
-free choice of partition for a batch, and a register reloaded during
-reset); a third draw of release 1.0 left one more (a tag gate during
-reset). A second draw (`--seed 2`), run as a probe, catches 25 of 30,
+paths, power and IR drop are estimates. Three mutants survive the
+sign-off draws, with reasons stated in the specification, section 11.5:
+a tag gate during reset in the partition's draw, and the free choice of
+partition for a batch and a register reloaded during reset in the
+engine's. A second draw of the engine's mutants (`--seed 2`), run as a
+probe, catches 25 of 30,
 one under the bar, with survivors that release 1.0's testbench also
 leaves and none in the new logic. No gate-level simulation with cell
 delays is run. The four-state gate-level reset simulation passes the
