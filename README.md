@@ -63,9 +63,8 @@ sign-off draws, with reasons stated in the specification, section 11.5:
 a tag gate during reset in the partition's draw, and the free choice of
 partition for a batch and a register reloaded during reset in the
 engine's. A second draw of the engine's mutants (`--seed 2`), run as a
-probe, catches 25 of 30,
-one under the bar, with survivors that release 1.0's testbench also
-leaves and none in the new logic. No gate-level simulation with cell
+probe, catches 25 of 30, one under the bar, with survivors that release
+1.0's testbench also leaves and none in the new logic. No gate-level simulation with cell
 delays is run. The four-state gate-level reset simulation passes the
 power-on that the interface allows (both pins low from the start); from
 an unknown state with both pins high, which it excludes, the register
