@@ -12,6 +12,7 @@ ENGINE_CONFIG  := signoff/knn_engine_eco.toml
 ENGINE_SOURCE  := build/knn_engine_eco/src
 ENGINE_PREPARE := eco-sources
 ENGINE_CHECKS  := check-eco-frozen
+SEARCH_DESIGN  := knn_search_eco
 ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest
 
 include tools/tools.mk
@@ -236,15 +237,16 @@ check-floorplan-selftest:
 # The sign-off command is a required tool of its own (signoff help).
 SIGNOFF_J     := 4
 SIGNOFF_CHECK := lock,design,bench,coverage,mutants
+SEARCH_VARS   := -D search_design=$(SEARCH_DESIGN)
 
 # The engine's checks run on the patched copy of the sources
 signoff-function: $(ENGINE_PREPARE)
-	signoff run signoff/knn_search.toml --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_search.function
+	signoff run signoff/knn_search.toml $(SEARCH_VARS) --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_search.function
 	signoff run $(ENGINE_CONFIG) --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_engine.function
 
 # The partition is judged on its placement, the engine on its netlist
-signoff-early: build/knn_search/6_dplace.odb $(ENGINE_DIR)/synth.v
-	signoff run signoff/knn_search.toml --early build/knn_search/6_dplace.def -j $(SIGNOFF_J) --out build/signoff/knn_search.early
+signoff-early: build/knn_search/6_dplace.odb $(ENGINE_DIR)/synth.v $(ENGINE_PREPARE)
+	signoff run signoff/knn_search.toml $(SEARCH_VARS) --early build/knn_search/6_dplace.def -j $(SIGNOFF_J) --out build/signoff/knn_search.early
 	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/synth.v -j $(SIGNOFF_J) --out build/signoff/knn_engine.early
 
 # ---------------------------------------------------------------

@@ -6,7 +6,7 @@
 
 ECO_DIR   := build/knn_engine_eco
 ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCH := eco/tile_cycles.patch
+ECO_PATCHES := eco/tile_cycles.patch
 
 # The patched copy holds the same files as the release
 ECO_COPIED   := rtl tb model sim
@@ -22,12 +22,12 @@ eco-sources: $(ECO_SRC)/applied
 
 $(ECO_DIR)/src.sha: FORCE
 	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ $(ECO_PATCH) $(ECO_RELEASED)
+	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_RELEASED)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
 # ---------------------------------------------------------------
@@ -138,7 +138,7 @@ $(ECO_DIR)/eq_final/report.json: $(ECO_DIR)/final_proof.v $(ECO_DIR)/place_ref.v
 .PHONY: signoff-release-1.0 handoff-release-1.0
 
 RELEASE_1_0 := ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
-  ENGINE_PREPARE= ENGINE_CHECKS= ENGINE_SCRIPTS= CHECKS_DIR=build/release_1.0/checks \
+  ENGINE_PREPARE= ENGINE_CHECKS= ENGINE_SCRIPTS= SEARCH_DESIGN=knn_search CHECKS_DIR=build/release_1.0/checks \
   FLAT_DIR=build/release_1.0/flat_timing HANDOFF_DIR=build/release_1.0/handoff
 
 signoff-release-1.0:

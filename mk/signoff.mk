@@ -176,8 +176,8 @@ wait_for_memory = for minute in $$(seq 30); do \
 # the release bars
 SIGNOFF_FLAGS :=
 
-signoff-levels: backend gds $(ENGINE_DIR)/final.gds check-bumps $(ENGINE_CHECKS)
-	signoff run signoff/knn_search.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+signoff-levels: backend gds $(ENGINE_DIR)/final.gds check-bumps $(ENGINE_CHECKS) $(ENGINE_PREPARE)
+	signoff run signoff/knn_search.toml $(SEARCH_VARS) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	@$(wait_for_memory)
 	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 

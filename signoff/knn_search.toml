@@ -3,7 +3,13 @@
 # ==============================================================
 
 include = ["signoff/knn_search.limits.toml", "signoff/knn_search_power.toml", "signoff/knn_search_logic.toml"]
-design  = "designs/knn_search.json"
+design  = "designs/$search_design.json"
+
+# The partition's bench runs inside the engine. From release 1.2 on it
+# is the patched copy's bench around the release 1.1 engine, and
+# release 1.0 is judged with -D search_design=knn_search.
+[vars]
+search_design = "knn_search_eco"
 
 [files]
 synth = "build/knn_search/synth.v"
