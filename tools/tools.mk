@@ -49,6 +49,12 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # them instead.
 SIM_SDF_WARNINGS := the SDF file|entries were not applied
 
+# Timed runs: tools/simulate_timed.sh takes the delay files, and the
+# simulator prints one summary for each file and scope, with the count
+# of entries found and applied, which every timed run must match
+SIM_TIMED       := $(CURDIR)/tools/simulate_timed.sh
+SIM_SDF_SUMMARY := ^\[sdf\] (\S+) \(.*cells (\d+)/(\d+) matched.*IOPATH (\d+) \((\d+) applied\).*INTERCONNECT/PORT (\d+) \((\d+) applied.*TIMINGCHECK (\d+) \((\d+) applied\).*parse errors (\d+)
+
 # ---------------------------------------------------------------
 #  Equivalence
 # ---------------------------------------------------------------
