@@ -13,7 +13,8 @@ ENGINE_SOURCE  := build/knn_engine_eco/src
 ENGINE_PREPARE := eco-sources
 ENGINE_CHECKS  := check-eco-frozen
 SEARCH_DESIGN  := knn_search_eco
-ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest
+ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest \
+                  strip-sim strip-sim-selftest
 
 include tools/tools.mk
 include mk/checks.mk
@@ -272,3 +273,4 @@ clean:
 include mk/backend.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/strip_sim.mk

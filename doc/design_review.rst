@@ -298,3 +298,38 @@ are listed below.
        chains are the partitions' 580, so the shift time is unchanged.
        Spec 12.3 states the exception to 8.4.
      - Scan shift simulation of the ECO layout
+
+4 Release 1.2 findings
+======================
+
+The timed gate-level simulation of the strip (Spec 11.9) and the further
+draws of mutants were run on release 1.1. The faults and weaknesses that
+they brought out are listed below with what settled each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-01
+     - A core reset in the ingest phase, then a tile whose batches leave
+       a lane of a partition without a query. The lane's query register
+       is reloaded from the query bus during the reset, so it holds
+       whatever the bus carried, and its exit bound is computed from that
+       value. The walker waits for the bounds of all four lanes, so the
+       walk takes 1 or up to 17 more cycles depending on a stale value.
+       Started from unknown registers, the timed netlist run reads
+       ``out_valid`` unknown 3,000 cycles after the reset, at both
+       corners, while the RTL takes one branch and passes.
+     - Minor
+     - None in the design. The lane's result ignores the bound when it
+       has no query (``exit_ok``), and the extra cycles lie inside the
+       23-cycle exit bound term of the cycle bound (Spec 11.7), which the
+       testbench checks. The timed runs start from random registers
+       loaded through the scan chains, as a powered-up strip does
+       (Spec 11.9).
+     - Timed ``reset_core`` at SS and FF, from random registers

@@ -1186,6 +1186,91 @@ parts in angle brackets.
        rst_reg_n at its minimum length in each clk_core cycle of a
        register write and read
 
+11.9 Timed gate-level simulation
+--------------------------------
+
+From release 1.2 the testbench also runs on the routed netlist of the
+whole strip with the delays of its layout. The ECO engine's netlist takes
+the routed partition netlist in each of its four ``knn_search``
+instances. Each level has a delay file (SDF) for the slow and the fast
+corner in the functional mode. The timer writes it from the level's
+netlist, the functional constraints and the parasitics that the sign-off
+command extracted from that level. The engine sees the partitions
+through their views of the corner, as at its sign-off.
+
+The simulator times a wire only between cell pins, so the two halves of
+a net that crosses a partition pin are added into one wire from the
+driver to each load. The engine's file carries these joined wires, and
+the partitions' abstract arcs are dropped from it because the partition
+netlists stand in for them. Every other entry of both files is applied
+as written, the slow corner with the maximum delays and the fast corner
+with the minimum ones. The SRAMs are timed at their pins by the entries
+of their views (typical only, section 8.1), because their models have no
+delays of their own.
+
+The testbench clocks run at 800 MHz (clk_core) and 100 MHz (clk_reg).
+The engine's constraints count the port budgets from a reference
+register near the mean clock arrival, and the arrival of that register
+at the corner places the strip's clocks. The testbench edges lead the
+reference edges by the output budget (560 ps and 4.5 ns), so the outputs
+are sampled at the latest time that the Interface Specification,
+section 2.3, allows. Inputs change at the reference edge plus the input
+budget (500 ps and 4.5 ns) at the slow corner, and at the reference edge
+itself at the fast corner. Each reset moves with its own clock. A
+monitor fails the run when a reference edge lies more than 5 ps from its
+place, or when an output changes within the output budget before a
+reference edge (``out_data`` only while ``out_valid`` is high,
+``reg_rdata`` only while ``reg_ack`` is high).
+
+A powered-up strip holds any value in its registers and SRAMs. Started
+from unknown values instead, registers without reset that are read
+before they are written keep the control logic unknown, which the RTL's
+if statements hide (Design Review, section 4). So every run but ``reset_min``
+first shifts random bits through all 40 chains for 640 cycles at
+100 MHz, with the two clocks 5 ns apart, and the SRAM words and read
+latches start random. ``reset_min`` powers up through the synchronizers
+from unknown registers, as its case requires.
+
+The runs are ``registers``, ``reset_core``, ``reset_min``, ``workload``,
+``basic`` and ``reset_reg`` at both corners. A run passes with BENCH
+PASS, with every entry of the delay files applied, and with no
+timing-check violation outside the instances below. These are the first
+stages of the synchronizers, where data, a reset release or a reset
+assertion arrives asynchronously by design. Their violations are listed
+in the run's report and not counted.
+
+.. synchronizer first stages
+
+=============================================  ==========================================================
+Instance                                       Reason
+=============================================  ==========================================================
+``u_core_reset.u_stage1``                      ``rst_core_n`` is released at any time (RESETN)
+``u_core_reset.u_stage2``                      ``rst_core_n`` is released at any time (SETN), D at 1
+``u_core_reset.hold1_n``                       samples the assertion of ``rst_core_n`` through u_stage2
+``u_reg_reset.u_stage1``                       ``rst_reg_n`` is released at any time (RESETN)
+``u_reg_reset.u_stage2``                       ``rst_reg_n`` is released at any time (SETN), D at 1
+``u_reg_reset.hold1_n``                        samples the assertion of ``rst_reg_n`` through u_stage2
+``u_handshake_reset.u_stage1``                 ``rst_reg_n`` is released at any time on clk_core (RESETN)
+``u_handshake_reset.u_stage2``                 ``rst_reg_n`` is released at any time on clk_core (SETN)
+``u_handshake_reset.hold1_n``                  samples the assertion of ``rst_reg_n`` on clk_core
+``u_csr.u_req_sync.stage1``                    ``reg_req`` from clk_reg into clk_core
+``u_reg_bridge.u_ack_sync.stage1``             the acknowledge from clk_core into clk_reg
+=============================================  ==========================================================
+
+.. end
+
+Static timing alone covers what the simulation leaves out. The OCV
+derates and the clock uncertainty are not applied, the typical corner
+is not run, and the SRAMs' internal behaviour has no delay beyond the
+pin entries of their typical views. The other tests of the testbench
+(``edges``, ``homecell``, ``backpressure`` and the random seeds) are not
+run on the netlist.
+
+The simulation is seen to fail on a bad input. The same netlists and
+delay files at a clk_core period of 1.0 ns, which the slow corner's
+setup slack does not allow, must end with setup violations or a failing
+bench.
+
 12 Release 1.1
 ==============
 

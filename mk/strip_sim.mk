@@ -1,0 +1,44 @@
+# ==============================================================
+#  strip_sim.mk   timed gate-level simulation of the strip
+# ==============================================================
+
+.PHONY: strip-sdf strip-sim strip-sim-selftest
+
+STRIP_DIR     := build/strip_sim
+STRIP_CORNERS := SS FF
+STRIP_TESTS   := registers,reset_core,reset_min,workload,basic,reset_reg
+STRIP_JOBS    := 12
+STRIP_TIMEOUT := 3600
+ENGINE_NAME   := $(basename $(notdir $(ENGINE_CONFIG)))
+
+# The delay files take the parasitics that the sign-off command
+# extracted from each level, so sign-off must have run first
+SIGNOFF_PARASITICS = build/signoff/$(1)/parasitics/$(2).spef
+
+# $(1) level, $(2) corner, $(3) netlist, $(4) parasitics, $(5) constraints
+strip_sdf = LEVEL=$(1) CORNER=$(2) NETLIST=$(3) SPEF=$(4) SDC_FILE=$(5) TECH_DIR=$(TECH_DIR) \
+  OUT_FILE=$(STRIP_DIR)/sdf/$(1)_$(2).sdf $(PNR) scripts/write_sdf.tcl > $(STRIP_DIR)/sdf/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(STRIP_DIR)/sdf/$(1)_$(2).log; exit 1; }
+
+strip-sdf:
+	@rm -rf $(STRIP_DIR)/sdf && mkdir -p $(STRIP_DIR)/sdf
+	for corner in $(STRIP_CORNERS); do \
+	  $(call strip_sdf,knn_search,$$corner,build/knn_search/final.v,$(call SIGNOFF_PARASITICS,knn_search,$$corner),constraints/knn_search_func.sdc); \
+	  $(call strip_sdf,knn_engine,$$corner,$(ENGINE_DIR)/final.v,$(call SIGNOFF_PARASITICS,$(ENGINE_NAME),$$corner),constraints/knn_engine_func.sdc); \
+	done
+	@grep -h "^write_sdf:" $(STRIP_DIR)/sdf/*.log
+
+strip_sim = SIM_TIMED="$(SIM_TIMED)" SIM_SDF_WARNINGS="$(SIM_SDF_WARNINGS)" SIM_SDF_SUMMARY='$(SIM_SDF_SUMMARY)' \
+  $(PYTHON) scripts/strip_sim.py --engine $(ENGINE_DIR)/final.v --partition build/knn_search/final.v \
+  --sdf-dir $(STRIP_DIR)/sdf --source $(ENGINE_SOURCE) --timeout $(STRIP_TIMEOUT)
+
+# Every run has its own time-out, past which it fails
+strip-sim: strip-sdf $(ENGINE_PREPARE)
+	$(strip_sim) --corners $(shell echo $(STRIP_CORNERS) | tr ' ' ,) --tests $(STRIP_TESTS) \
+	  --jobs $(STRIP_JOBS) --out $(STRIP_DIR)/runs
+
+# At 1.0 ns the slow corner's setup slack is gone, so the same netlist
+# and delay files must report violations or fail the bench
+strip-sim-selftest: strip-sdf $(ENGINE_PREPARE)
+	$(strip_sim) --corners SS --tests basic --period-ns 1.0 --core-input-ns 0.3 --expect-fail \
+	  --jobs 1 --out $(STRIP_DIR)/selftest
