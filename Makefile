@@ -14,7 +14,7 @@ ENGINE_PREPARE := eco-sources
 ENGINE_CHECKS  := check-eco-frozen
 SEARCH_DESIGN  := knn_search_eco
 ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest \
-                  strip-sim strip-sim-selftest
+                  strip-sim strip-sim-selftest strip-sim-selftest-sdf
 
 include tools/tools.mk
 include mk/checks.mk

@@ -1266,10 +1266,11 @@ pin entries of their typical views. The other tests of the testbench
 (``edges``, ``homecell``, ``backpressure`` and the random seeds) are not
 run on the netlist.
 
-The simulation is seen to fail on a bad input. The same netlists and
+The simulation is seen to fail on two bad inputs. The same netlists and
 delay files at a clk_core period of 1.0 ns, which the slow corner's
 setup slack does not allow, must end with setup violations or a failing
-bench.
+bench. A copy of the engine's delay file with one wire sent to a pin
+that does not exist must fail a run as applied in part.
 
 12 Release 1.1
 ==============

@@ -2,7 +2,7 @@
 #  strip_sim.mk   timed gate-level simulation of the strip
 # ==============================================================
 
-.PHONY: strip-sdf strip-sim strip-sim-selftest
+.PHONY: strip-sdf strip-sim strip-sim-selftest strip-sim-selftest-sdf
 
 STRIP_DIR     := build/strip_sim
 STRIP_CORNERS := SS FF
@@ -30,15 +30,20 @@ strip-sdf:
 
 strip_sim = SIM_TIMED="$(SIM_TIMED)" SIM_SDF_WARNINGS="$(SIM_SDF_WARNINGS)" SIM_SDF_SUMMARY='$(SIM_SDF_SUMMARY)' \
   $(PYTHON) scripts/strip_sim.py --engine $(ENGINE_DIR)/final.v --partition build/knn_search/final.v \
-  --sdf-dir $(STRIP_DIR)/sdf --source $(ENGINE_SOURCE) --timeout $(STRIP_TIMEOUT)
+  --sdf-dir $(STRIP_DIR)/sdf --source $(ENGINE_SOURCE)
 
 # Every run has its own time-out, past which it fails
 strip-sim: strip-sdf $(ENGINE_PREPARE)
 	$(strip_sim) --corners $(shell echo $(STRIP_CORNERS) | tr ' ' ,) --tests $(STRIP_TESTS) \
-	  --jobs $(STRIP_JOBS) --out $(STRIP_DIR)/runs
+	  --timeout $(STRIP_TIMEOUT) --jobs $(STRIP_JOBS) --out $(STRIP_DIR)/runs
 
 # At 1.0 ns the slow corner's setup slack is gone, so the same netlist
 # and delay files must report violations or fail the bench
 strip-sim-selftest: strip-sdf $(ENGINE_PREPARE)
 	$(strip_sim) --corners SS --tests basic --period-ns 1.0 --core-input-ns 0.3 --expect-fail \
-	  --jobs 1 --out $(STRIP_DIR)/selftest
+	  --timeout $(STRIP_TIMEOUT) --jobs 1 --out $(STRIP_DIR)/selftest
+
+# A delay file applied in part must fail a run, which stops early
+strip-sim-selftest-sdf: strip-sdf $(ENGINE_PREPARE)
+	$(strip_sim) --corners FF --tests reset_reg --expect-fail --break-wire \
+	  --timeout 120 --jobs 1 --out $(STRIP_DIR)/selftest_sdf

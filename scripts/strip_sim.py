@@ -163,7 +163,7 @@ def add_delays(first, second):
     return " ".join(sums)
 
 
-def derive_delay_files(engine_sdf, partition_sdf, folder):
+def derive_delay_files(engine_sdf, partition_sdf, folder, break_wire=False):
     port_loads = {}
     port_drivers = {}
     with open(partition_sdf) as source, open(os.path.join(folder, "knn_search.sdf"), "w") as target:
@@ -216,6 +216,10 @@ def derive_delay_files(engine_sdf, partition_sdf, folder):
             counts["outputs"] += 1
         else:
             lines.append(line)
+    # The self-test sends one wire to a pin that does not exist
+    if break_wire:
+        index = next(i for i, line in enumerate(lines) if WIRE.match(line))
+        lines[index] = re.sub(r"(INTERCONNECT \S+ )(\S+)", r"\1\2_missing", lines[index], count=1)
     with open(os.path.join(folder, "knn_engine.sdf"), "w") as target:
         target.write(body[:start] + "\n".join(lines) + "\n)\n")
     if counts["unmatched"]:
@@ -312,6 +316,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if every run ends with violations or a failing bench")
+    parser.add_argument("--break-wire", action="store_true",
+                        help="with --expect-fail: one wire of the engine's file misses, and every run must say so")
     args = parser.parse_args()
 
     corners = [corner for corner in args.corners.split(",") if corner]
@@ -340,7 +346,8 @@ def main():
             os.makedirs(corner_folder, exist_ok=True)
             latencies = write_reference(os.path.join(args.sdf_dir, "knn_engine_%s.ref" % corner), late, corner_folder)
             derive_delay_files(os.path.join(args.sdf_dir, "knn_engine_%s.sdf" % corner),
-                               os.path.join(args.sdf_dir, "knn_search_%s.sdf" % corner), corner_folder)
+                               os.path.join(args.sdf_dir, "knn_search_%s.sdf" % corner), corner_folder,
+                               args.break_wire)
             write_list(args, folder, corner_folder)
             core_input = args.core_input_ns if args.core_input_ns is not None else 0.5 if late else 0.0
             plusargs = ["+period_ns=%g" % args.period_ns,
@@ -363,6 +370,13 @@ def main():
     verdicts = [judge(*result, synchronizers, os.environ["SIM_SDF_WARNINGS"], os.environ["SIM_SDF_SUMMARY"])
                 for result in results]
 
+    if args.expect_fail and args.break_wire:
+        caught = [findings for findings in verdicts if any("applied in part" in finding for finding in findings)]
+        if len(caught) != len(runs):
+            print("strip_sim: FAIL, %d of %d runs saw the broken wire" % (len(caught), len(runs)))
+            return 1
+        print("strip_sim: %d of %d runs saw the broken wire, as they must" % (len(caught), len(runs)))
+        return 0
     if args.expect_fail:
         caught = [findings for findings in verdicts
                   if any("timing-check violations" in finding or finding == "no BENCH PASS" for finding in findings)
