@@ -6,7 +6,7 @@
 
 ECO_DIR   := build/knn_engine_eco
 ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCHES := eco/tile_cycles.patch
+ECO_PATCHES := eco/tile_cycles.patch eco/bench_1_2.patch
 
 # The patched copy holds the same files as the release
 ECO_COPIED   := rtl tb model sim
@@ -16,8 +16,8 @@ ECO_RELEASED := $(sort $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -ty
 # ---------------------------------------------------------------
 #  Patched sources
 # ---------------------------------------------------------------
-# The released files are copied and the patch is applied to the copy,
-# so that the release itself is never edited
+# The released files are copied and the patches are applied to the copy
+# in order, so that the release itself is never edited
 eco-sources: $(ECO_SRC)/applied
 
 $(ECO_DIR)/src.sha: FORCE
