@@ -961,6 +961,14 @@ Run                    Cases
 ``test=random``        random tiles, configurations and handshakes
 =====================  ==========================================================================
 
+From release 1.2 the testbench of the patched sources adds cases to two
+runs. ``test=homecell`` adds exit bounds 10 above a low face of each axis
+in each lane, late exits beside points that no walk from the right home
+cell reaches, queries above the grid, and queries of two neighbouring
+cells that arrive in turn. ``test=reset_core`` adds a reset of clk_core
+with ``test_mode`` high, where ``in_ready`` must be low at the first edge
+after the pin falls.
+
 Every run but ``test=reset_min`` powers up with ``test_mode`` high and
 both resets low, so that the logic is in reset at its first edge
 whatever state it starts in. ``test=reset_min`` holds ``test_mode`` low
@@ -1025,7 +1033,8 @@ a gate-level run holds the random state it started with.
 Mutants are run from the first landing whose testbench passes, and
 coverage from RTL freeze on, with the sign-off bars: 90% of lines and
 branches, and 26 of 30 mutants over all modules plus 14 of 20 in control
-logic caught. A survivor is answered with a better test.
+logic caught. The draws of seeds 2 and 3 are held to the same bars as the
+sign-off draw. A survivor is answered with a better test.
 
 The choice of partition for a batch is free. Section 2.1 asks only for
 a free partition, because the records of a batch are the same on every
@@ -1033,12 +1042,82 @@ partition and the order of queries on ``out_`` is free. No test checks
 the choice, and a fault that only moves a batch to another free
 partition goes unseen.
 
-Two faults change no port of the engine and are left without a test.
-The clock gate of a slot's query tag is forced on during reset, but the
-tag is written again with the batch before the drain reads it. The start
-pulse of the point prefix sum follows the build phase, which the reset
-sets at its first edge, so the pulse is 0 from the second edge of any
-reset on, while the prefix sum itself is still held in reset.
+The faults below change no port of the engine in any cycle and are left
+without a test. Each reason is argued from the RTL. None is proved
+formally, because the sign-off command's own proof leaves them
+undecided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Fault
+     - Reason
+   * - Clock gate of a slot's query tag (``slot_ctrl``) not forced on
+       during reset
+     - The tag is written again with the batch before the drain reads it.
+   * - Start pulse of the point prefix sum (``build``) kept out of reset
+     - The pulse follows the build phase, which the reset sets at its
+       first edge, so the pulse is 0 from the second edge of any reset on,
+       while the prefix sum itself is still held in reset.
+   * - Clock gate of a lane's query register (``lane``) not forced on
+       during reset
+     - The query is loaded with its batch before any point is scored. A
+       lane that the batch leaves empty is inactive, so it accepts no
+       point and never holds back the exit.
+   * - Clock gate of a batch buffer slot (``dispatch``) not forced on
+       during reset
+     - The fill writes every slot of a batch before its first beat is
+       offered, and a slot past the end of the batch reaches ``qry_data``
+       only while ``qry_valid`` is low.
+   * - Valid flag of the ingest quantizer (``ingest``) stuck at 1
+     - The flag only qualifies the point and query flags that travel with
+       the beat, and these are 0 in every cycle without a kept beat. The
+       beat stage ahead of them is reset, so they are 0 before any reset
+       ends.
+   * - Enable of a partition's offset SRAM (``offset_store``) stuck on
+       outside reset
+     - The extra reads are never used. The walker takes the read data
+       only in the cycle after its own read, and the high offset that it
+       stores with a shell marker is never read.
+   * - Bit 45 of the counts word taken from the write stage
+       (``count_update`` in ``build``) stuck at 0
+     - The bit is bit 13 of a count field. A field holds at most 1,024
+       after the counts clear, so the bit is already 0, and only bits 10
+       to 0 of a field are incremented or used as an address.
+   * - Bit 0 of the home cell inverted where it is compared with 3
+       (``walker``)
+     - For a 3-bit cell index the comparison depends on bit 2 alone.
+   * - Reset value of a lane's heap count (``heap``) changed to 4
+     - The count is cleared at the start of every batch, and the heap and
+       the lane read it only during a batch.
+   * - Reset value of a lane's active flag (``slot_ctrl``) changed to 1
+     - The flag is loaded with the last beat of every batch, before the
+       lane scores a point, and the slot mask copies it only at the end of
+       the batch.
+   * - Home cell of an axis below the origin written outside the home
+       cell step (``walker``) instead of in it
+     - The 0 is written from the cycle after the batch's first query is
+       loaded, which comes before the home cell step, and again in every
+       later cycle of the batch, when the home cell is 0 already. Between
+       batches the home cell is not read.
+
+Three further faults change only the search time, and by less than the
+cycle bound of section 11.7 can tell. They are left without a test as
+well.
+
+* The walker steps through the empty rows at the start of a far shell
+  one cycle each instead of skipping them (two faults in ``walker``, on
+  the skip condition and on its low z face term). That is at most seven
+  cycles a shell, and most of them fall within the exit check of the
+  shell before. On ``test=homecell`` and ``test=edges`` the tiles ended
+  between 117 cycles earlier and 27 cycles later, because batches also
+  fell on other partitions, and none came near its bound.
+* The exit bound is squared one step short (``square_step`` in
+  ``lane``) and loses bit 16 of the face distance. That bit is set only
+  once the cube covers every 16-bit coordinate, so the shells walked in
+  addition hold no point. A trial tile of 64 queries at (0,0,0) with
+  cells 16,384 wide took 880 cycles more, still 300 below its bound.
 
 11.6 Scripts
 ------------
@@ -1153,6 +1232,9 @@ parts in angle brackets.
    * - Access in the first clk_reg cycle after ``rst_reg_n`` ends
      - ``test=reset_reg``
      - access in the first clk_reg cycle after rst_reg_n
+   * - ``rst_core_n`` with ``test_mode`` high, from release 1.2
+     - ``test=reset_core``
+     - rst_core_n with test_mode high during ingest
    * - ``rst_core_n`` alone at its minimum length
      - ``test=reset_min``
      - rst_core_n alone at its minimum length during ingest
