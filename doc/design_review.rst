@@ -333,3 +333,17 @@ they brought out are listed below with what settled each.
        loaded through the scan chains, as a powered-up strip does
        (Spec 11.9).
      - Timed ``reset_core`` at SS and FF, from random registers
+   * - R4-02
+     - A core reset during the search phase (``test=reset_core``). The
+       walker's assertions at line 564 look back seven cycles with
+       ``$past``, and ``disable iff (!rst_n)`` covers only the cycles in
+       reset, so the window reaches back across the reset. Under the
+       team's simulator the RTL run fails three of them (in
+       ``u_search0``, ``u_search1`` and ``u_search3``) while the bench
+       reports BENCH PASS. The sign-off command's Verilator run passes.
+     - Minor
+     - None in release 1.2, whose RTL is that of release 1.1. The
+       assertions should also wait seven cycles after ``rst_n`` rises,
+       which a later RTL release can add. Listed as a miss.
+     - Sign-off bench (Verilator), and the timed netlist runs of
+       ``reset_core``, which have no assertions

@@ -1138,6 +1138,8 @@ the rest, listed below.
   netlists, from the power-on of the Interface Specification, section
   9.1, the equivalence proof of the routed ECO netlist against the
   patched RTL, and the proof of TILE_CYCLES on ``csr`` (section 12.6).
+* From release 1.2, the timed gate-level simulation of the strip at SS
+  and FF, with its two self-tests (section 11.9).
 * In CI, a check of the placed design and the flow's settings against the
   floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers), and the early sign-off of every
