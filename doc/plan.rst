@@ -1484,3 +1484,32 @@ reached in simulation and is proved on ``csr`` instead, and the proof is
 seen to fail on a counter that wraps. Mutants of the patched RTL run
 with the release bars. The scan shift simulation, the equivalence proof,
 the four-state reset simulation and flat timing run on the ECO netlist.
+
+13 Release 1.2
+==============
+
+Release 1.2 changes tests only. The design, the layouts of both levels
+and the constraints are those of release 1.1.
+
+13.1 Testbench
+--------------
+
+The testbench changes are a second patch, applied to the copy of the
+sources after the TILE_CYCLES patch. They answer the survivors of two
+further draws of mutants (section 11.5) with the cases that section 11.2
+lists, and they feed the reset and ``test_mode`` pins to the engine
+through nonblocking copies, so that the reset bypass settles in the
+sign-off command's simulator. Both levels are judged on the patched
+testbench, the partition inside the release 1.1 engine. Release 1.0 is
+still judged on its own testbench.
+
+13.2 Timed simulation
+---------------------
+
+The testbench runs on the routed netlists of the strip with the delays
+of both levels at SS and FF (section 11.9). A fault that it finds is
+traced to its cause and fixed there. A constraint that lets a wrong path
+pass is corrected and both levels are signed off again, and a design
+fault is fixed as a functional ECO on the release 1.1 layout in the
+manner of section 12. The runs and the draws of release 1.2 found no such
+fault, and their findings are rows R4-01 and R4-02 of the Design Review.
