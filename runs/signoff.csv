@@ -26,13 +26,13 @@ knn_engine_eco,exceptions,11
 knn_engine_eco,hold_slack_ns,0.009058
 knn_engine_eco,max_delays_ns,17
 knn_engine_eco,period_ns,1.25
-knn_engine_eco,power_mw,236.703
+knn_engine_eco,power_mw,236.63
 knn_engine_eco,setup_slack_ns,0.108542
 knn_engine_eco,synth_cells,8491
 knn_engine_eco,timed_endpoints,17551
 knn_engine_eco,wire_length_um,193773
 knn_search,bench_build_points_per_cycle,1
-knn_search,bench_cycles,59732
+knn_search,bench_cycles,60692
 knn_search,bench_stream_points_per_cycle,1
 knn_search,cell_area_um2,4243.89
 knn_search,core_area_um2,15957.5
@@ -41,7 +41,7 @@ knn_search,excepted_endpoints,0
 knn_search,exceptions,1
 knn_search,hold_slack_ns,0.010276
 knn_search,period_ns,1.25
-knn_search,power_mw,48.7041
+knn_search,power_mw,48.6859
 knn_search,setup_slack_ns,0.065462
 knn_search,synth_cells,25232
 knn_search,timed_endpoints,24538
