@@ -18,11 +18,14 @@ by VDD and VSS at 0.7 V. Its ports, registers and behaviour are defined
 in the Interface Specification. Each measured figure below names the
 run of the Run Table that made it.
 
-This is release 1.1. Against release 1.0 it adds the read-only register
-TILE_CYCLES at 0x01C, which counts the clk_core cycles of the last or
-current tile (Interface Specification, section 6.4). The change was made
-as an ECO on the routed engine, so most of the block is unchanged, as
-listed below.
+This is release 1.2, which changes only the tests of release 1.1. The
+block, its views and its constraints are those of release 1.1, and its
+netlists were also simulated with the delays of their layouts at SS and
+FF (specification, section 11.9). Against release 1.0, release 1.1 adds
+the read-only register TILE_CYCLES at 0x01C, which counts the clk_core
+cycles of the last or current tile (Interface Specification, section
+6.4). The change was made as an ECO on the routed engine, so most of the
+block is unchanged, as listed below.
 
 ===============================  ==================================================
 Item                             Release 1.1 against release 1.0

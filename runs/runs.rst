@@ -9,7 +9,8 @@ Each row is one run of the flow or of the sign-off command, in order.
 WNS and hold are at SS and FF respectively, in ps, from the flow's own
 report unless marked (s) for the sign-off command's slack check. The
 record that explains a row is named in the last column. Level "eco" is
-the release 1.1 engine, the ECO on the routed release 1.0 engine.
+the release 1.1 engine, the ECO on the routed release 1.0 engine, and
+"strip" the timed gate-level simulation of the whole strip.
 
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
 Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC    Area, utilization  Record
@@ -42,4 +43,8 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 26   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
 27   both, eco   release         +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
 28   both        sign-off 1.0    +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  010
+29   both        sign-off 1.0    +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
+30   strip       timed sim       n/a          n/a       n/a        n/a       n/a    n/a                011
+31   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
+32   both, eco   release         +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======

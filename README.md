@@ -21,60 +21,81 @@ engine region, which `doc/eco_cells.png` shows in colours of their own
 
 ## Status
 
-This is release 1.1. It adds one read-only register, TILE_CYCLES at
-0x01C, which counts the clk_core cycles of the last or current tile
-(Interface Specification, section 6.4). The change is made as a
-functional ECO on the routed engine of release 1.0 (specification,
-section 12): the RTL, testbench and model changes are the patch
-`eco/tile_cycles.patch`, which make applies to a copy of the released
-sources, and the stage `flow/11_eco.tcl` adds the new and changed
-registers' cones to the signed-off database with no start cell moved.
-The partitions are those of release 1.0.
+This is release 1.2. It changes tests only: the design and the layouts
+of both levels are those of release 1.1, which added the read-only
+register TILE_CYCLES at 0x01C (Interface Specification, section 6.4) as
+a functional ECO on the routed engine of release 1.0 (specification,
+section 12). Release 1.2 (specification, section 13) adds
 
-Both levels of release 1.1 are signed off. `make signoff` from a clean
-checkout of commit 6df16c2, with an empty build folder, rebuilt release
-1.0's levels, applied the ECO and gave SIGNOFF PASS at `knn_search` (28
-checks passed) and at the ECO engine `knn_engine_eco` (30 passed, the
-frozen and levels checks included), and every project script passed on
-the ECO layout: flat timing in both modes at SS, TT and FF, clock
-insertion and skew, scan shift through all 48 chains, the four-state
-reset simulation of the patched RTL and of the routed netlists, the
-equivalence proof of the routed ECO netlist, the TILE_CYCLES proof with
-its self-test, the Vt report, the floorplan check and the hand-off with
-its self-test (run 26, record `runs/010_eco_tile_cycles.rst`). The ECO
-added 379 cells, removed 63, and resized and moved none, against its own
-bound of 614 added cells. `signoff/pending` is empty. The sign-off
-command's release runs (`--release`) at commit 16a45a7, in the same
-clean checkout and on the same build, gave SIGNOFF PASS at both levels,
-the record check included (run 27). The figures below come from the
-layouts of run 26, and later commits change documents only.
+- a timed gate-level simulation of the whole strip (specification,
+  section 11.9): the routed ECO engine's netlist with the routed
+  partition netlist in each of its four `knn_search` instances, with
+  delay files of both levels at SS and FF written from the parasitics
+  that the sign-off command extracts, the testbench clocked at 800 and
+  100 MHz and its ports driven and sampled at the port budgets
+  (`make strip-sim`, two self-tests);
+- the testbench patch `eco/bench_1_2.patch`, applied after
+  `eco/tile_cycles.patch` to the copy of the sources, which answers the
+  survivors of two further draws of mutants (`--seed 2` and `--seed 3`);
+  both levels are now judged on the patched testbench.
 
-Release 1.0 stands as it was released (runs 18 and 19, records
-`runs/008_closure.rst` and `runs/009_release.rst`, commit 1d3a157).
-`make signoff-release-1.0` still builds and signs off release 1.0 as
-released, and `make handoff-release-1.0` delivers its views. Run in the
-working build after the release (run 28), it gave SIGNOFF PASS at both
-levels, the record check against release 1.0's figures included, and
-its scripts passed.
+Both levels of release 1.2 are signed off. `make -k signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 810aab6, with an
+empty build link, rebuilt release 1.0's levels, applied the ECO and gave
+SIGNOFF PASS at `knn_search` (28 checks passed) and at `knn_engine_eco`
+(30 passed), and every project script passed, the timed simulation
+included: 12 of 12 runs (six tests at SS and at FF), no timing-check
+violation outside the synchronizer first stages, and both self-tests
+caught (run 31, record `runs/011_timed_simulation.rst`). The sign-off
+command's release runs (`--release`) at commit 5a307bd, which holds run
+31's record rows, in the same checkout and on the same build, gave
+SIGNOFF PASS at `knn_search` (29 passed) and `knn_engine_eco` (31
+passed), the record check included (run 32).
+The figures below come from the layouts of run 31, whose DEF files and
+netlists are those of release 1.1 (run 26) byte for byte.
+`signoff/pending` is empty.
 
-Known limits: the SRAM timing views are typical only, so figures on SRAM
-paths, power and IR drop are estimates. Three mutants survive the
-sign-off draws, with reasons stated in the specification, section 11.5:
-a tag gate during reset in the partition's draw, and the free choice of
-partition for a batch and a register reloaded during reset in the
-engine's. A second draw of the engine's mutants (`--seed 2`), run as a
-probe, catches 25 of 30, one under the bar, with survivors that release
-1.0's testbench also leaves and none in the new logic. No gate-level simulation with cell
-delays is run. The four-state gate-level reset simulation passes the
-power-on that the interface allows (both pins low from the start); from
-an unknown state with both pins high, which it excludes, the register
-handshake leaves reset unknown. A TILE_CYCLES read during a tile is
-checked only within its request and acknowledge window.
+Release 1.1 stands as released (runs 26 and 27, commit 6df16c2, record
+`runs/010_eco_tile_cycles.rst`), and so does release 1.0 (runs 18 and
+19, commit 1d3a157). `make signoff-release-1.0` still builds and signs
+off release 1.0 as released, with its own testbench, and `make
+handoff-release-1.0` delivers its views. From a clean checkout of commit
+0dfd86c with an empty build link it gave SIGNOFF PASS at both levels,
+the record check against release 1.0's figures included, and its
+scripts passed (run 29).
+
+Known limits and misses:
+
+- The SRAM timing views are typical only, so figures on SRAM paths,
+  power and IR drop are estimates. In the timed simulation the SRAMs are
+  timed only at their pins, from those views.
+- The timed simulation does not apply the OCV derates or the clock
+  uncertainty, does not run the typical corner, and runs six of the
+  twelve tests. It starts from random registers loaded through the scan
+  chains, except `reset_min`, because from unknown registers the netlist
+  keeps an unknown that the RTL hides (Design Review, R4-01).
+- Mutants: every draw passes its bars, but 16 survivors of the six
+  draws have no test. Thirteen change no port, with reasons in the
+  specification, section 11.5 (three of the sign-off draws, as before,
+  and ten of the new draws), argued from the RTL and not proved. Three
+  (search seed 2, nos. 91 and 93, and seed 3, no. 108) only lengthen the
+  search by less than the cycle bound detects. Engine seed 3 sits
+  exactly at the bar (26 of 30). Record 011 lists every survivor.
+- Under the team's simulator, `test=reset_core` of the RTL fails three
+  walker assertions whose look-back crosses a core reset (Design Review,
+  R4-02), although the bench passes; the sign-off command's run passes.
+  The released RTL is not changed for it.
+- The four-state gate-level reset simulation passes the power-on that
+  the interface allows (both pins low from the start); from an unknown
+  state with both pins high, which it excludes, the register handshake
+  leaves reset unknown. A TILE_CYCLES read during a tile is checked only
+  within its request and acknowledge window.
 
 ## Targets and results
 
 The table compares each target with its measured figure and names the
-run that gave it, all from the layouts of run 26 (release 1.1).
+run that gave it. The layouts are those of release 1.1; the figures of
+run 26 were measured again in run 31.
 "Sign-off" is the sign-off command, "flat" the project's flat timing and
 clock scripts over the whole strip.
 
@@ -98,12 +119,14 @@ clock scripts over the whole strip.
 | Partition instances | about 27,000 | 25,223 logic cells synthesized, 28,174 placed | run 26, sign-off size, Vt report |
 | Engine own instances | about 18,000 | 8,481 logic cells synthesized, 12,897 placed | run 26, sign-off size, Vt report |
 | Whole strip | about 126,000 and 43 SRAMs | 125,593 placed instances and 43 SRAM macros | run 26, Vt report of the merged GDS |
-| Coverage | 90% | 99.7% lines, 99.6% branches at both levels | run 26, sign-off coverage |
-| Mutants caught | 85%, 70% in control | 100%, 95% (partition); 100%, 90% (engine) | run 26, sign-off mutants |
+| Coverage | 90% | 99.7% lines, 99.6% branches at both levels | run 31, sign-off coverage |
+| Mutants caught, sign-off draw | 85%, 70% in control | 100%, 95% (partition); 100%, 90% (engine) | run 31, sign-off mutants |
+| Mutants caught, draws 2 and 3 (probes) | 26 and 14 of 30 and 20 | partition 28/18, 29/19; engine 29/19, 26/19 | record 011 |
+| Timed netlist runs, SS and FF | BENCH PASS, no violation | 12 of 12, violations only at synchronizer first stages | run 31, timed simulation |
 | ECO: start cells moved | 0 | 0 | run 26, sign-off frozen |
 | ECO: cells added | 614, twice the 307-cell patch | 379 | run 26, sign-off frozen |
 | ECO: cells removed | only the changed cones (63) | 63, all in the release cones of `u_csr.access_rdata` | run 26, sign-off frozen |
-| Power on the workload | | 48.7 mW per partition, 236.7 mW engine (estimate) | run 26, sign-off power |
+| Power on the workload | | 48.7 mW per partition, 236.6 mW engine (estimate) | run 31, sign-off power |
 
 ## Building and testing
 
@@ -129,11 +152,15 @@ applies the release 1.1 change to a copy of the sources and runs the ECO
 stage on the routed engine. `make signoff` does both, runs the sign-off
 command on the partition and on the ECO engine, and then the project's
 own scripts on the ECO layout: flat timing over the hierarchy, clock
-insertion and skew over the strip, scan shift through every chain, the
-four-state reset simulation of the patched RTL and of the routed
-netlists, the equivalence proof of the routed ECO netlist, the
-TILE_CYCLES proof, the Vt mix, the floorplan, and the hand-off with its
-self-test. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+insertion and skew over the strip, scan shift through every chain (its
+48 items are the partition netlist's 8 chains, simulated alone, and the
+strip's 40), the four-state reset simulation of the patched RTL and of
+the routed netlists, the equivalence proof of the routed ECO netlist,
+the TILE_CYCLES proof, the Vt mix, the floorplan, the hand-off with its
+self-test, and the timed gate-level simulation of the strip with its
+two self-tests (`make strip-sim`, about 8 minutes on 12 cores, each run
+with a time-out of an hour). It takes the delay files from the sign-off
+runs' parasitics, so it runs after them. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. `build/` should be a
 link to a folder under /var/cache.
 
