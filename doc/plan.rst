@@ -1064,7 +1064,11 @@ undecided.
        during reset
      - The query is loaded with its batch before any point is scored. A
        lane that the batch leaves empty is inactive, so it accepts no
-       point and never holds back the exit.
+       point and never holds back the exit. Its exit bound is still
+       computed from the stale query, and the walker waits for it, so the
+       fault can move a walk by up to 16 cycles without changing its
+       records (Design Review, R4-01). It may therefore change when a
+       record leaves, within the cycle bound, but not which.
    * - Clock gate of a batch buffer slot (``dispatch``) not forced on
        during reset
      - The fill writes every slot of a batch before its first beat is
@@ -1289,7 +1293,7 @@ the partitions' abstract arcs are dropped from it because the partition
 netlists stand in for them. Every other entry of both files is applied
 as written, the slow corner with the maximum delays and the fast corner
 with the minimum ones. The SRAMs are timed at their pins by the entries
-of their views (typical only, section 8.1), because their models have no
+of their views (typical only, section 10.3), because their models have no
 delays of their own.
 
 The testbench clocks run at 800 MHz (clk_core) and 100 MHz (clk_reg).
