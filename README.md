@@ -77,7 +77,9 @@ Known limits and misses:
 - Mutants: every draw passes its bars, but 16 survivors of the six
   draws have no test. Thirteen change no port, with reasons in the
   specification, section 11.5 (three of the sign-off draws, as before,
-  and ten of the new draws), argued from the RTL and not proved. Three
+  and ten of the new draws), argued from the RTL and not proved; one of
+  them, the lane's query clock gate, may still shift a walk within the
+  cycle bound (Design Review, R4-01). Three
   (search seed 2, nos. 91 and 93, and seed 3, no. 108) only lengthen the
   search by less than the cycle bound detects. Engine seed 3 sits
   exactly at the bar (26 of 30). Record 011 lists every survivor.
