@@ -225,6 +225,13 @@ build::
     SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS knn_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+Run 33 was ``make signoff-release-1.0`` at commit 5bf8116 in the same
+checkout, which passes ``-D search_design=knn_search`` to the
+partition's sign-off since the partition took the patched bench. It
+reused the layouts of run 31 and gave SIGNOFF PASS at ``knn_search``
+(29 passed) and ``knn_engine`` (30 passed), the record check against
+release 1.0 included, and its scripts passed in 27 minutes.
+
 Not run or not checked
 ----------------------
 

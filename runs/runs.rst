@@ -47,4 +47,5 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 30   strip       timed sim       n/a          n/a       n/a        n/a       n/a    n/a                011
 31   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
 32   both, eco   release         +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
+33   both        sign-off 1.0    +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======

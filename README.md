@@ -62,7 +62,9 @@ off release 1.0 as released, with its own testbench, and `make
 handoff-release-1.0` delivers its views. From a clean checkout of commit
 0dfd86c with an empty build link it gave SIGNOFF PASS at both levels,
 the record check against release 1.0's figures included, and its
-scripts passed (run 29).
+scripts passed (run 29). Repeated at commit 5bf8116 on the build of run
+31, after the partition's sign-off took the patched bench and release
+1.0 kept its own, it passed again (run 33).
 
 Known limits and misses:
 
