@@ -274,3 +274,4 @@ include mk/backend.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/strip_sim.mk
+include mk/grade.mk

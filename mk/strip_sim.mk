@@ -9,6 +9,8 @@ STRIP_CORNERS := SS FF
 STRIP_TESTS   := registers,reset_core,reset_min,workload,basic,reset_reg
 STRIP_JOBS    := 12
 STRIP_TIMEOUT := 3600
+# The self-test's --period-ns comes later on the command line and wins
+STRIP_PERIOD_NS := 1.25
 ENGINE_NAME   := $(basename $(notdir $(ENGINE_CONFIG)))
 
 # The delay files take the parasitics that the sign-off command
@@ -30,7 +32,7 @@ strip-sdf:
 
 strip_sim = SIM_TIMED="$(SIM_TIMED)" SIM_SDF_WARNINGS="$(SIM_SDF_WARNINGS)" SIM_SDF_SUMMARY='$(SIM_SDF_SUMMARY)' \
   $(PYTHON) scripts/strip_sim.py --engine $(ENGINE_DIR)/final.v --partition build/knn_search/final.v \
-  --sdf-dir $(STRIP_DIR)/sdf --source $(ENGINE_SOURCE)
+  --sdf-dir $(STRIP_DIR)/sdf --source $(ENGINE_SOURCE) --period-ns $(STRIP_PERIOD_NS)
 
 # Every run has its own time-out, past which it fails
 strip-sim: strip-sdf $(ENGINE_PREPARE)
