@@ -347,3 +347,60 @@ they brought out are listed below with what settled each.
        which a later RTL release can add. Listed as a miss.
      - Sign-off bench (Verilator), and the timed netlist runs of
        ``reset_core``, which have no assertions
+
+5 Release 2.0 review
+====================
+
+The 900 MHz grade (Spec 14) was reviewed before its RTL change, with the
+requirements, the specification and the proposed change in hand. The
+review worked the nine-cycle count, the two one-cycle decisions, stalls
+in the new square stage, the arithmetic of the split cross product, the
+exit bound's tree and its early end for lanes without a query, a core
+reset in mid-batch, the port budgets, the static drop and the cycle
+bound through the change. Its faults are listed below. Rows R4-01 and
+R4-02 are fixed in the grade's RTL (Spec 14.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-01
+     - The grade's copy of the project holds the release 1.1 ECO
+       configuration with 625 ps scan budgets beside the grade's engine
+       constraints of 555 ps, and the ECO's frozen table starts from an
+       engine layout that the grade rebuilds. Run there, the ECO's
+       sign-off would fail.
+     - Major
+     - None needed in the design. The copy never runs the ECO level, and
+       ``make signoff`` builds release 1.2 from the released files, which
+       the grade does not edit (Spec 14.1).
+     - ``make signoff`` from a clean checkout, with layouts byte for byte
+       those of run 31
+   * - R5-02
+     - The proposal counted the engine's port budgets at 900 MHz without
+       the 30 ps offset of a port register from the mean clock arrival
+       (Spec 10.2), giving 576 and 516 ps.
+     - Minor
+     - The budgets are 546 ps (ingest) and 486 ps (result), as Spec 14.4
+       gives them.
+     - Sign-off port budgets and flat timing of the grade
+   * - R5-03
+     - The static drop at 900 MHz was scaled as a whole by 1.125 and for
+       VDD only. The SRAMs' power is fixed for the analysis, so VDD comes
+       to about 2.5% and VSS, scaled the same way, to 2.4 to 2.5%.
+     - Minor
+     - The drop of both rails is measured by the sign-off command on the
+       grade and the grid is changed where it misses (Spec 14.4).
+     - Sign-off ir of the grade
+   * - R5-04
+     - The specification still gave the release 1.2 budgets, the timed
+       simulation at 800 MHz and rows R4-01 and R4-02 as open.
+     - Minor
+     - Spec 14 gives the grade's budgets, pipeline and verification, and
+       this section records the fixes of R4-01 and R4-02.
+     - Review of Spec 14

@@ -1517,3 +1517,143 @@ pass is corrected and both levels are signed off again, and a design
 fault is fixed as a functional ECO on the release 1.1 layout in the
 manner of section 12. The runs and the draws of release 1.2 found no such
 fault, and their findings are rows R4-01 and R4-02 of the Design Review.
+
+14 Release 2.0, the 900 MHz grade
+==================================
+
+Release 2.0 is a faster grade of the same strip. ``clk_core`` runs at
+1.111 ns (900 MHz) at SS with the uncertainty, derates, corners and
+parasitics of sections 8 and 10, and every other requirement is that of
+release 1.2. The locked limits, whose longest period is 1.25 ns, are met
+as well, and the grade's own sign-off configurations hold a goal of
+1.111 ns on ``clk_core``, so a slower build fails. Releases 1.0, 1.1 and
+1.2 stay as released and are still built by ``make signoff`` and ``make
+signoff-release-1.0``.
+
+14.1 Build
+----------
+
+The grade is built in a copy of the project. The released files are
+copied, the patches of releases 1.1 and 1.2 are applied, and then the
+grade's own patch, which holds every change of the grade: the RTL of
+section 14.3, the constraints and port budgets of section 14.4, the
+fixed outline and the sign-off configurations. Both levels are laid out
+anew from the patched RTL, the engine included, so the grade has no ECO.
+In the copy the levels are signed off as ``knn_search`` and
+``knn_engine``, on the testbench of release 1.2 with both of its patches.
+``make grade-signoff`` rebuilds the grade from a clean checkout to GDS,
+runs the sign-off command at both levels and then the project's scripts,
+and ``make grade-handoff`` collects its views.
+
+The outline is that of release 1.2 (130.086 x 126.9 um for a partition,
+644.672 x 131.22 um for the strip). The grade's netlist is slightly
+larger, and at the starting utilization of 54% the floorplan would have
+grown to 128.196 x 125.28 um of core, so the core is held at 127.926 x
+124.74 um, which the grade fills to 55.0% at placement.
+
+14.2 Trial
+----------
+
+The trial placed release 1.2's RTL with the grade's constraints (run 34).
+The partition then had 18 ps of setup slack at placement and 32 ps after
+routing, in the flow's own timing with ideal clocks at placement. The
+worst register groups of the lane were the following.
+
+===============================  ==========================  =======  =====
+Endpoint group                   Start                       Slack    Cells
+===============================  ==========================  =======  =====
+``multiplier`` (exit bound)      ``face_distance``           18.3 ps  40
+``high_low`` (square)            ``delta``                   24.6 ps  17
+``multiplicand`` (exit bound)    ``face_distance``           26.5 ps  40
+``distance`` (sum)               ``square``                  60.4 ps  24
+``accept_valid``                 ``stage_index``             73.1 ps  24
+===============================  ==========================  =======  =====
+
+The exit bound's path is the chain of five compare-and-select steps that
+finds the nearest face in state BOUND_MIN, and the square's is the 8x8
+product of the upper and lower halves of ``delta``. Synthesis estimated
+the partition 50 ps short on the first path. In the engine the only
+paths under 20 ps at placement were the partitions' scan outputs to the
+engine's scan ports (down to -3.8 ps against a 625 ps budget) and the
+tile origin into the quantizer (15 ps).
+
+14.3 Pipeline changes
+---------------------
+
+The changes keep every stage of section 10.4. No register is added to or
+taken from the path from the offset read to the accept decision, which
+stays at nine cycles, and the accept decision and the exit check keep
+their logic and stay within one cycle.
+
+* The nearest face is found by a tree of three compares: the two faces of
+  each axis, then the nearest of axes 0 and 1, then that against axis 2.
+  The result is the same value for all inputs, in the same cycle.
+* The square of ``delta`` = 256 h + l is h^2 65536 + h l 512 + l^2. The
+  cross product h l is taken as two 8x4 products, h l[7:4] and h l[3:0]
+  (12 bits each), in cycle 6, and cycle 7 adds {h^2, l^2}, the first
+  shifted by 13 and the second by 9. Cycle 6 is then as deep as the two
+  squares, and cycle 7, which had a single add, takes a third term.
+* A lane without a query is ready with its exit bound in state
+  BOUND_MIN, whatever its query register holds. After a core reset an
+  empty lane's query register holds what the query bus carried during the
+  reset, and the walker waited up to 16 cycles for a bound computed from
+  it, or stayed unknown at gate level from unknown registers (Design
+  Review, R4-01). ``exit_ok`` already ignored the bound of such a lane, so
+  no result changes. The exit bound of every lane still takes at most the
+  23 cycles of section 11.7.
+* The two walker assertions that look back seven cycles also require
+  ``rst_n`` high in each of those cycles (Design Review, R4-02).
+
+With the changes, the same groups at placement read as follows (run 35).
+
+===============================  ==========================  ========  =====
+Endpoint group                   Start                       Slack     Cells
+===============================  ==========================  ========  =====
+``multiplier`` (exit bound)      ``face_distance``           57.5 ps   27
+``high_low`` (square)            ``delta``                   145.3 ps  18
+``high_mid`` (square)            ``delta``                   115.9 ps  18
+``multiplicand`` (exit bound)    ``face_distance``           58.6 ps   27
+``square`` (sum)                 ``low_low``                 104.6 ps  30
+``distance`` (sum)               ``square``                  139.4 ps  22
+``accept_valid``                 ``stage_index``             110.5 ps  26
+``check_exit``                   ``bound``                   57.7 ps   21
+===============================  ==========================  ========  =====
+
+The figures come from ``scripts/path_groups.tcl`` on the detailed
+placement of each run. The flow's repair spends its effort on the worst
+paths, so groups that were not changed move as well.
+
+14.4 Budgets at 900 MHz
+-----------------------
+
+A register-to-register path has 1,111 - 35 = 1,076 ps before the
+capturing flop's setup time, with cell and net delays derated by 5% on
+the late side. The budgets that move with the clock are listed below.
+
+==================================  ===========  ===========  ==============================================
+Budget                              800 MHz      900 MHz      Note
+==================================  ===========  ===========  ==============================================
+Ingest input to its register        685 ps       546 ps       500 ps at the port, 35 ps uncertainty, 30 ps offset
+Result output from its register     625 ps       486 ps       560 ps at the port, as above
+Register port (clk_reg)             4,500 ps     4,500 ps     unchanged, 10 ns clock
+Partition ports, each side          625 ps       555 ps       half a period
+Partition ``rst_n``                 400 ps       330 ps       leaves the reset gate 191 ps, as before
+Partition scan outputs              625 ps       700 ps       the engine takes up to 140 ps to its ports
+Engine scan ports                   625 ps       555 ps       half a period
+Crossings and reset bound           1,250 ps     1,111 ps     one clk_core period
+==================================  ===========  ===========  ==============================================
+
+The scan outputs of a partition are timed at 700 ps instead of half a
+period, because the engine carries each of them across the strip to its
+own port. In the grade's first engine layout these wires took 130 ps
+after the partition's pin, and a budget of 555 ps at both levels left
+the engine 39 ps short (run 36).
+
+The clock tree is built as in section 8. At 800 MHz it had 387 ps of
+insertion and 33.9 ps of skew over the strip against limits of 595 and
+100 ps, and the limits do not move with the period.
+
+The static drop grows with the power, which at a fixed workload grows
+with the clock except for leakage. At 900 MHz the partition's 0.289% of
+VDD becomes about 0.325% against its 0.5%, and the engine's grid, which
+read 2.321% at 800 MHz against 2.5%, about 2.61%.
