@@ -28,7 +28,7 @@ MIN_RVT  := 30
 STAMP := $(PYTHON) scripts/stamp.py
 
 .PHONY: all setup synth layout abstract check check-vt check-vt-selftest \
-        equiv equiv-synth equiv-place signoff-early ci clean FORCE \
+        equiv equiv-synth equiv-place signoff-early ci ci-release clean FORCE \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest \
         signoff-function model-test
 .DELETE_ON_ERROR:
@@ -259,7 +259,18 @@ model-test:
 # ---------------------------------------------------------------
 #  Continuous integration
 # ---------------------------------------------------------------
-ci: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \
+# Release 1.2 and the 900 MHz grade side by side, each with its own
+# build folder; the grade's log is printed at the end
+ci:
+	@mkdir -p build
+	@$(MAKE) grade-ci > build/grade_ci.log 2>&1 & grade=$$!; \
+	$(MAKE) ci-release; release=$$?; \
+	wait $$grade; graded=$$?; \
+	tail -40 build/grade_ci.log; \
+	echo "ci: release 1.2 exit $$release, grade exit $$graded"; \
+	[ $$release -eq 0 ] && [ $$graded -eq 0 ]
+
+ci-release: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \
     signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
     check-placed check-placed-selftest check-floorplan check-vt signoff-early \
     eco-model-test check-tile-cycles check-tile-cycles-selftest

@@ -24,7 +24,8 @@ GRADE_INPUTS  := $(sort $(foreach item,$(GRADE_COPIED),$(shell find $(item) -typ
 # timed simulation runs at the grade's period
 GRADE_PERIOD_NS := 1.111
 GRADE_SCRIPTS   := equiv-synth equiv-place check-reset-netlist check-reset-netlist-selftest \
-                   check-tile-cycles check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf
+                   check-tile-cycles check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf \
+                   strip-sim-power-on
 GRADE_MODE = ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
   ENGINE_PREPARE= ENGINE_CHECKS= SEARCH_DESIGN=knn_search ECO_PATCHES= \
   STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) ENGINE_SCRIPTS="$(GRADE_SCRIPTS)"
@@ -71,12 +72,15 @@ grade-handoff: $(GRADE_SRC)/applied
 grade-pictures: $(GRADE_SRC)/applied
 	$(call grade_make,pictures)
 
-# The sign-off command's function checks at both levels, synthesis and
-# its proofs, the partition's flow through detailed placement with the
-# placement gate, the placed partition's proof and the early sign-off
+# The lock, the sign-off command's function checks at both levels,
+# synthesis and its proofs, the partition's flow through detailed
+# placement with the placement gate, the placed partition's proof, the
+# early sign-off, the RTL's reset simulation and the TILE_CYCLES proof.
+# In the copy the lock has nothing to compare, so it is checked here.
 grade-ci: $(GRADE_SRC)/applied
+	signoff lock
 	$(call grade_make,model-test signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
-	  check-placed check-placed-selftest check-floorplan check-vt signoff-early check-tile-cycles)
+	  check-placed check-placed-selftest check-floorplan check-vt signoff-early check-reset check-tile-cycles)
 
 # A --record run writes the copy's record, which is committed here
 grade-record:

@@ -2,7 +2,7 @@
 #  strip_sim.mk   timed gate-level simulation of the strip
 # ==============================================================
 
-.PHONY: strip-sdf strip-sim strip-sim-selftest strip-sim-selftest-sdf
+.PHONY: strip-sdf strip-sim strip-sim-selftest strip-sim-selftest-sdf strip-sim-power-on
 
 STRIP_DIR     := build/strip_sim
 STRIP_CORNERS := SS FF
@@ -49,3 +49,9 @@ strip-sim-selftest: strip-sdf $(ENGINE_PREPARE)
 strip-sim-selftest-sdf: strip-sdf $(ENGINE_PREPARE)
 	$(strip_sim) --corners FF --tests reset_reg --expect-fail --break-wire \
 	  --timeout 120 --jobs 1 --out $(STRIP_DIR)/selftest_sdf
+
+# The core reset case from unknown registers, without the scan preload,
+# at both corners (the empty lanes' exit bound, review R4-01)
+strip-sim-power-on: strip-sdf $(ENGINE_PREPARE)
+	$(strip_sim) --corners $(shell echo $(STRIP_CORNERS) | tr ' ' ,) --tests reset_core --power-on reset_core \
+	  --timeout $(STRIP_TIMEOUT) --jobs 2 --out $(STRIP_DIR)/power_on

@@ -21,7 +21,7 @@ MODULE = re.compile(r"^(?:`timescale[^\n]*\n)?(?:`celldefine\n)?module (\w+)\s*\
 # Every run but the power-on from unknown state starts from random
 # registers, shifted in over more cycles than the longest chain (580
 # flops) holds
-POWER_ON_TESTS = ("reset_min",)
+POWER_ON_TESTS = "reset_min"
 PRELOAD = ["+preload=640"]
 PARTITION_SCOPES = ["knn_strip_tb.dut.u_search%d" % index for index in range(4)]
 
@@ -310,6 +310,8 @@ def main():
     parser.add_argument("--tests", required=True, help="comma-separated, longest first")
     parser.add_argument("--period-ns", type=float, default=1.25)
     parser.add_argument("--core-input-ns", type=float, help="input delay on clk_core, by default the corner's budget")
+    parser.add_argument("--power-on", default=POWER_ON_TESTS,
+                        help="comma-separated tests that start from unknown registers instead of a scan preload")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
@@ -357,7 +359,7 @@ def main():
                         "+reg_input_ns=%g" % (4.5 if late else 0.0)]
             print("strip_sim: %s, clk_core reference at %.1f ps, clk_reg at %.1f ps, inputs at %g ns and %g ns" % (
                 corner, latencies["clk_core"], latencies["clk_reg"], core_input, 4.5 if late else 0.0))
-            runs += [(corner, corner_folder, test, plusargs + ([] if test in POWER_ON_TESTS else PRELOAD))
+            runs += [(corner, corner_folder, test, plusargs + ([] if test in args.power_on.split(",") else PRELOAD))
                      for test in args.tests.split(",") if test]
     except (Failure, OSError, ValueError) as failure:
         print("strip_sim: FAIL, %s" % failure)
