@@ -138,7 +138,13 @@ def write_files(engine_path, partition_path, folder):
 #  Reset bypass for the self-test
 # ---------------------------------------------------------------
 # The copy ties high the reset input of the gate that drives an output
-# port, so that the register behind it holds whatever it started with.
+# port, and makes the register behind the gate's other input shift its
+# own output in (scan enable tied high, scan input from its QN), so that
+# it keeps whatever it started with however synthesis built its reset.
+INVERTER = re.compile(r"^INV")
+FLOP = re.compile(r"^(SDFH|DFFH)")
+
+
 def bypass_reset(engine_path, port, copy):
     engine = Netlist(engine_path)
     cell_ports = read_cell_ports()
@@ -149,9 +155,9 @@ def bypass_reset(engine_path, port, copy):
             if directions.get(pin, ("input",))[0] == "output":
                 drivers[net] = instance
 
-    def through_buffers(net):
+    def through_buffers(net, inverters=False):
         instance = drivers.get(net)
-        while instance and BUFFER.match(instance["master"]):
+        while instance and (BUFFER.match(instance["master"]) or (inverters and INVERTER.match(instance["master"]))):
             instance = drivers.get(instance["pins"].get("A"))
         return instance
 
@@ -164,17 +170,29 @@ def bypass_reset(engine_path, port, copy):
         raise Failure("%d reset inputs on %s, the driver of %s" % (len(resets), gate["name"], port))
     pin = resets[0]
     net = gate["pins"][pin]
+    flops = [through_buffers(other, inverters=True) for name, other in sorted(gate["pins"].items())
+             if name not in ("Y", pin)]
+    flops = [flop for flop in flops if flop and FLOP.match(flop["master"]) and "QN" in flop["pins"]]
+    if len(flops) != 1:
+        raise Failure("%d registers behind %s, the driver of %s" % (len(flops), gate["name"], port))
+    flop = flops[0]
 
-    start, end = gate["span"]
-    body, count = re.subn(r"\.%s\(\s*%s\s*\)" % (pin, re.escape(net)), ".%s(1'b1)" % pin,
-                          engine.text[start:end])
-    if count != 1:
-        raise Failure("pin %s of %s not found in the text" % (pin, gate["name"]))
+    edits = [(gate, r"\.%s\(\s*%s\s*\)" % (pin, re.escape(net)), ".%s(1'b1)" % pin),
+             (flop, r"\.SE\(\s*[^()]*?\s*\)", ".SE(1'b1)"),
+             (flop, r"\.SI\(\s*[^()]*?\s*\)", ".SI(%s)" % flop["pins"]["QN"])]
+    text = engine.text
+    for instance, pattern, replacement in sorted(edits, key=lambda edit: -edit[0]["span"][0]):
+        start, end = instance["span"]
+        body, count = re.subn(pattern, replacement, text[start:end])
+        if count != 1:
+            raise Failure("pattern %s not found once in %s" % (pattern, instance["name"]))
+        text = text[:start] + body + text[end:]
     os.makedirs(os.path.dirname(os.path.abspath(copy)), exist_ok=True)
     with open(copy, "w") as handle:
-        handle.write(engine.text[:start] + body + engine.text[end:])
+        handle.write(text)
     print("%s: input %s of %s (%s) tied high, was %s from %s" % (
         port, pin, gate["name"].rstrip(), gate["master"], net, through_buffers(net)["name"].rstrip()))
+    print("%s: %s (%s) shifts its own QN in, scan enable tied high" % (port, flop["name"].rstrip(), flop["master"]))
 
 
 # ---------------------------------------------------------------
