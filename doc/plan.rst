@@ -1654,6 +1654,18 @@ insertion and 33.9 ps of skew over the strip against limits of 595 and
 100 ps, and the limits do not move with the period.
 
 The static drop grows with the power, which at a fixed workload grows
-with the clock except for leakage. At 900 MHz the partition's 0.289% of
-VDD becomes about 0.325% against its 0.5%, and the engine's grid, which
-read 2.321% at 800 MHz against 2.5%, about 2.61%.
+with the clock except for leakage and the SRAMs' fixed power of section
+10.5. The grade's first sign-off read 0.404% of VDD in the partition
+against 0.5% and 2.481% VDD and 2.381% VSS in the engine's grid against
+2.5% (run 36), so both grids were strengthened where the drop lay.
+
+* The engine's drop peaks at the partitions' feed point. A partition
+  draws about 52 mW at 900 MHz, that is 74 mA, and its 624 stack cuts
+  from M8 to M5 of about 28 Ohm each take 3.3 mV of it, about 0.47% of
+  the supply. Each partition rail now gets 1,248 cuts, four a stack.
+* The partition's drop peaks at the ends of short rows beside an SRAM,
+  where a clock buffer can sit up to 4.7 um from the nearest M5 strap
+  that reaches the rows: beside the offset SRAM the first strap lies
+  over the halo and has no rail under it. In a layout with such a buffer
+  the drop read 0.503% (run 38). The M5 straps now have half the pitch,
+  2.7 um, so every row end lies within about 1.4 um of a strap pair.
