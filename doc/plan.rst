@@ -1662,10 +1662,19 @@ against 0.5% and 2.481% VDD and 2.381% VSS in the engine's grid against
 * The engine's drop peaks at the partitions' feed point. A partition
   draws about 52 mW at 900 MHz, that is 74 mA, and its 624 stack cuts
   from M8 to M5 of about 28 Ohm each take 3.3 mV of it, about 0.47% of
-  the supply. Each partition rail now gets 1,248 cuts, four a stack.
+  the supply. Each partition rail now gets at least 1,248 cuts. With the
+  partition's M5 straps below, 611 crossings take three cuts a stack,
+  1,833 cuts a rail.
 * The partition's drop peaks at the ends of short rows beside an SRAM,
   where a clock buffer can sit up to 4.7 um from the nearest M5 strap
   that reaches the rows: beside the offset SRAM the first strap lies
   over the halo and has no rail under it. In a layout with such a buffer
   the drop read 0.503% (run 38). The M5 straps now have half the pitch,
   2.7 um, so every row end lies within about 1.4 um of a strap pair.
+
+The tighter M5 straps left a leaf net of the partition's clock tree that
+reached from the channel beside point bank 3 over that bank and the
+offset SRAM to one flop in the port band, about 30 um, with 65.9 ps of
+slew at its far pin at TT against the limit of 60 ps (run 40). The tree
+now clusters sinks within 20 um, so no leaf net crosses an SRAM, and the
+partition's tree has 209 leaf buffers instead of 152.
