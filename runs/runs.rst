@@ -9,8 +9,10 @@ Each row is one run of the flow or of the sign-off command, in order.
 WNS and hold are at SS and FF respectively, in ps, from the flow's own
 report unless marked (s) for the sign-off command's slack check. The
 record that explains a row is named in the last column. Level "eco" is
-the release 1.1 engine, the ECO on the routed release 1.0 engine, and
-"strip" the timed gate-level simulation of the whole strip.
+the release 1.1 engine, the ECO on the routed release 1.0 engine,
+"strip" the timed gate-level simulation of the whole strip, and "grade"
+both levels of the 900 MHz grade (release 2.0), whose slacks are at
+1.111 ns.
 
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======
 Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC    Area, utilization  Record
@@ -48,4 +50,13 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 31   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
 32   both, eco   release         +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
 33   both        sign-off 1.0    +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  011
+34   grade       trial           +18          0         n/a        0         n/a    54.7%              012
+35   grade       10_finish       +36, +32     0         +10, +11   0         0      outline too large  012
+36   grade       sign-off        +57, +0 s    0         +10, +11 s 0         0      56.5%, 84,594 um2  012
+37   grade       10_finish       +29, +95     0         +11, +8    0         0      56.5%              012
+38   grade       sign-off ir     n/a          n/a       n/a        0         0      56.5%              012
+39   grade       10_finish       +41, +72     0         +11, +11   0         0      56.3%              012
+40   grade       sign-off        +51 s        0         +11 s      0         0      56.3%              012
+41   grade       sign-off        +50, +63 s   0         +11, +10 s 0         0      56.7%, 84,594 um2  012
+42   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  012
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======

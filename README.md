@@ -8,7 +8,8 @@ of which walks shells of cells around a batch's home cell and scores one
 point per cycle against four queries. The block is implemented on ASAP7
 with RVT and LVT cells only (no SLVT) at 800 MHz, as one hardened
 partition placed four times and a top level, in a 5:1 strip with 43 SRAM
-macros.
+macros. Release 2.0 is a faster grade of the same strip, closed at
+900 MHz from a patched copy of the sources (`make grade-signoff`).
 
 ![Routed strip: u_search0 and u_search1, the engine region, u_search2 and u_search3 (mirrored)](doc/layout_strip.png)
 
