@@ -23,12 +23,17 @@ GRADE_INPUTS  := $(sort $(foreach item,$(GRADE_COPIED),$(shell find $(item) -typ
 # (no ECO), the partition's bench is that of the patched copy, and the
 # timed simulation runs at the grade's period
 GRADE_PERIOD_NS := 1.111
+
+# The timed runs see about 125 ps more slack than flat timing, which
+# adds 35 ps of uncertainty and 5% of derate, so at 1.0 ns the grade
+# still passes; its self-test runs at 0.9 ns
+GRADE_SELFTEST_NS := 0.9
 GRADE_SCRIPTS   := equiv-synth equiv-place check-reset-netlist check-reset-netlist-selftest \
                    check-tile-cycles check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf \
                    strip-sim-power-on
 GRADE_MODE = ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
   ENGINE_PREPARE= ENGINE_CHECKS= SEARCH_DESIGN=knn_search ECO_PATCHES= \
-  STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) ENGINE_SCRIPTS="$(GRADE_SCRIPTS)"
+  STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) STRIP_SELFTEST_NS=$(GRADE_SELFTEST_NS) ENGINE_SCRIPTS="$(GRADE_SCRIPTS)"
 
 # $(1) targets of the copy's make
 grade_make = $(MAKE) -C $(GRADE_SRC) $(GRADE_MODE) $(1)

@@ -39,10 +39,13 @@ strip-sim: strip-sdf $(ENGINE_PREPARE)
 	$(strip_sim) --corners $(shell echo $(STRIP_CORNERS) | tr ' ' ,) --tests $(STRIP_TESTS) \
 	  --timeout $(STRIP_TIMEOUT) --jobs $(STRIP_JOBS) --out $(STRIP_DIR)/runs
 
-# At 1.0 ns the slow corner's setup slack is gone, so the same netlist
-# and delay files must report violations or fail the bench
+# Below the period that the slow corner's setup slack allows (the runs
+# apply no derate and no uncertainty), the same netlist and delay files
+# must report violations or fail the bench
+STRIP_SELFTEST_NS := 1.0
+
 strip-sim-selftest: strip-sdf $(ENGINE_PREPARE)
-	$(strip_sim) --corners SS --tests basic --period-ns 1.0 --core-input-ns 0.3 --expect-fail \
+	$(strip_sim) --corners SS --tests basic --period-ns $(STRIP_SELFTEST_NS) --core-input-ns 0.3 --expect-fail \
 	  --timeout $(STRIP_TIMEOUT) --jobs 1 --out $(STRIP_DIR)/selftest
 
 # A delay file applied in part must fail a run, which stops early
