@@ -24,16 +24,19 @@ GRADE_INPUTS  := $(sort $(foreach item,$(GRADE_COPIED),$(shell find $(item) -typ
 # timed simulation runs at the grade's period
 GRADE_PERIOD_NS := 1.111
 
-# The timed runs see about 125 ps more slack than flat timing, which
-# adds 35 ps of uncertainty and 5% of derate, so at 1.0 ns the grade
-# still passes; its self-test runs at 0.9 ns
-GRADE_SELFTEST_NS := 0.9
+# The timed runs apply no uncertainty and no derate, and the paths that
+# switch in every cycle have over 100 ps of slack at 1.111 ns, so the
+# basic test passed at 1.0 and 0.9 ns without a violation. The
+# self-test runs at 0.8 ns, with inputs 0.2 ns after the edge to fit.
+GRADE_SELFTEST_NS       := 0.8
+GRADE_SELFTEST_INPUT_NS := 0.2
 GRADE_SCRIPTS   := equiv-synth equiv-place check-reset-netlist check-reset-netlist-selftest \
                    check-tile-cycles check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf \
                    strip-sim-power-on
 GRADE_MODE = ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
   ENGINE_PREPARE= ENGINE_CHECKS= SEARCH_DESIGN=knn_search ECO_PATCHES= \
-  STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) STRIP_SELFTEST_NS=$(GRADE_SELFTEST_NS) ENGINE_SCRIPTS="$(GRADE_SCRIPTS)"
+  STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) STRIP_SELFTEST_NS=$(GRADE_SELFTEST_NS) \
+  STRIP_SELFTEST_INPUT_NS=$(GRADE_SELFTEST_INPUT_NS) ENGINE_SCRIPTS="$(GRADE_SCRIPTS)"
 
 # $(1) targets of the copy's make
 grade_make = $(MAKE) -C $(GRADE_SRC) $(GRADE_MODE) $(1)

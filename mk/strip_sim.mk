@@ -42,10 +42,12 @@ strip-sim: strip-sdf $(ENGINE_PREPARE)
 # Below the period that the slow corner's setup slack allows (the runs
 # apply no derate and no uncertainty), the same netlist and delay files
 # must report violations or fail the bench
-STRIP_SELFTEST_NS := 1.0
+STRIP_SELFTEST_NS       := 1.0
+STRIP_SELFTEST_INPUT_NS := 0.3
 
 strip-sim-selftest: strip-sdf $(ENGINE_PREPARE)
-	$(strip_sim) --corners SS --tests basic --period-ns $(STRIP_SELFTEST_NS) --core-input-ns 0.3 --expect-fail \
+	$(strip_sim) --corners SS --tests basic --period-ns $(STRIP_SELFTEST_NS) --core-input-ns $(STRIP_SELFTEST_INPUT_NS) \
+	  --expect-fail \
 	  --timeout $(STRIP_TIMEOUT) --jobs 1 --out $(STRIP_DIR)/selftest
 
 # A delay file applied in part must fail a run, which stops early
