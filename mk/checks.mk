@@ -1,11 +1,12 @@
 # ==============================================================
-#  checks.mk   reset and scan shift simulation targets
+#  checks.mk   reset, scan shift and lane bound simulation targets
 # ==============================================================
 
 CHECKS_DIR := build/checks
 
 .PHONY: check-reset check-reset-selftest check-reset-netlist check-reset-netlist-selftest
 .PHONY: check-scan check-scan-selftest
+.PHONY: check-lane-bound check-lane-bound-selftest
 
 # ---------------------------------------------------------------
 #  Four-state reset simulation
@@ -48,3 +49,13 @@ check-scan: build/knn_search/5_scan_stitch.odb $(ENGINE_DIR)/final.def
 check-scan-selftest: build/knn_search/5_scan_stitch.odb
 	SIM="$(SIM)" $(PYTHON) scripts/scan_shift_sim.py --selftest --build $(CHECKS_DIR)/scan_selftest
 
+# ---------------------------------------------------------------
+#  Lane exit bound
+# ---------------------------------------------------------------
+check-lane-bound: $(ENGINE_PREPARE)
+	SIM="$(SIM)" scripts/check_lane_bound.sh --rtl $(ENGINE_SOURCE)/rtl --build $(CHECKS_DIR)/lane_bound
+
+# A copy of lane.sv with bit 7 of the high face distances held at 1 in
+# the nearest face compare must fail
+check-lane-bound-selftest: $(ENGINE_PREPARE)
+	SIM="$(SIM)" scripts/check_lane_bound.sh --selftest --rtl $(ENGINE_SOURCE)/rtl --build $(CHECKS_DIR)/lane_bound_selftest
