@@ -404,3 +404,39 @@ R4-02 are fixed in the grade's RTL (Spec 14.3).
      - Spec 14 gives the grade's budgets, pipeline and verification, and
        this section records the fixes of R4-01 and R4-02.
      - Review of Spec 14
+   * - R5-05
+     - Timed ``reset_min`` at SS on the grade: ``rst_reg_n`` falls about
+       0.35 ns before a clk_reg edge at the pin. The testbench counts
+       that edge as the reset's first, the netlist's synchronizer takes
+       the next, and ``reg_ack`` is high for one clk_reg cycle inside the
+       window in which the testbench expects it low.
+     - Minor
+     - None in the design. The reset pins are asynchronous, so a change
+       that close to an edge may be taken at either edge; the testbench's
+       count is that of the zero-delay RTL. At 900 MHz nine clk_core
+       steps of the scenario are one clk_reg period less 1 ps, so the
+       pin meets the edge, which it did not at 800 MHz. Listed as a miss
+       of the grade's timed simulation (Spec 14.5).
+     - Timed ``reset_min`` at SS (fails), at FF and in RTL (pass)
+   * - R5-06
+     - Timed ``reset_min`` at SS on the grade: a clk_core reset in a read
+       reloads ``access_rdata`` while ``reg_bridge`` captures it, and ten
+       ``reg_rdata`` registers report setup violations.
+     - Minor
+     - None. This is the mixing of bits of R3-05, which the interface
+       allows for a read cut by a clk_core reset. The timed simulation
+       fails on any violation outside the synchronizers' first stages, so
+       the run is listed as a miss (Spec 14.5).
+     - Timed ``reset_min`` at SS
+   * - R5-07
+     - Sign-off mutant no. 32 of the grade: bit 7 of a high face's
+       distance held at 1 in lane 2's nearest-face tree survives the
+       testbench. The lane's exit bound can be too large and a batch can
+       end early, which the testbench's exit-bound cases do not reach in
+       lane 2.
+     - Medium
+     - The testbench is locked, so the lane is tested alone against a
+       model of the bound (Spec 14.5). Listed as a survivor without a
+       case in the testbench.
+     - ``make check-lane-bound`` and its self-test (642 of 4,036 cases
+       fail on the mutated copy)

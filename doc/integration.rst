@@ -316,3 +316,41 @@ estimate (section 9).
 * The layouts of runs 12 and 13 were built before the bump plan of
   section 8. The engine's drop under that plan is given by run 16, on the
   layouts of run 14, whose grid is the same as that of runs 12 and 13.
+
+10 Release 2.0, the 900 MHz grade
+=================================
+
+Release 2.0 is a faster grade of the same block, with ``clk_core`` at
+900 MHz (1.111 ns at SS). Its ports, pins, register map, outline, bumps
+and supplies are those of release 1.2, and its port budgets are the same
+in absolute time, so the notes above hold for it except as listed below.
+Its views come from ``make grade-handoff`` under
+``build/grade_900/build/handoff/``, in the same files and folders as
+those of section 2, and each file names the grade only by the folder it
+lies in. Views of the two grades must not be mixed: the partitions
+inside each GDS and the timing views of each engine belong to their own
+grade.
+
+===============================  ==================================================
+Item                             Release 2.0 against release 1.2
+===============================  ==================================================
+``clk_core``                     900 MHz, 1.111 ns at SS
+Ports, pins, outline, bumps      unchanged
+Register map, behaviour          unchanged
+Layouts                          new at both levels, from the grade's own RTL
+Scan ports' budget               555 ps, half the period (was 625 ps)
+Reset paths inside the strip     bounded by one clk_core period, 1.111 ns
+Partition grid                   M5 straps at 2.7 um (was 5.4 um)
+Engine grid                      three cuts a stack to each partition rail
+===============================  ==================================================
+
+The port budgets of section 5 hold unchanged for the stream and register
+ports. The scan ports ``scan_in`` and ``scan_out`` other than chain 7
+take 555 ps, and chain 7 stays on ``clk_reg`` with 555 ps. The minimum
+reset lengths of section 6 hold, because 4 clk_core cycles at 900 MHz
+take 4.44 ns, within the 5 ns given. In the test modes of section 7 the
+functional clock is 900 MHz.
+
+The grade's measured figures (clock arrivals, skew, drop and power)
+are listed in the README's table for release 2.0 with the run that
+gave each.

@@ -1678,3 +1678,59 @@ offset SRAM to one flop in the port band, about 30 um, with 65.9 ps of
 slew at its far pin at TT against the limit of 60 ps (run 40). The tree
 now clusters sinks within 20 um, so no leaf net crosses an SRAM, and the
 partition's tree has 209 leaf buffers instead of 152.
+
+14.5 Verification
+-----------------
+
+The grade is judged on release 1.2's testbench with both of its
+patches, with all twelve tests, the sign-off draw of mutants and the
+coverage bars (section 11). The testbench runs the RTL at 1.111 ns, so a
+register access, which takes its clk_reg cycles, spans more clk_core
+cycles than at 800 MHz, and the bench reads 61,095 cycles against
+59,732. The project's scripts of section 11.6 run on the grade's layouts
+as on the release's, flat timing at SS, TT and FF in both modes
+included.
+
+The timed gate-level simulation of section 11.9 runs the strip at
+1.111 ns, with the same port timing in absolute time. Its self-test runs
+at 0.8 ns. The runs apply neither the uncertainty nor the derates, and
+after the split of the cross product every path that switches in every
+cycle keeps over 100 ps of setup slack, so the basic test still passed
+at 0.9 ns with no timing-check violation (run 41). The core reset test
+is also run once from unknown registers, without the scan preload, at
+SS and FF (``make strip-sim-power-on``), to show that the empty lanes'
+exit bound no longer keeps the netlist unknown (Design Review, R4-01).
+
+The timed ``reset_min`` test fails at SS on the grade, for two reasons
+that lie in the stimulus and not in the layout.
+
+* In the scenario of ``rst_reg_n`` at its minimum length in each
+  clk_core cycle of a register access, the pin falls about 0.35 ns
+  before a clk_reg edge. The testbench counts that edge as the first of
+  the reset, but at gate level the synchronizer's hold stage misses it
+  and the reset takes effect one clk_reg cycle later, so ``reg_ack``
+  rises once inside the window in which the testbench expects it low.
+  The pins are asynchronous, so a change that close to an edge may be
+  taken at either edge. At 800 MHz the scenario's steps of 1.25 ns did
+  not come this close to a clk_reg edge, while nine steps of 1.111 ns
+  are 9.999 ns, one clk_reg period less 1 ps.
+* In the scenario of ``rst_core_n`` in each clk_core cycle of a read,
+  the reset reloads ``access_rdata`` while ``reg_bridge`` captures it,
+  and ten of the capturing registers report setup violations. This is
+  the mixing of bits that Design Review R3-05 describes and the
+  testbench accepts.
+
+Both are listed as misses of the grade (Design Review, R5-05 and R5-06).
+No layout or constraint change would remove them.
+
+The sign-off draw of mutants on the grade leaves one new survivor in the
+partition (no. 32 of the draw): bit 7 of a high face's distance held at
+1 in lane 2's nearest-face tree. It can make that lane's exit bound too
+large, so a batch can end before a nearer point is scored, and the
+testbench's exit-bound cases reach it only in other lanes. The testbench
+is locked, so the lane is tested alone instead (``make
+check-lane-bound``): 4,036 cases of faces, ties, missing faces, queries
+outside the cube and lanes without a query against a model of the
+bound, whose self-test holds that bit at 1 in a copy of the lane and
+sees 642 cases fail, in the tree of the grade and the chain of the
+release alike.

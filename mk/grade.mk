@@ -10,7 +10,7 @@
 # levels are built from the patched RTL, as release 1.0 was from its
 # own, and signed off as knn_search and knn_engine.
 
-.PHONY: grade-sources grade grade-signoff grade-ci grade-handoff grade-record grade-pictures
+.PHONY: grade-sources grade grade-signoff grade-release grade-ci grade-handoff grade-record grade-pictures
 
 GRADE_DIR     := build/grade_900
 GRADE_SRC     := $(GRADE_DIR)/src
@@ -32,7 +32,7 @@ GRADE_SELFTEST_NS       := 0.8
 GRADE_SELFTEST_INPUT_NS := 0.2
 GRADE_SCRIPTS   := equiv-synth equiv-place check-reset-netlist check-reset-netlist-selftest \
                    check-tile-cycles check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf \
-                   strip-sim-power-on
+                   strip-sim-power-on check-lane-bound check-lane-bound-selftest
 GRADE_MODE = ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
   ENGINE_PREPARE= ENGINE_CHECKS= SEARCH_DESIGN=knn_search ECO_PATCHES= \
   STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) STRIP_SELFTEST_NS=$(GRADE_SELFTEST_NS) \
@@ -71,6 +71,11 @@ grade-signoff: $(GRADE_SRC)/applied
 	signoff lock
 	$(call grade_make,signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)")
 
+# The sign-off command's release bars on a built grade, both levels
+grade-release: $(GRADE_SRC)/applied
+	signoff lock
+	$(call grade_make,signoff-levels SIGNOFF_FLAGS=--release)
+
 grade: $(GRADE_SRC)/applied
 	$(call grade_make,backend)
 
@@ -83,12 +88,14 @@ grade-pictures: $(GRADE_SRC)/applied
 # The lock, the sign-off command's function checks at both levels,
 # synthesis and its proofs, the partition's flow through detailed
 # placement with the placement gate, the placed partition's proof, the
-# early sign-off, the RTL's reset simulation and the TILE_CYCLES proof.
+# early sign-off, the RTL's reset simulation, the TILE_CYCLES proof and
+# the lane's exit bound test.
 # In the copy the lock has nothing to compare, so it is checked here.
 grade-ci: $(GRADE_SRC)/applied
 	signoff lock
 	$(call grade_make,model-test signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
-	  check-placed check-placed-selftest check-floorplan check-vt signoff-early check-reset check-tile-cycles)
+	  check-placed check-placed-selftest check-floorplan check-vt signoff-early check-reset check-tile-cycles \
+	  check-lane-bound check-lane-bound-selftest)
 
 # A --record run writes the copy's record, which is committed here
 grade-record:

@@ -97,3 +97,71 @@ The engine's 2.481% VDD lay at the partitions' feed point. A partition
 draws about 74 mA at 900 MHz, and its 624 stack cuts of about 28 ohm each
 take about 0.48% of the supply. The grade gives each partition rail 1,248
 cuts, four a stack over 312 crossings.
+
+With the 1,248-cut setting the layout of run 38 read 0.503% VDD in the
+partition, over its 0.5%, at a clock buffer on the short row beside the
+offset SRAM::
+
+    fail drop/VDD: 0.50329 % (at most 0.5), 3.52 mV at _43085_ (112.779, 119.07)
+
+The first M5 strap east of that SRAM lies over its halo, where no row
+runs, so the row's rails reach a strap only 4.7 um further on. With the
+straps at 2.7 um (run 39) the partition read 0.159% and the engine's
+stacks took three cuts each over 611 crossings, 1,833 cuts a rail.
+
+Clock slew
+----------
+
+Run 40's partition sign-off failed one pin of the clock check::
+
+    fail slew/func/TT: 65.912 ps (at most 60), u_walker.range_pointer[5]$_DFFE_PP_/CLK; 1 of 4735 pins over
+
+The leaf net ``clknet_leaf_64_clk_core`` held 56 flops in the channel
+beside point bank 3 and this one flop in the port band, 30 um east
+across bank 3 and the offset SRAM, where the M5 straps now leave fewer
+tracks. With sinks clustered within 20 um the tree has 209 leaf buffers
+instead of 152, and run 41 passed every check of both levels in the
+working build::
+
+    SIGNOFF PASS knn_search: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS knn_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    flat_timing: func  SS setup WNS    42.3 ps TNS       0.0 ps, hold WNS    29.8 ps TNS       0.0 ps, PASS
+    flat_timing: func  FF setup WNS   260.3 ps TNS       0.0 ps, hold WNS     9.5 ps TNS       0.0 ps, PASS
+
+Timed simulation
+----------------
+
+Run 41's timed runs at 1.111 ns passed 11 of 12::
+
+    strip_sim: SS reset_min    381 s, 133487 core cycles, 97 violations at synchronizer first stages, FAIL (no BENCH PASS;
+               10 timing-check violations, first: ... u_reg_bridge.reg_rdata[15]$_DFF_P_ SDFHx1_ASAP7_75t_R $setup ...)
+    strip_sim: FF reset_min    321 s, 133487 core cycles, 44 violations at synchronizer first stages, PASS
+
+A rerun of SS ``reset_min`` with a monitor on the register port showed
+the bench's error (``reg_ack is not low while the clk_reg logic is in
+reset``) at a minimum ``rst_reg_n`` pulse that reached the pin at
+100,819.0 ns, about 0.3 ns before the clk_reg edge. The hold stage of the
+synchronizer took the next edge, a pending access completed in between
+and ``reg_ack`` rose at 100,830 ns, one clk_reg cycle before the reset
+took effect at the second edge after the fall. The ten ``reg_rdata``
+violations lie in the scenario of a clk_core reset in each cycle of a
+read, where the reset reloads the read data during the capture. Both are
+listed with their reasons as Design Review R5-05 and R5-06.
+
+The self-test at 1.0 ns, which release 1.2 used, passed the bench with
+no timing-check violation, and so did a run at 0.9 ns. Release 1.2's
+self-test had failed on the ``high_low`` registers, the 8x8 cross
+product, which the grade splits, and every path that switches in every
+cycle now keeps over 100 ps of slack at 1.111 ns, without the
+uncertainty and derates that the runs leave out. At 0.8 ns, with inputs
+0.2 ns after the edge, the run failed with 4,508 setup violations, the
+first at a lane's ``low_low`` register, so the grade's self-test runs
+there.
+
+``reset_core`` from unknown registers, without the scan preload, passed
+at SS and at FF (``make strip-sim-power-on``), where release 1.2's
+netlist had read ``out_valid`` unknown 3,000 cycles after the reset::
+
+    strip_sim: SS reset_core   516 s, 126634 core cycles, 47 violations at synchronizer first stages, PASS
+    strip_sim: FF reset_core   436 s, 126652 core cycles, 11 violations at synchronizer first stages, PASS
+    strip_sim: 2 of 2 runs passed
