@@ -165,3 +165,63 @@ netlist had read ``out_valid`` unknown 3,000 cycles after the reset::
     strip_sim: SS reset_core   516 s, 126634 core cycles, 47 violations at synchronizer first stages, PASS
     strip_sim: FF reset_core   436 s, 126652 core cycles, 11 violations at synchronizer first stages, PASS
     strip_sim: 2 of 2 runs passed
+
+Release 1.2 after the grade
+---------------------------
+
+Run 42 was ``make -k signoff`` in a clean clone of commit d0c6d20 with
+an empty build link, after the grade's make include and the changed
+self-test of the netlist reset simulation had been added. It took 51
+minutes and gave::
+
+    SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    flat_timing: func  SS setup WNS    53.6 ps TNS       0.0 ps, hold WNS    26.8 ps TNS       0.0 ps, PASS
+    reset_xsim selftest: 2 passed, 0 failed
+    strip_sim: 12 of 12 runs passed
+
+The DEF files and netlists of ``knn_search``, ``knn_engine`` and
+``knn_engine_eco`` equal those of run 31 byte for byte; the GDS files
+differ in their time stamps.
+
+Clean build of the grade
+------------------------
+
+Run 43 was ``make -k grade-signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 1010331 with an empty build link, in 58 minutes. The
+layouts, sign-off
+figures and timed runs equal those of run 41::
+
+    SIGNOFF PASS knn_search: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS knn_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    flat_timing: func  SS setup WNS    42.3 ps TNS       0.0 ps, hold WNS    29.8 ps TNS       0.0 ps, PASS
+    flat_timing: func  FF setup WNS   260.3 ps TNS       0.0 ps, hold WNS     9.5 ps TNS       0.0 ps, PASS
+    clock-report: 19 passed, 0 failed
+    scan_shift: 48 passed, 0 failed
+    strip_sim: 11 of 12 runs passed
+    strip_sim: 1 of 1 runs at 0.8 ns caught, as they must be
+    strip_sim: 1 of 1 runs saw the broken wire, as they must
+
+The lock has nothing to compare in the copy and was compared in the
+project's root first (``LOCK PASS``). The sign-off command wrote the
+record rows that ``grade_900/signoff.csv`` now holds. The grade's results
+against the release are summarized below.
+
+==================================  ==============  ==============
+Figure                              Release 1.2     Release 2.0
+==================================  ==============  ==============
+clk_core period                     1.25 ns         1.111 ns
+Setup, partition (s)                +65.5 ps        +50.1 ps
+Setup, engine (s)                   +108.5 ps       +63.0 ps
+Setup, flat over the strip          +53.6 ps        +42.3 ps
+Hold, flat over the strip (FF)      +9.3 ps         +9.5 ps
+Clock insertion at SS               387 ps          355 ps
+Skew over the strip at SS           33.9 ps         35.1 ps
+Drop, partition VDD / VSS           0.289 / 0.269%  0.153 / 0.257%
+Drop, engine grid VDD / VSS         2.321 / 2.227%  1.974 / 2.148%
+Power, partition / engine           48.7 / 236.6    52.2 / 253.1 mW
+Placed cells, partition / engine    28,174 / 12,897 29,317 / 12,872
+==================================  ==============  ==============
+
+Not run on the grade: the timed simulation at TT and of the other six
+tests, as for release 1.2.

@@ -48,7 +48,7 @@ grade changes
   within 20 um.
 
 Both levels of the grade are signed off. `make -k grade-signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 1010331 with an empty build link (run 43, about 75
+checkout of commit 1010331 with an empty build link (run 43, 58
 minutes) built both levels from the patched RTL and gave SIGNOFF PASS at
 `knn_search` (27 checks passed) and `knn_engine` (28 passed) at 1.111 ns,
 with goals that fail a slower build. Every project script passed on
