@@ -225,3 +225,32 @@ Placed cells, partition / engine    28,174 / 12,897 29,317 / 12,872
 
 Not run on the grade: the timed simulation at TT and of the other six
 tests, as for release 1.2.
+
+Run 44 was ``make grade-release`` in the same checkout, pulled to commit
+7f78ad3, which holds run 43's record rows in ``grade_900/signoff.csv``.
+The copy was made again from the new commit and only the GDS files and
+pictures were written again, by their dates::
+
+    LOCK PASS
+    SIGNOFF PASS knn_search: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lane's exit bound test ran in the same copy::
+
+    lane_bound: 4036 cases, 0 failed
+    check_lane_bound: PASS
+    check_lane_bound selftest: high face bit 7 fault caught (lane_bound: 4036 cases, 642 failed)
+
+Assertions across a core reset
+------------------------------
+
+The RTL's ``test=reset_core`` was run under the team's simulator
+(``tools/simulate.sh`` with the engine's design files, the SRAM models
+and the kit's cell models) on the grade's sources of run 43 at 1.111 ns
+and on release 1.2's patched sources of run 42 at 1.25 ns::
+
+    grade:        exit 0, BENCH PASS, no assertion failure (also reset_min and basic)
+    release 1.2:  exit 1, BENCH PASS, three failures of walker.sv:564 (Design Review, R4-02)
+
+This run is not part of a make target; the sign-off command's bench
+runs the same tests in Verilator on every sign-off.

@@ -61,7 +61,11 @@ the hand-off with its self-test, both self-tests of the timed
 simulation, and `reset_core` from unknown registers at SS and FF, which
 shows that the unknown of Design Review R4-01 is gone. The timed
 simulation at 900 MHz passed 11 of its 12 runs; `reset_min` fails at SS
-(see the misses below). The record is
+(see the misses below). The sign-off command's release runs
+(`make grade-release`, `--release` at both levels) at commit 7f78ad3,
+which holds run 43's record rows, in the same checkout and on the same
+build, gave SIGNOFF PASS at `knn_search` (28 passed) and `knn_engine`
+(29 passed), the record check included (run 44). The record is
 `runs/012_grade_900.rst`, and the grade's record rows are
 `grade_900/signoff.csv`, written by the sign-off command in run 43.
 `signoff/pending` is empty.
@@ -338,3 +342,5 @@ tools is in `tools/`.
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and the records of the runs that decided something
+- `grade_900/`: the 900 MHz grade's patch on the released sources and its
+  sign-off record rows (specification, section 14)
