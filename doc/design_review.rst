@@ -406,7 +406,7 @@ R4-02 are fixed in the grade's RTL (Spec 14.3).
      - Review of Spec 14
    * - R5-05
      - Timed ``reset_min`` at SS on the grade: ``rst_reg_n`` falls about
-       0.35 ns before a clk_reg edge at the pin. The testbench counts
+       0.3 ns before a clk_reg edge at the pin. The testbench counts
        that edge as the reset's first, the netlist's synchronizer takes
        the next, and ``reg_ack`` is high for one clk_reg cycle inside the
        window in which the testbench expects it low.

@@ -1705,7 +1705,7 @@ The timed ``reset_min`` test fails at SS on the grade, for two reasons
 that lie in the stimulus and not in the layout.
 
 * In the scenario of ``rst_reg_n`` at its minimum length in each
-  clk_core cycle of a register access, the pin falls about 0.35 ns
+  clk_core cycle of a register access, the pin falls about 0.3 ns
   before a clk_reg edge. The testbench counts that edge as the first of
   the reset, but at gate level the synchronizer's hold stage misses it
   and the reset takes effect one clk_reg cycle later, so ``reg_ack``

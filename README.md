@@ -43,12 +43,12 @@ grade changes
 - the constraints and budgets at 900 MHz (specification, section 14.4),
   with 700 ps on the partition's scan outputs for the engine's wires;
 - the floorplan: release 1.2's partition outline held fixed, M5 straps
-  at 2.7 um in the partition, three or four cuts a stack from the
+  at 2.7 um in the partition, three cuts a stack from the
   engine's mesh to each partition rail, and clock tree leaves clustered
   within 20 um.
 
-Both levels of the grade are signed off. `make -k grade-signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 1010331 with an empty build link (run 43, 58
+Both levels of the grade are signed off. `make -k grade-signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 1010331 with an empty build link (run 43, 58
 minutes) built both levels from the patched RTL and gave SIGNOFF PASS at
 `knn_search` (27 checks passed) and `knn_engine` (28 passed) at 1.111 ns,
 with goals that fail a slower build. Every project script passed on
@@ -80,8 +80,8 @@ Known limits and misses of release 2.0:
 - The timed `reset_min` test fails at SS (Design Review, R5-05 and
   R5-06; specification, section 14.5). A minimum `rst_reg_n` pulse
   reaches its pin about 0.3 ns before a clk_reg edge, which the
-  testbench's zero-delay count takes as the reset's first edge and the
-  netlist's synchronizer as the edge before it, so `reg_ack` is high for
+  testbench's zero-delay count takes as the reset's first edge while the
+  netlist's synchronizer takes the next one, so `reg_ack` is high for
   one clk_reg cycle in the window where the testbench expects it low; and
   a clk_core reset in a read gives ten setup violations on `reg_rdata`,
   the mixing of bits that R3-05 allows. The pins are asynchronous, so
