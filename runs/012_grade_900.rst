@@ -184,6 +184,14 @@ The DEF files and netlists of ``knn_search``, ``knn_engine`` and
 ``knn_engine_eco`` equal those of run 31 byte for byte; the GDS files
 differ in their time stamps.
 
+Run 45 was ``make signoff-release-1.0`` in the same checkout, pulled to
+commit f9531ea, on the build of run 42, in 32 minutes::
+
+    SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat_timing: func  SS setup WNS    53.6 ps TNS       0.0 ps, hold WNS    26.7 ps TNS       0.0 ps, PASS
+    scan_shift: 48 passed, 0 failed
+
 Clean build of the grade
 ------------------------
 

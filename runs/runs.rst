@@ -61,4 +61,5 @@ Run  Level       Stage reached   WNS          TNS (ns)  Hold       Overflow  DRC
 42   both, eco   sign-off        +65, +109 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  012
 43   grade       sign-off        +50, +63 s   0         +11, +10 s 0         0      56.7%, 84,594 um2  012
 44   grade       release         +50, +63 s   0         +11, +10 s 0         0      56.7%, 84,594 um2  012
+45   both        sign-off 1.0    +65, +108 s  0         +10, +9 s  0         0      55.9%, 84,594 um2  012
 ===  ==========  ==============  ===========  ========  =========  ========  =====  =================  ======

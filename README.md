@@ -152,7 +152,8 @@ handoff-release-1.0` delivers its views. From a clean checkout of commit
 the record check against release 1.0's figures included, and its
 scripts passed (run 29). Repeated at commit 5bf8116 on the build of run
 31, after the partition's sign-off took the patched bench and release
-1.0 kept its own, it passed again (run 33).
+1.0 kept its own, it passed again (run 33), and at commit f9531ea on the
+build of run 42, after the grade was added, it passed again (run 45).
 
 Known limits and misses of release 1.2:
 
