@@ -1,10 +1,10 @@
 # ==============================================================
-#  11_eco.tcl   TILE_CYCLES patched into the routed engine
+#  11_eco.tcl   functional ECO on a routed engine
 # ==============================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level.tcl
-source $flow_dir/knn_engine_eco.tcl
+source $flow_dir/$::env(ECO_NAME).tcl
 source $build_dir/eco_cones.tcl
 
 set clock_tree_built 1
@@ -24,11 +24,16 @@ proc plain_name {object} {
   string map {\\ ""} [$object getName]
 }
 
+# Synthesis appends the kind of a register to its name, which changes
+# with the register's reset, so a register is also found by its name
+# without that suffix
 set start   [dict create]
 set by_name [dict create]
+set by_base [dict create]
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
   dict set by_name $name $inst
+  dict lappend by_base [regsub {\$.*$} $name ""] $inst
   if {![[$inst getMaster] isFiller]} {
     dict set start $name [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
@@ -48,11 +53,67 @@ proc moved_cells {} {
 }
 
 proc find_cell {name} {
-  global by_name
-  if {![dict exists $by_name $name]} {
-    error "eco: no cell $name in the start database"
+  global by_name by_base
+  if {[dict exists $by_name $name]} {
+    return [dict get $by_name $name]
   }
-  dict get $by_name $name
+  set base [regsub {\$.*$} $name ""]
+  if {$base ne $name && [dict exists $by_base $base] && [llength [dict get $by_base $base]] == 1} {
+    return [lindex [dict get $by_base $base] 0]
+  }
+  error "eco: no cell $name in the start database"
+}
+
+# The pin that an output port's cone drives: the input of the port
+# buffers' first stage
+proc port_load {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  set load NULL
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  if {$load eq "NULL"} {
+    error "eco: port $port has no buffer to reconnect"
+  }
+  return $load
+}
+
+# An input port's net behind its input buffer, where it has one
+proc port_net {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port in the start database"
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    return [[[lindex $loads 0] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc endpoint_pin {endpoint} {
+  if {[lindex $endpoint 0] eq "pin"} {
+    return [[find_cell [lindex $endpoint 1]] findITerm [lindex $endpoint 2]]
+  }
+  port_load [lindex $endpoint 1]
 }
 
 # Release fan-in of the changed registers' D pins, through every
@@ -92,8 +153,11 @@ foreach register $eco_registers {
     error "eco: new register $name is already in the start database"
   }
 }
+foreach endpoint $eco_endpoints {
+  lappend changed_d_nets [[endpoint_pin $endpoint] getNet]
+}
 set old_cone [release_cone $changed_d_nets]
-puts "eco: release cones of the changed registers hold [dict size $old_cone] cells"
+puts "eco: release cones of the changed registers and endpoints hold [dict size $old_cone] cells"
 
 # ---------------------------------------------------------------
 #  Edits
@@ -117,6 +181,9 @@ proc eco_net {synth_net} {
   global eco_edges eco_cell_prefix block
   if {[dict exists $eco_edges $synth_net]} {
     set edge [dict get $eco_edges $synth_net]
+    if {[lindex $edge 0] eq "port"} {
+      return [port_net [lindex $edge 1]]
+    }
     if {[lindex $edge 0] ne "pin"} {
       error "eco: edge net $synth_net is $edge"
     }
@@ -159,10 +226,15 @@ foreach register $eco_registers {
   lappend created $flop
 }
 
-# Cone cells
+# Cone cells. A cell that the RTL names keeps its name.
 dict for {name cell} $eco_cells {
   lassign $cell master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] ${eco_cell_prefix}[string trim $name _]]
+  if {$name in $eco_new_cells} {
+    set cell_name $name
+  } else {
+    set cell_name ${eco_cell_prefix}[string trim $name _]
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $cell_name]
   connect_pins $inst $pins
   lappend created $inst
 }
@@ -177,6 +249,15 @@ foreach register $eco_registers {
   touch [$pin getNet]
   $pin disconnect
   $pin connect [eco_net [dict get $pins D]]
+  touch [$pin getNet]
+}
+
+# Clock-gate enables and output ports move to their new cones
+foreach endpoint $eco_endpoints {
+  set pin [endpoint_pin $endpoint]
+  touch [$pin getNet]
+  $pin disconnect
+  $pin connect [eco_net [lindex $endpoint end]]
   touch [$pin getNet]
 }
 
@@ -371,48 +452,51 @@ puts "eco: new flops on [dict size $leaf_use] clock leaf nets"
 #  Scan
 # ---------------------------------------------------------------
 # The new flops go into the chain just before the clock peer nearest
-# to their middle, in nearest-neighbour order towards that flop
-set xs [lmap flop $new_flops {lindex [$flop getLocation] 0}]
-set ys [lmap flop $new_flops {lindex [$flop getLocation] 1}]
-set middle_x [expr {round([mean $xs])}]
-set middle_y [expr {round([mean $ys])}]
-set follower ""
-set best ""
-foreach peer $peers {
-  if {[$peer findITerm SI] eq "NULL" || [[$peer findITerm SI] getNet] eq "NULL"} {
-    continue
+# to their middle, in nearest-neighbour order towards that flop. An ECO
+# without new flops leaves the chains as they are.
+if {[llength $new_flops]} {
+  set xs [lmap flop $new_flops {lindex [$flop getLocation] 0}]
+  set ys [lmap flop $new_flops {lindex [$flop getLocation] 1}]
+  set middle_x [expr {round([mean $xs])}]
+  set middle_y [expr {round([mean $ys])}]
+  set follower ""
+  set best ""
+  foreach peer $peers {
+    if {[$peer findITerm SI] eq "NULL" || [[$peer findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$peer getLocation] x y
+    set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set follower $peer
+    }
   }
-  lassign [$peer getLocation] x y
-  set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-  if {$best eq "" || $gap < $best} {
-    set best $gap
-    set follower $peer
+
+  set order {}
+  set left $new_flops
+  set here $follower
+  while {[llength $left]} {
+    set ranked [lsort -integer -index 0 [lmap flop $left {list [distance $flop $here] $flop}]]
+    set here [lindex $ranked 0 1]
+    set order [linsert $order 0 $here]
+    set left [lsearch -all -inline -not -exact $left $here]
   }
-}
 
-set order {}
-set left $new_flops
-set here $follower
-while {[llength $left]} {
-  set ranked [lsort -integer -index 0 [lmap flop $left {list [distance $flop $here] $flop}]]
-  set here [lindex $ranked 0 1]
-  set order [linsert $order 0 $here]
-  set left [lsearch -all -inline -not -exact $left $here]
+  set scan_in  [[$follower findITerm SI] getNet]
+  set scan_en  [[$follower findITerm SE] getNet]
+  touch $scan_in
+  touch $scan_en
+  foreach flop $order {
+    [$flop findITerm SI] connect $scan_in
+    [$flop findITerm SE] connect $scan_en
+    set scan_in [[$flop findITerm QN] getNet]
+  }
+  set pin [$follower findITerm SI]
+  $pin disconnect
+  $pin connect $scan_in
+  puts "eco: [llength $order] flops stitched ahead of [plain_name $follower]"
 }
-
-set scan_in  [[$follower findITerm SI] getNet]
-set scan_en  [[$follower findITerm SE] getNet]
-touch $scan_in
-touch $scan_en
-foreach flop $order {
-  [$flop findITerm SI] connect $scan_in
-  [$flop findITerm SE] connect $scan_en
-  set scan_in [[$flop findITerm QN] getNet]
-}
-set pin [$follower findITerm SI]
-$pin disconnect
-$pin connect $scan_in
-puts "eco: [llength $order] flops stitched ahead of [plain_name $follower]"
 
 # ---------------------------------------------------------------
 #  Routing of the edits

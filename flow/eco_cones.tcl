@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level.tcl
-source $flow_dir/knn_engine_eco.tcl
+source $flow_dir/$::env(ECO_NAME).tcl
 
 read_libraries
 read_physical
@@ -24,9 +24,13 @@ proc plain_name {object} {
 # macro) ends a cone, because the routed design holds it under the
 # same name. Synthesis names the other cells with underscores.
 proc ends_cone {inst} {
+  global eco_new_cells
   set master [$inst getMaster]
   if {[$master isSequential] || [$master isBlock]} {
     return 1
+  }
+  if {[plain_name $inst] in $eco_new_cells} {
+    return 0
   }
   return [expr {![string match {_*_} [plain_name $inst]]}]
 }
@@ -83,6 +87,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock-gate enables and output ports whose cones changed
+set endpoints {}
+foreach {cell pin} $eco_changed_pins {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "eco cones: no pin $cell/$pin in the patched netlist"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  lappend endpoints [list pin $cell $pin [$net getName]]
+  lappend pending $net
+}
+foreach port $eco_changed_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco cones: no port $port in the patched netlist"
+  }
+  lappend endpoints [list port $port [[$bterm getNet] getName]]
+  lappend pending [$bterm getNet]
+}
+
 set seen [dict create]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -130,10 +154,12 @@ while {[llength $pending]} {
 # Registers on the new flops' clock net in the patched netlist. The
 # new flops join the leaf nets of the nearest of them.
 set peers {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isSequential] && ![is_register $inst $eco_new_registers]} {
-    lappend peers [plain_name $inst]
+if {$clock_net ne ""} {
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![is_register $inst $eco_new_registers]} {
+      lappend peers [plain_name $inst]
+    }
   }
 }
 
@@ -146,12 +172,13 @@ puts $handle [list set eco_registers $registers]
 puts $handle [list set eco_cells $cells]
 puts $handle [list set eco_edges $edges]
 puts $handle [list set eco_clock_peers [lsort $peers]]
+puts $handle [list set eco_endpoints $endpoints]
 close $handle
 
 set new_count [llength [lsearch -all -index 1 $registers new]]
 set changed_count [llength [lsearch -all -index 1 $registers changed]]
-puts [format "eco cones: %d new and %d changed registers, %d cells, %d edge nets, %d clock peers" \
-  $new_count $changed_count [dict size $cells] [dict size $edges] [llength $peers]]
+puts [format "eco cones: %d new and %d changed registers, %d other endpoints, %d cells, %d edge nets, %d clock peers" \
+  $new_count $changed_count [llength $endpoints] [dict size $cells] [dict size $edges] [llength $peers]]
 set patch_cells [expr {[dict size $cells] + $new_count}]
 puts "eco cones: patch of $patch_cells cells"
 set handle [open $build_dir/eco_patch_cells.txt w]

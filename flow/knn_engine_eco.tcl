@@ -8,6 +8,9 @@
 # Patterns on register names, as the netlists give them
 set eco_new_registers     {^u_csr\.tile_cycles\[}
 set eco_changed_registers {^u_csr\.access_rdata\[}
+set eco_changed_pins      {}
+set eco_changed_ports     {}
+set eco_new_cells         {}
 
 # ---------------------------------------------------------------
 #  Start

@@ -31,7 +31,11 @@ def main():
     parser.add_argument("--summary", required=True, help="eco_summary.txt of the stage")
     parser.add_argument("--removed", required=True, help="eco_removed.txt of the stage")
     parser.add_argument("--start", required=True, help="start layout of the comparison")
-    parser.add_argument("--new-flops", required=True, help="name pattern of the new registers")
+    parser.add_argument("--new-flops", help="name pattern of the new registers, if any")
+    parser.add_argument("--name", default="knn_engine_eco_frozen.toml", help="file name for the banner")
+    parser.add_argument("--reason", default="the TILE_CYCLES flops are new sinks on existing clock leaf nets, and the "
+                        "removed cells are the gates and tie cells of the release cones of u_csr.access_rdata that "
+                        "the new cones replace", help="reason of the except list")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -43,7 +47,7 @@ def main():
 
     lines = [
         "# ==============================================================",
-        "#  knn_engine_eco_frozen.toml   ECO frozen set and size goals, generated",
+        f"#  {arguments.name}   ECO frozen set and size goals, generated",
         "# ==============================================================",
         "",
         "# Written by scripts/eco_frozen.py from the lists of the ECO stage",
@@ -52,13 +56,13 @@ def main():
         f"start  = {quoted(arguments.start)}",
         'keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
         "except = [",
-        f"  {quoted(arguments.new_flops)},",
     ]
+    if arguments.new_flops:
+        lines.append(f"  {quoted(arguments.new_flops)},")
     lines += [f"  {quoted(name)}," for name in removed]
     lines += [
         "]",
-        'reason = "the TILE_CYCLES flops are new sinks on existing clock leaf nets, and the removed cells are '
-        'the gates and tie cells of the release cones of u_csr.access_rdata that the new cones replace"',
+        f"reason = {quoted(arguments.reason)}",
         "",
         "# No start cell moves",
         "[[goal]]",

@@ -1,0 +1,31 @@
+# ==============================================================
+#  knn_engine_eco13.tcl   settings of the register port reset change
+# ==============================================================
+
+# ---------------------------------------------------------------
+#  Endpoints of the change
+# ---------------------------------------------------------------
+# No register is added. The read data registers take a reset term, the
+# request synchronizer takes the request gated with the clk_reg reset,
+# the read data's clock gate loses its reset term, and the three ports
+# that a reset forces take the early reset.
+set eco_new_registers     {^$}
+set eco_changed_registers {^(u_reg_bridge\.reg_rdata\[|u_csr\.u_req_sync\.stage1\$)}
+set eco_changed_pins      {u_csr.u_read_gate.u_icg ENA}
+set eco_changed_ports     {reg_ack in_ready out_valid}
+
+# Cells that the RTL names and the start lacks
+set eco_new_cells         {u_reg_reset.u_early_select u_core_reset.u_early_select}
+
+# ---------------------------------------------------------------
+#  Start
+# ---------------------------------------------------------------
+set eco_start_dir      build/knn_engine_eco
+set eco_start_stage    11_eco
+
+# ---------------------------------------------------------------
+#  Clock and scan
+# ---------------------------------------------------------------
+set eco_leaf_limit     4        ;# new flops on one clock leaf net
+set eco_flop_master    SDFHx1_ASAP7_75t_R
+set eco_cell_prefix    eco13_
