@@ -4,17 +4,18 @@
 
 PYTHON ?= python3
 
-# The engine that sign-off and hand-off judge: release 1.1, the ECO on
-# the routed release 1.0 engine. make signoff-release-1.0 sets these
-# back to release 1.0.
-ENGINE_DIR     := build/knn_engine_eco
-ENGINE_CONFIG  := signoff/knn_engine_eco.toml
-ENGINE_SOURCE  := build/knn_engine_eco/src
-ENGINE_PREPARE := eco-sources
-ENGINE_CHECKS  := check-eco-frozen
+# The engine that sign-off and hand-off judge: release 1.3, the
+# register port's reset change as an ECO on the routed release 1.2
+# engine, which is itself release 1.0 with the TILE_CYCLES ECO. make
+# signoff-release-1.2 and signoff-release-1.0 set these back.
+ENGINE_DIR     := build/knn_engine_eco13
+ENGINE_CONFIG  := signoff/knn_engine_eco13.toml
+ENGINE_SOURCE  := build/knn_engine_eco13/src
+ENGINE_PREPARE := eco-sources eco13-sources
+ENGINE_CHECKS  := check-eco13-frozen
 SEARCH_DESIGN  := knn_search_eco
-ENGINE_SCRIPTS := eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest \
-                  strip-sim strip-sim-selftest strip-sim-selftest-sdf
+ENGINE_SCRIPTS := eco13-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest \
+                  strip-sim strip-sim-selftest strip-sim-selftest-sdf port-reset-sim port-reset-sim-selftest
 
 include tools/tools.mk
 include mk/checks.mk
@@ -259,21 +260,39 @@ model-test:
 # ---------------------------------------------------------------
 #  Continuous integration
 # ---------------------------------------------------------------
-# Release 1.2 and the 900 MHz grade side by side, each with its own
-# build folder; the grade's log is printed at the end
+# Release 1.3, release 1.2 and the 900 MHz grade side by side, each
+# with its own build folders; the patched copies are made first, since
+# releases 1.2 and 1.3 share the first. The logs of release 1.3 and the
+# grade are printed at the end.
 ci:
 	@mkdir -p build
+	$(MAKE) setup eco-sources eco13-sources
 	@$(MAKE) grade-ci > build/grade_ci.log 2>&1 & grade=$$!; \
-	$(MAKE) ci-release; release=$$?; \
+	$(MAKE) ci-eco13 > build/eco13_ci.log 2>&1 & eco13=$$!; \
+	$(MAKE) ci-release $(RELEASE_1_2); release=$$?; \
+	wait $$eco13; checked=$$?; \
 	wait $$grade; graded=$$?; \
+	tail -30 build/eco13_ci.log; \
 	tail -40 build/grade_ci.log; \
-	echo "ci: release 1.2 exit $$release, grade exit $$graded"; \
-	[ $$release -eq 0 ] && [ $$graded -eq 0 ]
+	echo "ci: release 1.2 exit $$release, release 1.3 exit $$checked, grade exit $$graded"; \
+	[ $$release -eq 0 ] && [ $$checked -eq 0 ] && [ $$graded -eq 0 ]
 
 ci-release: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \
     signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
     check-placed check-placed-selftest check-floorplan check-vt signoff-early \
     eco-model-test check-tile-cycles check-tile-cycles-selftest
+
+# Release 1.3's own checks: the sign-off command's function checks on
+# the ECO engine's sources, synthesis of the patched engine and its
+# proof, the four-state reset simulation and the TILE_CYCLES proof on
+# the patched RTL, and the register port's reset test on the RTL
+ECO13_CHECKS := CHECKS_DIR=build/checks_eco13
+
+ci-eco13: eco13-sources
+	signoff run $(ENGINE_CONFIG) --only $(SIGNOFF_CHECK) -j $(SIGNOFF_J) --out build/signoff/knn_engine_eco13.function
+	$(MAKE) eco13-synth eco13-equiv-synth
+	$(MAKE) check-reset check-reset-selftest check-tile-cycles check-tile-cycles-selftest port-reset-rtl port-reset-rtl-selftest \
+	  $(ECO13_CHECKS)
 
 clean:
 	rm -rf $(LEVELS:%=build/%) $(TECH_DIR) build/tech.sha build/selftest

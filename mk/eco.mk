@@ -1,134 +1,161 @@
 # ==============================================================
-#  eco.mk   release 1.1 change on the routed release 1.0 engine
+#  eco.mk   functional ECOs on the routed engine
 # ==============================================================
 
-.PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen eco-pictures
-
-ECO_DIR   := build/knn_engine_eco
-ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCHES := eco/tile_cycles.patch eco/bench_1_2.patch
+.PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen eco-pictures eco-equiv \
+        eco13-sources eco13-synth eco13 eco13-frozen check-eco13-frozen eco13-pictures eco13-equiv eco13-equiv-synth
 
 # The patched copy holds the same files as the release
 ECO_COPIED   := rtl tb model sim
-ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_knn_engine))
 ECO_RELEASED := $(sort $(foreach folder,$(ECO_COPIED),$(shell find $(folder) -type f)))
 
-# ---------------------------------------------------------------
-#  Patched sources
-# ---------------------------------------------------------------
-# The released files are copied and the patches are applied to the copy
-# in order, so that the release itself is never edited
-eco-sources: $(ECO_SRC)/applied
+# Release 1.1: TILE_CYCLES on the routed release 1.0 engine; release
+# 1.2 patches its testbench
+ECO_DIR     := build/knn_engine_eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := eco/tile_cycles.patch eco/bench_1_2.patch
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_knn_engine))
 
-$(ECO_DIR)/src.sha: FORCE
-	@mkdir -p $(ECO_DIR)
-	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_RELEASED)
+ECO_START_knn_engine_eco  := build/knn_engine/10_finish.odb
+ECO_FROZEN_knn_engine_eco := --start build/knn_engine/final.def --new-flops "u_csr.tile_cycles*"
+ECO_GROUPS_knn_engine_eco := --group '^u_csr\.tile_cycles' --group '^eco_' --rest
 
-$(ECO_SRC)/applied: $(ECO_DIR)/src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
+# Release 1.3: the register port's resets on the routed release 1.2
+# engine
+ECO13_DIR     := build/knn_engine_eco13
+ECO13_SRC     := $(ECO13_DIR)/src
+ECO13_PATCHES := $(ECO_PATCHES) eco/reset_port.patch
+ECO13_RTL     := $(addprefix $(ECO13_SRC)/,$(RTL_knn_engine))
 
-# ---------------------------------------------------------------
-#  Synthesis of the patched engine
-# ---------------------------------------------------------------
-# The release settings and constraints, on the patched RTL
-eco-synth: $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.sha: FORCE | $(TECH_DIR)/manifest.json $(ECO_SRC)/applied
-	@$(STAMP) $@ tools/synth.tcl constraints/knn_engine.sdc $(TECH_DIR)/manifest.tcl $(ECO_RTL) \
-	  --text "$(SYNTH_VERSION)" --text "$(BLACKBOXES_knn_engine)"
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sha
-	@mkdir -p $(ECO_DIR)/logs
-	LEVEL=knn_engine BUILD_DIR=$(ECO_DIR) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) \
-	  RTL_FILES="$(ECO_RTL)" BLACKBOXES="$(BLACKBOXES_knn_engine)" \
-	  $(SYNTH) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -30 $(ECO_DIR)/logs/synth.log; exit 1; }
-	@$(call synth_summary,$(ECO_DIR)/logs/synth.log)
+ECO_START_knn_engine_eco13  := $(ECO_DIR)/11_eco.odb
+ECO_FROZEN_knn_engine_eco13 := --start $(ECO_DIR)/final.def --name knn_engine_eco13_frozen.toml \
+  --reason "the removed cells are the gates and inverters of the release cones of the read data registers, the read data's clock gate and the three forced ports, which the new cones replace"
+ECO_GROUPS_knn_engine_eco13 := --group '^eco13_' --rest
 
 # ---------------------------------------------------------------
-#  Cones of the change
+#  Stages of an ECO
 # ---------------------------------------------------------------
-# Read from the patched netlist, written as a Tcl patch for the stage
-ECO_SETTINGS := flow/knn_engine_eco.tcl flow/knn_engine.tcl $(FLOW_HELPERS)
+eco_session = LEVEL=knn_engine TECH_DIR=$(TECH_DIR) BUILD_DIR=$(1) ECO_NAME=$(2) THREADS=$(THREADS) $(4) \
+  $(PNR) flow/$(3).tcl > $(1)/logs/$(3).log 2>&1 || { tail -40 $(1)/logs/$(3).log; exit 1; }
 
-eco_session = LEVEL=knn_engine TECH_DIR=$(TECH_DIR) BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) $(2) \
-  $(PNR) flow/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -40 $(ECO_DIR)/logs/$(1).log; exit 1; }
+# $(1) level, $(2) folder, $(3) patches, $(4) RTL, $(5) target prefix
+define eco_rules
 
-$(ECO_DIR)/eco_cones.sha: FORCE | $(ECO_DIR)/synth.v $(STAGE_INPUTS_knn_engine)
-	@$(STAMP) $@ flow/eco_cones.tcl $(ECO_SETTINGS) $(ECO_DIR)/synth.v $(STAGE_INPUTS_knn_engine) \
-	  --text "$(PNR_VERSION)"
+# Patched sources. The released files are copied and the patches are
+# applied to the copy in order, so that the release itself is never
+# edited.
+$(5)-sources: $(2)/src/applied
 
-$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/eco_cones.sha
-	$(call eco_session,eco_cones)
-	@grep -h "^eco cones:" $(ECO_DIR)/logs/eco_cones.log
+$(2)/src.sha: FORCE
+	@mkdir -p $(2)
+	@$$(STAMP) $$@ $(3) $$(ECO_RELEASED)
 
-# ---------------------------------------------------------------
-#  ECO stage
-# ---------------------------------------------------------------
-# Starts from the routed release engine and ends with its hand-off
-# files beside the stage's database
-ECO_START := build/knn_engine/10_finish.odb
+$(2)/src/applied: $(2)/src.sha
+	rm -rf $(2)/src && mkdir -p $(2)/src
+	cp -r $$(ECO_COPIED) $(2)/src/
+	for patch in $(3); do patch -p1 --no-backup-if-mismatch -d $(2)/src < $$$$patch || exit 1; done
+	touch $$@
 
-eco: $(ECO_DIR)/final.gds
+# Synthesis with the release settings and constraints, on the patched RTL
+$(5)-synth: $(2)/synth.v
 
-$(ECO_DIR)/11_eco.sha: FORCE | $(ECO_DIR)/eco_cones.tcl $(ECO_START) $(STAGE_INPUTS_knn_engine)
-	@$(STAMP) $@ flow/11_eco.tcl $(ECO_SETTINGS) $(ECO_DIR)/eco_cones.tcl $(ECO_START) \
-	  $(STAGE_INPUTS_knn_engine) --text "$(PNR_VERSION)" --text "$(ECO_REPAIR_ARGS)"
+$(2)/synth.sha: FORCE | $$(TECH_DIR)/manifest.json $(2)/src/applied
+	@$$(STAMP) $$@ tools/synth.tcl constraints/knn_engine.sdc $$(TECH_DIR)/manifest.tcl $(4) \
+	  --text "$$(SYNTH_VERSION)" --text "$$(BLACKBOXES_knn_engine)"
 
-$(ECO_DIR)/11_eco.odb: $(ECO_DIR)/11_eco.sha
-	$(call eco_session,11_eco,ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)")
-	@grep -h "^eco:" $(ECO_DIR)/logs/11_eco.log
+$(2)/synth.v: $(2)/synth.sha
+	@mkdir -p $(2)/logs
+	LEVEL=knn_engine BUILD_DIR=$(2) TECH_DIR=$$(TECH_DIR) THREADS=$$(THREADS) \
+	  RTL_FILES="$(4)" BLACKBOXES="$$(BLACKBOXES_knn_engine)" \
+	  $$(SYNTH) > $(2)/logs/synth.log 2>&1 || { tail -30 $(2)/logs/synth.log; exit 1; }
+	@$$(call synth_summary,$(2)/logs/synth.log)
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/11_eco.odb
+# Cones of the change, read from the patched netlist and written as a
+# Tcl patch for the stage
+$(2)/eco_cones.sha: FORCE | $(2)/synth.v $$(STAGE_INPUTS_knn_engine)
+	@$$(STAMP) $$@ flow/eco_cones.tcl flow/$(1).tcl flow/knn_engine.tcl $$(FLOW_HELPERS) $(2)/synth.v \
+	  $$(STAGE_INPUTS_knn_engine) --text "$$(PNR_VERSION)"
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/11_eco.odb scripts/merge_gds.py build/knn_search/final.gds
-	$(PYTHON) scripts/merge_gds.py --tech-dir $(TECH_DIR) --block build/knn_search/final.gds \
-	  --lef $(ABSTRACT_DIR)/knn_search.lef $(ECO_DIR)/final.def $@ > $(ECO_DIR)/logs/merge_gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/merge_gds.log; exit 1; }
+$(2)/eco_cones.tcl: $(2)/eco_cones.sha
+	$$(call eco_session,$(2),$(1),eco_cones)
+	@grep -h "^eco cones:" $(2)/logs/eco_cones.log
 
-# ---------------------------------------------------------------
-#  Frozen set
-# ---------------------------------------------------------------
-# The configuration's frozen table and size goals come from the
-# stage's lists. check-eco-frozen stops sign-off when they drift.
-ECO_FROZEN := $(ECO_DIR)/eco_frozen.toml
+# The stage starts from the routed engine before it and ends with its
+# hand-off files beside its database
+$(5): $(2)/final.gds
 
-$(ECO_FROZEN): $(ECO_DIR)/11_eco.odb scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py --summary $(ECO_DIR)/eco_summary.txt --removed $(ECO_DIR)/eco_removed.txt \
-	  --start build/knn_engine/final.def --new-flops "u_csr.tile_cycles*" $@
+$(2)/11_eco.sha: FORCE | $(2)/eco_cones.tcl $$(ECO_START_$(1)) $$(STAGE_INPUTS_knn_engine)
+	@$$(STAMP) $$@ flow/11_eco.tcl flow/$(1).tcl flow/knn_engine.tcl $$(FLOW_HELPERS) $(2)/eco_cones.tcl \
+	  $$(ECO_START_$(1)) $$(STAGE_INPUTS_knn_engine) --text "$$(PNR_VERSION)" --text "$$(ECO_REPAIR_ARGS)"
 
-eco-frozen: $(ECO_FROZEN)
-	cp $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml
+$(2)/11_eco.odb: $(2)/11_eco.sha
+	$$(call eco_session,$(2),$(1),11_eco,ECO_REPAIR_ARGS="$$(ECO_REPAIR_ARGS)")
+	@grep -h "^eco:" $(2)/logs/11_eco.log
 
-check-eco-frozen: $(ECO_FROZEN)
-	@cmp -s $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml \
-	  || { diff $(ECO_FROZEN) signoff/knn_engine_eco_frozen.toml | head -20; \
-	       echo "check-eco-frozen: signoff/knn_engine_eco_frozen.toml differs from the ECO stage (make eco-frozen)"; exit 1; }
-	@echo "check-eco-frozen: frozen table matches the ECO stage"
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/11_eco.odb
 
-# ---------------------------------------------------------------
-#  Equivalence of the ECO netlist
-# ---------------------------------------------------------------
-# The routed netlist with its stitched chains against the patched RTL,
-# with scan_out left out and scan_en held low
-.PHONY: eco-equiv
+$(2)/final.gds: $(2)/11_eco.odb scripts/merge_gds.py build/knn_search/final.gds
+	$$(PYTHON) scripts/merge_gds.py --tech-dir $$(TECH_DIR) --block build/knn_search/final.gds \
+	  --lef $$(ABSTRACT_DIR)/knn_search.lef $(2)/final.def $$@ > $(2)/logs/merge_gds.log 2>&1 \
+	  || { tail -20 $(2)/logs/merge_gds.log; exit 1; }
 
-eco-equiv: $(ECO_DIR)/eq_final/report.json
+# Frozen set. The configuration's frozen table and size goals come from
+# the stage's lists, and check-$(5)-frozen stops sign-off when they
+# drift.
+$(2)/eco_frozen.toml: $(2)/11_eco.odb scripts/eco_frozen.py
+	$$(PYTHON) scripts/eco_frozen.py --summary $(2)/eco_summary.txt --removed $(2)/eco_removed.txt \
+	  $$(ECO_FROZEN_$(1)) $$@
 
-$(ECO_DIR)/final_proof.v: $(ECO_DIR)/11_eco.odb
-	LEVEL=knn_engine DB=$(ECO_DIR)/final.odb NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
-	  > $(ECO_DIR)/logs/write_netlist.log 2>&1
+$(5)-frozen: $(2)/eco_frozen.toml
+	cp $(2)/eco_frozen.toml signoff/$(1)_frozen.toml
 
-$(ECO_DIR)/place_ref.v: $(ECO_DIR)/synth.v
-	$(call synth_reference,knn_engine,$(BLACKBOXES_knn_engine),$(REFERENCE_LIBS),$@,$(ECO_RTL)) \
-	  > $(ECO_DIR)/logs/place_ref.log 2>&1
+check-$(5)-frozen: $(2)/eco_frozen.toml
+	@cmp -s $(2)/eco_frozen.toml signoff/$(1)_frozen.toml \
+	  || { diff $(2)/eco_frozen.toml signoff/$(1)_frozen.toml | head -20; \
+	       echo "check-$(5)-frozen: signoff/$(1)_frozen.toml differs from the ECO stage (make $(5)-frozen)"; exit 1; }
+	@echo "check-$(5)-frozen: frozen table matches the ECO stage"
 
-$(ECO_DIR)/eq_final/report.json: $(ECO_DIR)/final_proof.v $(ECO_DIR)/place_ref.v
-	$(EQUIV_JOB) --top knn_engine --reference $(ECO_DIR)/place_ref.v \
-	  --netlist $(ECO_DIR)/final_proof.v --scan $(CLOCKS_knn_engine) --out $(ECO_DIR)/eq_final
-	$(call equiv,$(ECO_DIR)/eq_final)
+# Equivalence of the routed netlist with its stitched chains to the
+# patched RTL, with scan_out left out and scan_en held low
+$(5)-equiv: $(2)/eq_final/report.json
+
+$(2)/final_proof.v: $(2)/11_eco.odb
+	LEVEL=knn_engine DB=$(2)/final.odb NETLIST=$$@ $$(PNR) scripts/write_netlist.tcl \
+	  > $(2)/logs/write_netlist.log 2>&1
+
+$(2)/place_ref.v: $(2)/synth.v
+	$$(call synth_reference,knn_engine,$$(BLACKBOXES_knn_engine),$$(REFERENCE_LIBS),$$@,$(4)) \
+	  > $(2)/logs/place_ref.log 2>&1
+
+$(2)/eq_final/report.json: $(2)/final_proof.v $(2)/place_ref.v
+	$$(EQUIV_JOB) --top knn_engine --reference $(2)/place_ref.v \
+	  --netlist $(2)/final_proof.v --scan $$(CLOCKS_knn_engine) --out $(2)/eq_final
+	$$(call equiv,$(2)/eq_final)
+
+# Equivalence of the patched synthesis, without layout
+$(5)-equiv-synth: $(2)/eq_synth/report.json
+
+$(2)/eq_synth/report.json: $(2)/synth.v
+	$$(EQUIV_JOB) --top knn_engine --reference $(2)/synth_ref.v \
+	  --netlist $(2)/synth.v --stages $(2)/synth_stages $$(CLOCKS_knn_engine) --out $(2)/eq_synth
+	$$(call equiv,$(2)/eq_synth)
+
+# The copied cone cells in colours of their own, over the whole strip
+# and over the register block
+$(5)-pictures: $(2)/final.png $(2)/eco_cells.png
+
+$(2)/final.png: $(2)/11_eco.odb scripts/layout_picture.py
+	$$(PYTHON) scripts/layout_picture.py $(2)/final.def $$@ $$(ECO_GROUPS_$(1)) --indexed \
+	  > $(2)/logs/picture.log 2>&1 || { tail -20 $(2)/logs/picture.log; exit 1; }
+
+$(2)/eco_cells.png: $(2)/11_eco.odb scripts/layout_picture.py
+	$$(PYTHON) scripts/layout_picture.py $(2)/final.def $$@ $$(ECO_GROUPS_$(1)) --indexed \
+	  --area 296 80 376 131.22 --width 1200 > $(2)/logs/picture_cells.log 2>&1 \
+	  || { tail -20 $(2)/logs/picture_cells.log; exit 1; }
+endef
+
+$(eval $(call eco_rules,knn_engine_eco,$(ECO_DIR),$(ECO_PATCHES),$(ECO_RTL),eco))
+$(eval $(call eco_rules,knn_engine_eco13,$(ECO13_DIR),$(ECO13_PATCHES),$(ECO13_RTL),eco13))
 
 # ---------------------------------------------------------------
 #  Release 1.0
@@ -148,24 +175,28 @@ handoff-release-1.0:
 	$(MAKE) handoff handoff-selftest $(RELEASE_1_0)
 
 # ---------------------------------------------------------------
-#  Pictures
+#  Release 1.2
 # ---------------------------------------------------------------
-# The new flops and the copied cone cells in colours of their own,
-# over the whole strip and over the register block
-.PHONY: eco-pictures
+# The TILE_CYCLES ECO engine as released, with its own checks, the
+# timed simulation included, into folders of its own
+.PHONY: signoff-release-1.2 handoff-release-1.2 release-1.2-levels
 
-ECO_GROUPS := --group '^u_csr\.tile_cycles' --group '^eco_' --rest
+RELEASE_1_2 := ENGINE_DIR=$(ECO_DIR) ENGINE_CONFIG=signoff/knn_engine_eco.toml ENGINE_SOURCE=$(ECO_SRC) \
+  ENGINE_PREPARE=eco-sources ENGINE_CHECKS=check-eco-frozen SEARCH_DESIGN=knn_search_eco \
+  ENGINE_SCRIPTS="eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles \
+  check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf" \
+  CHECKS_DIR=build/release_1.2/checks FLAT_DIR=build/release_1.2/flat_timing \
+  HANDOFF_DIR=build/release_1.2/handoff STRIP_DIR=build/release_1.2/strip_sim
 
-eco-pictures: $(ECO_DIR)/final.png $(ECO_DIR)/eco_cells.png
+signoff-release-1.2:
+	$(MAKE) signoff $(RELEASE_1_2)
 
-$(ECO_DIR)/final.png: $(ECO_DIR)/11_eco.odb scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $@ $(ECO_GROUPS) --indexed \
-	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+handoff-release-1.2:
+	$(MAKE) handoff handoff-selftest $(RELEASE_1_2)
 
-$(ECO_DIR)/eco_cells.png: $(ECO_DIR)/11_eco.odb scripts/layout_picture.py
-	$(PYTHON) scripts/layout_picture.py $(ECO_DIR)/final.def $@ $(ECO_GROUPS) --indexed \
-	  --area 296 80 376 131.22 --width 1200 > $(ECO_DIR)/logs/picture_cells.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/picture_cells.log; exit 1; }
+# The sign-off command alone on release 1.2's levels
+release-1.2-levels:
+	$(MAKE) signoff-levels $(RELEASE_1_2)
 
 # ---------------------------------------------------------------
 #  TILE_CYCLES proof
@@ -175,11 +206,11 @@ $(ECO_DIR)/eco_cells.png: $(ECO_DIR)/11_eco.odb scripts/layout_picture.py
 # that wrap or stop early.
 .PHONY: check-tile-cycles check-tile-cycles-selftest
 
-check-tile-cycles: eco-sources
-	scripts/prove_tile_cycles.sh --rtl $(ECO_SRC)/rtl --build $(CHECKS_DIR)/tile_cycles
+check-tile-cycles: $(ENGINE_PREPARE)
+	scripts/prove_tile_cycles.sh --rtl $(ENGINE_SOURCE)/rtl --build $(CHECKS_DIR)/tile_cycles
 
-check-tile-cycles-selftest: eco-sources
-	scripts/prove_tile_cycles.sh --selftest --rtl $(ECO_SRC)/rtl --build $(CHECKS_DIR)/tile_cycles_selftest
+check-tile-cycles-selftest: $(ENGINE_PREPARE)
+	scripts/prove_tile_cycles.sh --selftest --rtl $(ENGINE_SOURCE)/rtl --build $(CHECKS_DIR)/tile_cycles_selftest
 
 # The patched reference model's self-test
 .PHONY: eco-model-test
