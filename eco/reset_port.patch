@@ -1,5 +1,5 @@
 diff --git a/rtl/common/reset_sync.sv b/rtl/common/reset_sync.sv
-index dd53e52..cabf97d 100644
+index dd53e52..500129f 100644
 --- a/rtl/common/reset_sync.sv
 +++ b/rtl/common/reset_sync.sv
 @@ -6,7 +6,9 @@ module reset_sync (
@@ -13,7 +13,7 @@ index dd53e52..cabf97d 100644
  );
  
    logic in_reset;
-@@ -59,4 +61,20 @@ module reset_sync (
+@@ -59,4 +61,25 @@ module reset_sync (
      .Y  (rst_out_n)
    );
  
@@ -29,9 +29,14 @@ index dd53e52..cabf97d 100644
 +    .Y  (rst_early_n)
 +  );
 +
-+  // The second stage falls with the pin, whatever the clock. Only a
-+  // level into another domain's synchronizer may take it.
-+  assign rst_async_n = release_n;
++  // Asynchronous reset for a level into another domain's synchronizer
++  // The second stage falls with the pin, whatever the clock. Test mode
++  // holds it off, so that the pin acts through rst_early_n alone there.
++  OR2x2_ASAP7_75t_R u_async_bypass (
++    .A (release_n),
++    .B (test_mode),
++    .Y (rst_async_n)
++  );
 +
  endmodule
 diff --git a/rtl/engine/csr.sv b/rtl/engine/csr.sv

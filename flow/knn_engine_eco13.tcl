@@ -15,7 +15,7 @@ set eco_changed_pins      {u_csr.u_read_gate.u_icg ENA}
 set eco_changed_ports     {reg_ack in_ready out_valid}
 
 # Cells that the RTL names and the start lacks
-set eco_new_cells         {u_reg_reset.u_early_select u_core_reset.u_early_select}
+set eco_new_cells         {u_reg_reset.u_early_select u_core_reset.u_early_select u_reg_reset.u_async_bypass}
 
 # ---------------------------------------------------------------
 #  Start

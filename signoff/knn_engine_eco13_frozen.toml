@@ -51,10 +51,10 @@ reason = "the removed cells are the gates and inverters of the release cones of 
 figure = "cells_moved"
 max    = 0
 
-# Twice the 54 cells of the synthesized patch
+# Twice the 53 cells of the synthesized patch
 [[goal]]
 figure = "cells_added"
-max    = 108
+max    = 106
 
 # Only the cells of the except list
 [[goal]]
