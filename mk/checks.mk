@@ -59,3 +59,23 @@ check-lane-bound: $(ENGINE_PREPARE)
 # the nearest face compare must fail
 check-lane-bound-selftest: $(ENGINE_PREPARE)
 	SIM="$(SIM)" scripts/check_lane_bound.sh --selftest --rtl $(ENGINE_SOURCE)/rtl --build $(CHECKS_DIR)/lane_bound_selftest
+
+# ---------------------------------------------------------------
+#  Reset pin windows
+# ---------------------------------------------------------------
+# The capture and recovery windows of the reset pins on the final engine
+# layout, at each timing corner, with the synchronizers' set and clear
+# arcs timed
+.PHONY: reset-windows
+
+RESET_WINDOW_CORNERS := SS FF
+
+reset-windows: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef
+	@mkdir -p $(CHECKS_DIR)/reset_windows
+	@for corner in $(RESET_WINDOW_CORNERS); do \
+	  LEVEL=knn_engine TECH_DIR=$(TECH_DIR) BUILD_DIR=$(ENGINE_DIR) CORNER=$$corner \
+	    OUT_FILE=$(CHECKS_DIR)/reset_windows/windows_$$corner.txt $(PNR) scripts/reset_windows.tcl \
+	    > $(CHECKS_DIR)/reset_windows/windows_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/reset_windows/windows_$$corner.log; exit 1; }; \
+	  grep -h "^reset_windows:" $(CHECKS_DIR)/reset_windows/windows_$$corner.log; \
+	done
