@@ -157,6 +157,20 @@ def write_indexed(path, width, height, pixels):
     Path(path).write_bytes(png)
 
 
+# A frame is three pixels wide, drawn inside the rectangle
+def draw_frames(pixels, width, height, area, frames):
+    left, bottom, right, top = area
+    for frame in frames:
+        x0 = round((frame[0] - left) / (right - left) * (width - 1))
+        x1 = round((frame[2] - left) / (right - left) * (width - 1))
+        y0 = round((top - frame[3]) / (top - bottom) * (height - 1))
+        y1 = round((top - frame[1]) / (top - bottom) * (height - 1))
+        for y in range(max(y0, 0), min(y1, height - 1) + 1):
+            for x in range(max(x0, 0), min(x1, width - 1) + 1):
+                if min(x - x0, x1 - x, y - y0, y1 - y) < 3:
+                    pixels[y][x] = b"\xff\xff\xff"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -172,6 +186,8 @@ def main():
                         help="with --group, draw the other standard cells in one dark colour")
     parser.add_argument("--mark", type=float, nargs=4, action="append", default=[], metavar="UM",
                         help="rectangle to hatch, in microns")
+    parser.add_argument("--frame", type=float, nargs=4, action="append", default=[], metavar="UM",
+                        help="with --area, rectangle to outline in white, in microns")
     parser.add_argument("--indexed", action="store_true",
                         help="write a PNG of at most 256 colours, a quarter of the size or less")
     args = parser.parse_args()
@@ -215,7 +231,14 @@ def main():
     if result.returncode != 0 or not Path(args.png_file).exists():
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
         return 1
-    if args.indexed:
+    if args.frame:
+        if not args.area:
+            sys.stderr.write("layout_picture: --frame needs --area\n")
+            return 1
+        width, height, pixels = read_png(args.png_file)
+        draw_frames(pixels, width, height, args.area, args.frame)
+        write_indexed(args.png_file, width, height, pixels)
+    elif args.indexed:
         write_indexed(args.png_file, *read_png(args.png_file))
     print(args.png_file)
     return 0
