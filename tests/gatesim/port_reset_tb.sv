@@ -568,7 +568,8 @@ module port_reset_tb;
     if (step_errors != 0) begin
       case_failed[name]++;
       case_failing[name] = {case_failing[name], $sformatf(" %0d", index)};
-      $display("STEP %s %0d %s (%.3f to %.3f ns): FAIL %s", name, index, where, step_start, $realtime, step_first);
+      $display("STEP %s %0d %s (%.3f to %.3f ns): FAIL %s%s", name, index, where, step_start, $realtime, step_first,
+               step_errors > 1 ? $sformatf(", %0d errors in all", step_errors) : "");
     end else begin
       $display("STEP %s %0d %s (%.3f to %.3f ns): PASS", name, index, where, step_start, $realtime);
     end
