@@ -29,17 +29,28 @@ module port_reset_tb;
   real   reg_clock_ns;
   real   reg_period_ns   = 10.0;
   real   core_high_ns;
-  string cases           = "a,b,c";
+  string cases           = "a,b,c,d";
   int    preload_cycles  = 0;
   int    limit_steps     = 0;
+
+  // Forced ports by release 1.3's rule, from the first plain flop. The
+  // fall reaches that flop's D the reset path's delay after the pin, and
+  // a fall within the band of the flop's clock edge may be taken there
+  // or at the next edge.
+  bit    early_ports     = 1'b0;
+  real   early_band_ns   = 0.030;
+  real   core_reset_ns   = 0.0;
+  real   reg_reset_ns    = 0.0;
 
   // Sweeps, as ranges FROM:TO:STEP in ps joined by commas
   //   a: rst_reg_n fall from the clk_reg edge at u_reg_reset
   //   b: rst_core_n fall from the clk_reg edge at the pins that captures the read
   //   c: rst_core_n fall from the clk_core edge at u_core_reset
+  //   d: rst_reg_n fall from the clk_core pin edge that performs the access
   string a_ranges = "-400:400:20";
   string b_ranges = "-30000:2500:500,-6500:-3000:10";
   string c_ranges = "-400:400:20";
+  string d_ranges = "100:4000:100";
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -55,6 +66,11 @@ module port_reset_tb;
     void'($value$plusargs("a_ranges=%s", a_ranges));
     void'($value$plusargs("b_ranges=%s", b_ranges));
     void'($value$plusargs("c_ranges=%s", c_ranges));
+    void'($value$plusargs("d_ranges=%s", d_ranges));
+    early_ports = $test$plusargs("early_ports");
+    void'($value$plusargs("early_band_ns=%f", early_band_ns));
+    void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
+    void'($value$plusargs("reg_reset_ns=%f", reg_reset_ns));
     period_ns     = picoseconds(period_ns);
     core_high_ns  = $floor(period_ns * 500.0) / 1000.0;
     core_clock_ns = picoseconds(core_output_ns - core_latency_ns);
@@ -67,6 +83,9 @@ module port_reset_tb;
              reg_period_ns, reg_clock_ns, reg_sync_ns);
     $display("port: inputs at %.3f ns (clk_core) and %.3f ns (clk_reg) after the reference edge",
              core_input_ns, reg_input_ns);
+    if (early_ports)
+      $display("port: forced ports judged from E1, falls at hold1_n's D %.4f ns (clk_core) and %.4f ns (clk_reg) %s",
+               core_reset_ns, reg_reset_ns, $sformatf("after the pin, band %.3f ns", early_band_ns));
     if (preload_cycles > 0)
       preload();
     released = 1'b1;
@@ -168,6 +187,8 @@ module port_reset_tb;
   real  reg_rise_at     = 1.0e9;
   int   core_since_fall = 0;
   int   reg_since_fall  = 0;
+  int   core_early_edge = -1;
+  int   reg_early_edge  = -1;
 
   // A pulse is scheduled before its driver is started, so that the
   // monitors and the caller see the new times at once
@@ -175,12 +196,14 @@ module port_reset_tb;
     reg_fall_at    = fall_at;
     reg_rise_at    = picoseconds(fall_at + low_ns);
     reg_since_fall = 0;
+    reg_early_edge = -1;
   endfunction
 
   function automatic void schedule_core_reset(real fall_at, real low_ns);
     core_fall_at    = fall_at;
     core_rise_at    = picoseconds(fall_at + low_ns);
     core_since_fall = 0;
+    core_early_edge = -1;
   endfunction
 
   task automatic drive_reg_reset();
@@ -286,9 +309,11 @@ module port_reset_tb;
   //  Steps and verdicts
   // ------------------------------------------------------------
   bit    checks_on    = 1'b0;
+  bit    early_armed  = 1'b0;
   bit    step_open    = 1'b0;
   real   step_start   = 0.0;
   int    step_errors  = 0;
+  int    step_early   = 0;
   string step_first   = "";
   int    setup_errors = 0;
   string setup_first  = "";
@@ -307,6 +332,12 @@ module port_reset_tb;
       if (setup_errors <= 10)
         $display("ERROR %s", text);
     end
+  endfunction
+
+  function automatic void fail_early(string message);
+    if (step_open)
+      step_early++;
+    fail({"early rule, ", message});
   endfunction
 
   // ------------------------------------------------------------
@@ -351,13 +382,16 @@ module port_reset_tb;
   // Edges are counted at the pins as the locked bench counts them: the
   // window runs from the third edge at which the pin is low to the
   // fourth at which it is high again. Acknowledges are counted from a
-  // request until the next one.
+  // request until the next one. The early rule starts the window at the
+  // sample after E1, the first edge at hold1_n that the fall reaches
+  // clear of the band.
   event        reg_sampled;
   int          reg_edges       = -1;
   int          reg_low_edges   = 0;
   int          reg_high_edges  = 0;
   bit          reg_acted       = 1'b0;
   bit          reg_window      = 1'b0;
+  bit          reg_early       = 1'b0;
   logic        reg_ack_now     = 1'b0;
   logic [31:0] reg_rdata_now;
   logic        reg_ack_before  = 1'b0;
@@ -385,6 +419,9 @@ module port_reset_tb;
         reg_high_edges++;
     end
     reg_window = reg_acted && (low ? reg_low_edges >= 3 : reg_high_edges <= 4);
+    reg_early  = reg_early_edge >= 0 && reg_edges > reg_early_edge && (low || reg_acted);
+    if (reg_early_edge < 0 && pin + reg_sync_ns - (reg_fall_at + reg_reset_ns) > early_band_ns - 0.0005)
+      reg_early_edge = reg_edges;
 
     reg_ack_now   = reg_ack;
     reg_rdata_now = reg_rdata;
@@ -394,6 +431,9 @@ module port_reset_tb;
                        reg_edges, reg_since_fall));
       else if (`REG_RESET_OUT !== 1'b1 && reg_ack_now !== 1'b0)
         fail($sformatf("reg_ack %b while the synchronized rst_reg_n is %b", reg_ack_now, `REG_RESET_OUT));
+      else if (early_ports && early_armed && reg_early && reg_ack_now !== 1'b0)
+        fail_early($sformatf("reg_ack %b at clk_reg sample %0d, %0d after E1, edge %0d after the rst_reg_n fall",
+                             reg_ack_now, reg_edges, reg_edges - reg_early_edge, reg_since_fall));
       else if ($isunknown(reg_ack_now))
         fail("reg_ack unknown");
       if (reg_ack_now === 1'b1 && reg_ack_before !== 1'b1) begin
@@ -425,6 +465,7 @@ module port_reset_tb;
   int   core_high_edges = 0;
   bit   core_acted      = 1'b0;
   bit   core_window     = 1'b0;
+  bit   core_early      = 1'b0;
   logic in_ready_now    = 1'b0;
   logic out_valid_now   = 1'b0;
 
@@ -447,6 +488,9 @@ module port_reset_tb;
         core_high_edges++;
     end
     core_window = core_acted && (low ? core_low_edges >= 3 : core_high_edges <= 4);
+    core_early  = core_early_edge >= 0 && core_edges > core_early_edge && (low || core_acted);
+    if (core_early_edge < 0 && pin + core_sync_ns - (core_fall_at + core_reset_ns) > early_band_ns - 0.0005)
+      core_early_edge = core_edges;
 
     in_ready_now  = in_ready;
     out_valid_now = out_valid;
@@ -457,6 +501,10 @@ module port_reset_tb;
       else if (`CORE_RESET_OUT !== 1'b1 && (in_ready_now !== 1'b0 || out_valid_now !== 1'b0))
         fail($sformatf("in_ready %b out_valid %b while the synchronized rst_core_n is %b", in_ready_now,
                        out_valid_now, `CORE_RESET_OUT));
+      else if (early_ports && early_armed && core_early && (in_ready_now !== 1'b0 || out_valid_now !== 1'b0))
+        fail_early($sformatf("in_ready %b out_valid %b at clk_core sample %0d, %0d after E1, edge %0d after the %s",
+                             in_ready_now, out_valid_now, core_edges, core_edges - core_early_edge, core_since_fall,
+                             "rst_core_n fall"));
       else if ($isunknown({in_ready_now, out_valid_now}))
         fail($sformatf("in_ready %b out_valid %b", in_ready_now, out_valid_now));
     end
@@ -469,11 +517,45 @@ module port_reset_tb;
   end
 
   // ------------------------------------------------------------
+  //  Performs
+  // ------------------------------------------------------------
+  // access_ack rises at every perform. The perform edge is the clk_core
+  // pin edge whose clock reached that register.
+  int  performs       = 0;
+  real perform_at     = -1.0;
+  real perform_lag    = 0.0;
+  real core_pin_at    = 0.0;
+  real core_pin_prior = 0.0;
+  real ack_clock_at   = 0.0;
+
+  always @(posedge clk_core) begin
+    core_pin_prior = core_pin_at;
+    core_pin_at    = $realtime;
+  end
+
+  always @(posedge `ACCESS_CLOCK) ack_clock_at = $realtime;
+
+  always @(`ACCESS_ACK)
+    if (`ACCESS_ACK === `ACCESS_ACK_HIGH && checks_on) begin
+      performs++;
+      if (performs == 1) begin
+        perform_at  = core_pin_at <= ack_clock_at + 0.0005 ? core_pin_at : core_pin_prior;
+        perform_lag = ack_clock_at - perform_at;
+      end
+    end
+
+  function automatic void clear_performs();
+    performs   = 0;
+    perform_at = -1.0;
+  endfunction
+
+  // ------------------------------------------------------------
   //  Register master
   // ------------------------------------------------------------
   localparam logic [11:0] ORIGIN_X = 12'h000;
   localparam logic [11:0] ORIGIN_Y = 12'h004;
   localparam logic [11:0] START    = 12'h014;
+  localparam logic [11:0] STATUS   = 12'h018;
   localparam logic [31:0] PATTERN  = 32'h0000_A5A5;
 
   logic [31:0] origin_x = '0;
@@ -521,6 +603,19 @@ module port_reset_tb;
       fail($sformatf("read of %h acknowledged %0d times", addr, access_acks));
   endtask
 
+  // A clk_core reset returns the engine to idle and the registers to
+  // their reset values
+  task automatic idle_engine();
+    @(core_sampled);
+    schedule_core_reset(picoseconds($realtime + period_ns), 4.0 * period_ns);
+    fork
+      drive_core_reset();
+    join_none
+    wait_core_reset_over();
+    origin_x = '0;
+    origin_y = '0;
+  endtask
+
   // The next clk_core rise comes phase_ns after the bench edge of clk_reg
   // that opens the returned slot, where the caller is left
   task automatic align_core(real phase_ns, output int slot);
@@ -554,6 +649,7 @@ module port_reset_tb;
     step_open   = 1'b1;
     step_start  = $realtime;
     step_errors = 0;
+    step_early  = 0;
     step_first  = "";
   endtask
 
@@ -568,8 +664,9 @@ module port_reset_tb;
     if (step_errors != 0) begin
       case_failed[name]++;
       case_failing[name] = {case_failing[name], $sformatf(" %0d", index)};
-      $display("STEP %s %0d %s (%.3f to %.3f ns): FAIL %s%s", name, index, where, step_start, $realtime, step_first,
-               step_errors > 1 ? $sformatf(", %0d errors in all", step_errors) : "");
+      $display("STEP %s %0d %s (%.3f to %.3f ns): FAIL %s%s%s", name, index, where, step_start, $realtime, step_first,
+               step_errors > 1 ? $sformatf(", %0d errors in all", step_errors) : "",
+               step_early > 0 ? $sformatf(", %0d by the early rule", step_early) : "");
     end else begin
       $display("STEP %s %0d %s (%.3f to %.3f ns): PASS", name, index, where, step_start, $realtime);
     end
@@ -608,8 +705,9 @@ module port_reset_tb;
   // ------------------------------------------------------------
   // The access is timed so that reg_ack would first be seen at the third
   // sampled edge after the fall when the fall comes just before a pin
-  // edge. Every step starts at the same clk_core phase, so that only the
-  // fall moves.
+  // edge. Under the early rule it comes one edge sooner, at the sample
+  // that sees E1, because the rule must find it low there. Every step
+  // starts at the same clk_core phase, so that only the fall moves.
   localparam real A_PHASE_NS = 1.0;
 
   task automatic sweep_a(bit write);
@@ -636,12 +734,13 @@ module port_reset_tb;
     latency = access_ack_edge - slot;
     $display("CALIBRATION %s: reg_ack first seen %0d clk_reg samples after the request slot", name, latency);
 
+    early_armed = 1'b1;
     foreach (points[index]) begin
       step_begin();
       previous = origin_y;
       value    = 32'(16'h1000 + index);
       align_core(A_PHASE_NS, slot);
-      edge_index = slot + latency - 2;
+      edge_index = slot + latency - (early_ports ? 1 : 2);
       fall_at = picoseconds(reg_pin_edge(edge_index) + reg_sync_ns + points[index]);
       schedule_reg_reset(fall_at, 2.0 * reg_period_ns);
       fork
@@ -666,6 +765,7 @@ module port_reset_tb;
                                       acks == 0 ? "no reg_ack" : ack_fall == 0 ? "reg_ack seen before the fall" :
                                       $sformatf("reg_ack first seen at edge %0d after the fall", ack_fall)));
     end
+    early_armed = 1'b0;
   endtask
 
   // ------------------------------------------------------------
@@ -776,6 +876,7 @@ module port_reset_tb;
 
     name = record ? "c.out_valid" : "c.in_ready";
     offsets(c_ranges, points);
+    early_armed = 1'b1;
     foreach (points[index]) begin
       step_begin();
       if (record)
@@ -796,6 +897,91 @@ module port_reset_tb;
       step_end(name, index, $sformatf("fall %+.3f ns from the u_core_reset edge (%+.3f ns from the pin edge), %s",
                                       points[index], points[index] + core_sync_ns,
                                       $sformatf("%s %b before it", record ? "out_valid" : "in_ready", held)));
+    end
+    early_armed = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------
+  //  Case d: rst_reg_n at its minimum length just after a perform
+  // ------------------------------------------------------------
+  // The fall comes after the clk_core edge at which the clk_core half
+  // performs a write, well before reg_ack can follow. That half is reset
+  // from the same pin and must not see the old request when its reset is
+  // released, or it performs the write again. A second START finds the
+  // engine busy and sets ERROR. A second configuration write leaves the
+  // same word, so only the count of performs shows it.
+  task automatic sweep_d(bit start);
+    string name;
+    real   points[$];
+    int    slot;
+    int    count;
+    real   perform_delay;
+    real   expected;
+    real   first;
+    real   fall_at;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] after;
+
+    name = start ? "d.start" : "d.config";
+    offsets(d_ranges, points);
+    if (start) begin
+      read_register(STATUS, after);
+      if (after !== 32'd0)
+        fail($sformatf("d.start: STATUS reads %h before the sweep, the engine is not idle", after));
+    end
+    align_core(A_PHASE_NS, slot);
+    clear_performs();
+    reg_access(1'b1, ORIGIN_Y, origin_y, 40, slot);
+    if (access_acks != 1 || performs != 1) begin
+      fail($sformatf("%s: the calibration write was acknowledged %0d times and performed %0d times", name,
+                     access_acks, performs));
+      return;
+    end
+    perform_delay = picoseconds(perform_at - reg_edge(slot));
+    $display("CALIBRATION %s: performed at the clk_core pin edge %.3f ns after the request slot, %s", name,
+             perform_delay, $sformatf("access_ack clocked %.3f ns after that edge", perform_lag));
+
+    foreach (points[index]) begin
+      step_begin();
+      previous = origin_y;
+      value    = start ? 32'd1 : 32'(16'h2000 + index);
+      align_core(A_PHASE_NS, slot);
+      expected = picoseconds(reg_edge(slot) + perform_delay);
+      fall_at  = picoseconds(expected + points[index]);
+      schedule_reg_reset(fall_at, 2.0 * reg_period_ns);
+      fork
+        drive_reg_reset();
+      join_none
+      clear_performs();
+      reg_access(1'b1, start ? START : ORIGIN_Y, value, 40, slot);
+      wait_reg_reset_over();
+      repeat (8) @(reg_sampled);
+
+      count = performs;
+      first = perform_at;
+      if (count == 0)
+        fail("write not performed");
+      else if (first < expected - 0.0005 || first > expected + 0.0005)
+        fail($sformatf("write performed at the clk_core pin edge %.3f ns, %+.3f ns from the calibrated one", first,
+                       first - expected));
+      if (count > 1)
+        fail($sformatf("write performed %0d times", count));
+      if (start) begin
+        read_register(STATUS, after);
+        if (after[1] !== 1'b0)
+          fail($sformatf("STATUS %h after one START, ERROR set", after));
+        else if (after !== 32'd1)
+          fail($sformatf("STATUS %h after one START, BUSY expected alone", after));
+        idle_engine();
+      end else begin
+        read_register(ORIGIN_Y, after);
+        if (after !== previous && after !== value)
+          fail($sformatf("ORIGIN_Y holds %h after the write of %h, was %h", after, value, previous));
+        origin_y = after;
+      end
+      step_end(name, index, $sformatf("fall %+.3f ns from the perform edge at the pins, performed %0d times, %s %h",
+                                      points[index], count, start ? "STATUS" : "ORIGIN_Y", after));
     end
   endtask
 
@@ -852,6 +1038,10 @@ module port_reset_tb;
     if (wanted("c")) begin
       sweep_c(1'b0);
       sweep_c(1'b1);
+    end
+    if (wanted("d")) begin
+      sweep_d(1'b0);
+      sweep_d(1'b1);
     end
 
     // Summary
