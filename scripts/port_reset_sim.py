@@ -8,6 +8,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -258,6 +259,25 @@ def early_plusargs(args, timings):
             "+reg_reset_ns=%.4f" % (timings["clk_reg"]["reset_ps"] / 1000.0)]
 
 
+# A mutated copy of the sources in the run folder
+def mutate(args, folder):
+    copy = os.path.join(folder, "source")
+    if os.path.exists(copy):
+        shutil.rmtree(copy)
+    shutil.copytree(args.source, copy)
+    patch = os.path.abspath(args.mutate)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", patch], cwd=copy,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, universal_newlines=True)
+    if result.returncode != 0:
+        raise Failure("%s does not apply to %s: %s" % (patch, args.source, result.stdout.strip()[-300:]))
+    changed = re.findall(r"^patching file (\S+)", result.stdout, re.M)
+    if not changed:
+        raise Failure("%s changed no file" % patch)
+    print("port_reset_sim: %s applied to a copy of %s (%s)" % (os.path.basename(patch), args.source,
+                                                               ", ".join(changed)))
+    return copy
+
+
 # ---------------------------------------------------------------
 #  One run
 # ---------------------------------------------------------------
@@ -431,6 +451,7 @@ def main():
                         help="reg_ack, in_ready and out_valid low from the sample that sees E1 (release 1.3)")
     parser.add_argument("--early-band-ps", type=float, default=30.0,
                         help="falls this close to hold1_n's capture may be taken at E1 or E2")
+    parser.add_argument("--mutate", help="patch applied to a copy of the RTL, with --rtl")
     parser.add_argument("--limit-steps", type=int, default=0, help="first steps of each sweep only")
     parser.add_argument("--rtl", action="store_true", help="zero-delay run of the RTL under --source")
     parser.add_argument("--out", required=True)
@@ -438,7 +459,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--expect-fail", action="store_true",
-                        help="pass only if every corner's runs find a fault and can all be judged")
+                        help="pass only if every corner's runs find a fault and can all be judged, "
+                             "by the early rule with --mutate")
     args = parser.parse_args()
 
     cases = [case for case in args.cases.split(",") if case]
@@ -455,8 +477,12 @@ def main():
             raise Failure("corners %s, not SS or FF" % args.corners)
         if not args.rtl and not (args.engine and args.partition and args.sdf_dir):
             raise Failure("a netlist run needs --engine, --partition and --sdf-dir")
+        if args.mutate and not (args.rtl and args.early_ports and args.expect_fail):
+            raise Failure("--mutate goes with --rtl, --early-ports and --expect-fail")
         folder = os.path.abspath(args.out)
         os.makedirs(folder, exist_ok=True)
+        if args.mutate:
+            args.source = mutate(args, folder)
         synchronizers = read_synchronizers(args.spec)
         base = ["+period_ns=%g" % args.period_ns, "+limit_steps=%d" % args.limit_steps]
 
@@ -528,17 +554,19 @@ def main():
     for corner in corners:
         mine = sorted([run for run in results if run["corner"] == corner], key=lambda run: run["case"])
         report_corner(corner, mine)
+        early = sum(1 for run in mine for step in run["steps"] if step["early"])
         if all(not run["problems"] for run in mine):
             sound.append(corner)
-            if any(run["faults"] for run in mine):
+            if any(run["faults"] for run in mine) and (early or not args.mutate):
                 caught.append(corner)
 
     if args.expect_fail:
+        rule = " by the early rule" if args.mutate else ""
         if len(caught) != len(corners):
-            print("port_reset_sim: FAIL, %d of %d corners found a fault on the bad input (%s)" % (
-                len(caught), len(corners), ", ".join(caught) or "none"))
+            print("port_reset_sim: FAIL, %d of %d corners found a fault%s on the bad input (%s)" % (
+                len(caught), len(corners), rule, ", ".join(caught) or "none"))
             return 1
-        print("port_reset_sim: PASS, every corner found a fault on the bad input, as it must")
+        print("port_reset_sim: PASS, every corner found a fault%s on the bad input, as it must" % rule)
         return 0
     passed = [corner for corner in sound if corner not in caught]
     print("port_reset_sim: %d passed, %d failed" % (len(passed), len(corners) - len(passed)))
