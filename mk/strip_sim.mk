@@ -60,3 +60,47 @@ strip-sim-selftest-sdf: strip-sdf $(ENGINE_PREPARE)
 strip-sim-power-on: strip-sdf $(ENGINE_PREPARE)
 	$(strip_sim) --corners $(shell echo $(STRIP_CORNERS) | tr ' ' ,) --tests reset_core --power-on reset_core \
 	  --timeout $(STRIP_TIMEOUT) --jobs 2 --out $(STRIP_DIR)/power_on
+
+# ---------------------------------------------------------------
+#  Register port reset test
+# ---------------------------------------------------------------
+# Reset pins stepped across the edges that decide the register port's
+# and the stream handshakes' outcome, on the strip with its delays and
+# on the RTL. The forced ports are judged by release 1.3's rule.
+.PHONY: port-reset-sim port-reset-sim-selftest port-reset-rtl port-reset-rtl-selftest
+
+PORT_DIR  := $(STRIP_DIR)/port_reset
+PORT_RULE := --early-ports --early-band-ps 60
+PORT_JOBS := 4
+
+port_reset = SIM="$(SIM)" SIM_TIMED="$(SIM_TIMED)" SIM_SDF_WARNINGS="$(SIM_SDF_WARNINGS)" \
+  SIM_SDF_SUMMARY='$(SIM_SDF_SUMMARY)' $(PYTHON) scripts/port_reset_sim.py --period-ns $(STRIP_PERIOD_NS) $(PORT_RULE)
+
+port-reset-sim: strip-sdf $(ENGINE_PREPARE)
+	$(port_reset) --engine $(ENGINE_DIR)/final.v --partition build/knn_search/final.v --sdf-dir $(STRIP_DIR)/sdf \
+	  --source $(ENGINE_SOURCE) --corners SS,FF --jobs $(PORT_JOBS) --timeout $(STRIP_TIMEOUT) --out $(PORT_DIR)/runs
+
+# Release 1.2's routed engine holds the faults and must fail. Its delay
+# files come from the parasitics that its ECO stage wrote.
+PORT_SELFTEST_SDF := $(PORT_DIR)/sdf_release_1.2
+
+port-reset-sim-selftest: strip-sdf eco-sources $(ECO_DIR)/final.v
+	@rm -rf $(PORT_SELFTEST_SDF) && mkdir -p $(PORT_SELFTEST_SDF)
+	for corner in $(STRIP_CORNERS); do \
+	  LEVEL=knn_engine CORNER=$$corner NETLIST=$(ECO_DIR)/final.v SPEF=$(ECO_DIR)/final.spef \
+	    SDC_FILE=constraints/knn_engine_func.sdc TECH_DIR=$(TECH_DIR) OUT_FILE=$(PORT_SELFTEST_SDF)/knn_engine_$$corner.sdf \
+	    $(PNR) scripts/write_sdf.tcl > $(PORT_SELFTEST_SDF)/knn_engine_$$corner.log 2>&1 \
+	    || { tail -20 $(PORT_SELFTEST_SDF)/knn_engine_$$corner.log; exit 1; }; \
+	  cp $(STRIP_DIR)/sdf/knn_search_$$corner.sdf $(PORT_SELFTEST_SDF)/; \
+	done
+	$(port_reset) --engine $(ECO_DIR)/final.v --partition build/knn_search/final.v --sdf-dir $(PORT_SELFTEST_SDF) \
+	  --source $(ECO_SRC) --corners SS,FF --jobs $(PORT_JOBS) --timeout $(STRIP_TIMEOUT) --expect-fail \
+	  --out $(PORT_DIR)/selftest
+
+port-reset-rtl: $(ENGINE_PREPARE)
+	$(port_reset) --rtl --source $(ENGINE_SOURCE) --jobs $(PORT_JOBS) --out $(CHECKS_DIR)/port_reset_rtl
+
+# A copy whose clk_reg early reset never acts must fail the rule
+port-reset-rtl-selftest: $(ENGINE_PREPARE)
+	$(port_reset) --rtl --source $(ENGINE_SOURCE) --mutate tests/cases/port_reset_early_off.patch --expect-fail \
+	  --jobs $(PORT_JOBS) --out $(CHECKS_DIR)/port_reset_rtl_selftest
