@@ -16,6 +16,7 @@ GRADE_DIR     := build/grade_900
 GRADE_SRC     := $(GRADE_DIR)/src
 GRADE_PATCH   := grade_900/grade.patch
 GRADE_RECORD  := grade_900/signoff.csv
+GRADE_PENDING := grade_900/pending
 GRADE_COPIED  := Makefile mk flow scripts constraints signoff designs setup tools tests rtl tb model sim eco doc runs
 GRADE_INPUTS  := $(sort $(foreach item,$(GRADE_COPIED),$(shell find $(item) -type f -not -name '*.pyc')))
 
@@ -51,7 +52,7 @@ grade-sources: $(GRADE_SRC)/applied
 
 $(GRADE_DIR)/src.sha: FORCE
 	@mkdir -p $(GRADE_DIR)
-	@$(STAMP) $@ $(GRADE_INPUTS) $(ECO_PATCHES) $(GRADE_PATCH) $(GRADE_RECORD)
+	@$(STAMP) $@ $(GRADE_INPUTS) $(ECO_PATCHES) $(GRADE_PATCH) $(GRADE_RECORD) $(GRADE_PENDING)
 
 $(GRADE_SRC)/applied: $(GRADE_DIR)/src.sha
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) $(GRADE_DIR)/build
@@ -59,6 +60,7 @@ $(GRADE_SRC)/applied: $(GRADE_DIR)/src.sha
 	for patch in $(ECO_PATCHES) $(GRADE_PATCH); do \
 	  patch -p1 --no-backup-if-mismatch --quiet -d $(GRADE_SRC) < $$patch || exit 1; done
 	cp $(GRADE_RECORD) $(GRADE_SRC)/runs/signoff.csv
+	cp $(GRADE_PENDING) $(GRADE_SRC)/signoff/pending
 	ln -s ../build $(GRADE_SRC)/build
 	touch $@
 
