@@ -440,3 +440,143 @@ R4-02 are fixed in the grade's RTL (Spec 14.3).
        case in the testbench.
      - ``make check-lane-bound`` and its self-test (642 of 4,036 cases
        fail on the mutated copy)
+
+6 Release 1.3 review
+====================
+
+The register port's reset change (Spec 15) was reviewed before it landed
+and again after its revision, each time by a reviewer who had no part in
+it, with the requirements, the specification and the change in hand.
+Both reviews worked a reset of each domain at each point of a read and a
+write and near a clock edge, both resets overlapping, power-on from
+unknown registers, scan shift, test mode and capture, the stream
+handshakes, the timing of every new path and the sign-off crossing
+schemes. Rows R6-01 to R6-06 come from the first review of the proposal,
+rows R6-07 to R6-11 from the second review of the revision. The change
+as released is the revision, with the fixes of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-01
+     - Proposal: ``in_ready``, ``out_valid`` and ``reg_ack`` gated with
+       the synchronizer's asynchronous stage fall whenever the pin falls,
+       not on a clock edge, so a neighbour's flops can sample them while
+       they change and lose or repeat a beat, a record or an
+       acknowledge.
+     - Major
+     - The ports are gated with the first plain flop instead, one edge
+       ahead of the synchronized reset, and are launched on the clock
+       edge (Interface 9.1).
+     - Sign-off slack and flat timing of the port paths; ``make
+       port-reset-sim``
+   * - R6-02
+     - Proposal: the pin's path through the set pin to the ports is not
+       timed, because the timer leaves set and clear arcs off, so the
+       stated bound had no check.
+     - Major
+     - Removed with R6-01. The one remaining path through the
+       asynchronous stage ends in the request synchronizer (R6-04), and
+       the windows are measured with the arcs on.
+     - ``make reset-windows``
+   * - R6-03
+     - Proposal: in test mode the gated ports follow a flop that is
+       neither bypassed nor scanned, so the pin does not act directly
+       and capture sees the ports as unknown.
+     - Medium
+     - The early reset has a bypass selector built from cells, like the
+       synchronized reset.
+     - Scan shift simulation; equivalence proof
+   * - R6-04
+     - Release 1.2 and the proposal: a minimum ``rst_reg_n`` pulse 0.3
+       to 2.5 ns after a START is performed resets the clk_core half of
+       the handshake and releases it before the clk_reg half has dropped
+       its request, so the START is performed again and sets ERROR
+       although the master dropped ``reg_req``.
+     - Medium
+     - The request level into clk_core is gated with the clk_reg reset's
+       asynchronous stage and first plain flop, so it falls with the pin
+       (Spec 15.2).
+     - ``make port-reset-sim``
+   * - R6-05
+     - Proposal: the text of Interface 2.2, 9.1 and 9.5 left open
+       ``out_last``, the beats and records taken inside the engine while
+       the ports show none, the windows' figures and the test mode.
+     - Minor
+     - Interface 2.2, 9.1 and 9.5 rewritten.
+     - Second review
+   * - R6-06
+     - Proposal: "``reg_rdata`` reads 0 after a clk_reg reset until the
+       next read" is false, because a write also loads it.
+     - Minor
+     - Sentence dropped. ``reg_rdata`` is free while ``reg_ack`` is low.
+     - Second review
+   * - R6-07
+     - Revision: the crossing check on the synthesized netlist of the
+       trial fails in the shift mode on ``scan_en`` into the clock gates
+       of ``reg_bridge``, and the pin's shift-mode path into the request
+       synchronizer is taken by the bypass entry, whose reason names
+       synchronous resets only.
+     - Minor
+     - The sign-off crossing check passes on the routed layouts of
+       releases 1.2 and 1.3 in both modes. The ``scan_en`` crossing
+       shows on the unstitched synthesized netlist only, and its cause in
+       the sign-off command was not found. The bypass entry is shared by
+       every release and stays, and this row states the path.
+     - Sign-off crossings of ``knn_engine_eco13``
+   * - R6-08
+     - Revision: the windows were given at the flop's clock pin, so the
+       clk_core count was one edge off at the engine's pins, the
+       recovery window had no figure, and the metastability bound was
+       the next edge, where the ports now leave only their path's slack.
+     - Medium
+     - Interface 9.1 gives both windows at the pins for each domain at SS
+       and FF, and the resolution budget of the port paths.
+     - ``make reset-windows``
+   * - R6-09
+     - Revision: ``out_last`` is cleared by the synchronized reset one
+       edge later than the table said, and can read 1 while
+       ``out_valid`` is forced low.
+     - Minor
+     - Interface 9.1 gives E3 or E4. ``out_last`` is read only with
+       ``out_valid``.
+     - Review of the text
+   * - R6-10
+     - Revision: an access issued shortly before ``rst_reg_n`` falls can
+       still be performed about two clk_core cycles after the fall, so
+       "never during it" was false.
+     - Minor
+     - Interface 9.4 gives the latest time. Nothing is performed twice
+       or without an issued request.
+     - ``make port-reset-sim``
+   * - R6-11
+     - Revision: in test mode the request into clk_core still depends on
+       the asynchronous stage, which is neither bypassed nor scanned.
+     - Minor
+     - The asynchronous term is held off by ``test_mode`` through a cell
+       (``u_async_bypass``).
+     - Equivalence proof; scan shift simulation
+
+The earlier rows that the change settles are given their final outcome
+below.
+
+==========  ===========================================================================
+Row         Outcome in release 1.3
+==========  ===========================================================================
+R3-05       Closed. ``access_rdata`` is loaded only on perform and is constant from
+            before the capture until after it, so a read across a clk_core reset
+            returns exactly the value before the reset or the reset value.
+R5-05       Fixed at its cause. The ports follow the first plain flop, so a pin that
+            falls inside its window still forces them by the second edge.
+R5-06       Fixed at its cause, with R3-05. No ``reg_rdata`` register samples a
+            changing word.
+==========  ===========================================================================
+
+Release 2.0 keeps R5-05 and R5-06 as misses until its next release,
+which takes the same patch.

@@ -18,27 +18,34 @@ by VDD and VSS at 0.7 V. Its ports, registers and behaviour are defined
 in the Interface Specification. Each measured figure below names the
 run of the Run Table that made it.
 
-This is release 1.2, which changes only the tests of release 1.1. The
-block, its views and its constraints are those of release 1.1, and its
-netlists were also simulated with the delays of their layouts at SS and
-FF (specification, section 11.9). Against release 1.0, release 1.1 adds
-the read-only register TILE_CYCLES at 0x01C, which counts the clk_core
-cycles of the last or current tile (Interface Specification, section
-6.4). The change was made as an ECO on the routed engine, so most of the
-block is unchanged, as listed below.
+This is release 1.3. Against release 1.2 it changes what the register
+port and the stream handshakes do in the first edges of a reset, and it
+removes three faults of the register port under resets (Interface
+Specification, section 9; specification, section 15). The change was
+made as an ECO on the routed engine of release 1.2, so most of the block
+is unchanged, as listed below.
 
 ===============================  ==================================================
-Item                             Release 1.1 against release 1.0
+Item                             Release 1.3 against release 1.2
 ===============================  ==================================================
 Ports, pins, outline, bumps      unchanged (checked by the ECO's frozen check)
-Register map                     0x01C reads TILE_CYCLES, where it read 0
+Register map                     unchanged
+``in_ready``, ``out_valid``,     forced low one clock edge ahead of the
+``reg_ack``                      synchronized reset, launched on the edge
+Read across a clk_core reset     exactly the old or the reset value, never a mix
+Write cut by a clk_reg reset     never performed a second time unless repeated
 Partitions                       unchanged, the same GDS, LEF and Liberty
-Engine GDS, netlist, SPEF        new: 379 cells added and 63 removed in ``csr``
+Engine GDS, netlist, SPEF        new: cells copied into the register port and
+                                 the reset synchronizers, release cones removed
 Engine Liberty and LEF           rewritten from the ECO layout, pins unchanged
-Scan                             chain 4 holds 431 flops, the longest stay 580
-Clock tree                       32 new sinks on existing leaf nets
+Scan, clock tree                 unchanged
 Constraints                      unchanged
 ===============================  ==================================================
+
+Release 1.2 added no change to the block. Against release 1.0, release
+1.1 added the read-only register TILE_CYCLES at 0x01C, which counts the
+clk_core cycles of the last or current tile (Interface Specification,
+section 6.4), also as an ECO on the routed engine.
 
 2 Hand-off views
 ================
@@ -67,6 +74,21 @@ File                          Content
 ``knn_engine_views.sdc``      constraints of the timing views, without input drivers
 ``check.log``                 results of the hand-off check
 ============================  ==================================================================
+
+Each release's views have a target and a folder of their own, listed
+below. The files in each folder have the same names, so a set is known
+by its folder only, and sets must not be mixed. The partition's views
+are the same in releases 1.0 to 1.3, while the engine's belong to their
+own release.
+
+=============  ============================  ==================================
+Release        Target                        Folder
+=============  ============================  ==================================
+1.3            ``make handoff``              ``build/handoff/``
+1.2 (and 1.1)  ``make handoff-release-1.2``  ``build/release_1.2/handoff/``
+1.0            ``make handoff-release-1.0``  ``build/release_1.0/handoff/``
+2.0, 900 MHz   ``make grade-handoff``        ``build/grade_900/build/handoff/``
+=============  ============================  ==================================
 
 The timing views are written from the routed layout with the hand-off
 parasitics, one corner at a time, and carry the clock insertion delay as
@@ -177,7 +199,12 @@ the pin, with hold not checked. In the shift mode ``rst_reg_n`` clears
 ``rst_core_n`` and ``rst_reg_n`` are active low and may fall at any time.
 Each is synchronized into the domain of its clock, which is reset from
 the second rising clock edge after the pin falls to the fourth rising
-edge after it rises. Both clocks must run during either reset, because
+edge after it rises, or from one edge later when the pin changes inside
+the synchronizer's window. ``in_ready``, ``out_valid`` and ``reg_ack``
+are forced low one edge earlier, from the first edge, and are launched
+on that edge, so a neighbour samples them as it samples any output. The
+edges and windows, measured at the engine's pins, are given in the
+Interface Specification, section 9.1. Both clocks must run during either reset, because
 the clk_core half of the register handshake is reset from ``rst_reg_n``.
 Each pin must stay low for at least the time below (Interface
 Specification, section 9.1).
@@ -207,8 +234,11 @@ domain is not affected.
 A reset of clk_reg alone clears the register port's clk_reg half and the
 clk_core half of its handshake, and holds ``reg_ack`` low. The registers,
 the tile in progress and both streams are not affected. A write cut off
-by the reset may have been performed, so a master that repeats it can
-have it performed twice. The two resets may overlap in any way, and each
+by the reset may have been performed once, so a master that repeats it
+can have it performed twice. Until release 1.2 a write could also be
+performed a second time after a minimum ``rst_reg_n`` pulse without
+being repeated, and a read across a clk_core reset could return a mix
+of the old and the reset value. Release 1.3 removes both. The two resets may overlap in any way, and each
 then acts as if it were alone. The cases are listed in the Interface
 Specification, sections 9.2 to 9.4.
 

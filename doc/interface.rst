@@ -72,8 +72,10 @@ Port               Dir    Width  Clock      Function
 ``scan_out``       out    40                scan chain outputs
 =================  =====  =====  =========  ===============================================
 
-No output depends combinationally on an input. The control outputs hold the values below while the
-synchronized reset of their domain is asserted (section 9.1).
+In functional operation no output depends combinationally on an input.
+The control outputs hold the values below while the synchronized reset of
+their domain is asserted. ``in_ready``, ``out_valid`` and ``reg_ack`` take
+them one clock edge earlier (section 9.1).
 
 =============  =======
 Output         Value
@@ -597,12 +599,52 @@ below with its outcome and the test that covers it.
 ---------------------------------------
 
 Each reset pin is asynchronous and active low, and may fall at any time.
-Inside its own domain the synchronized reset is asserted from the second
-rising clock edge after the pin falls, and released at the fourth rising
-clock edge after the pin rises. The domain's control outputs are forced
-to the values of section 2.2 from the second edge on. A beat or record
-that transfers at the first or second edge after the pin falls belongs to
-the tile that the reset clears.
+Its synchronizer holds two flops that assert at once from the pin and
+release on the clock, followed by two plain flops. The second plain flop
+gives the synchronized reset, and the first forces the ports one edge
+ahead of it.
+
+Edges are counted at the engine's clock pin. E1 is the first rising edge
+of the domain's clock whose capture window closes after the pin falls,
+and E1' the first whose recovery window closes after the pin rises. The
+windows close at the times below after the edge (before it where
+negative), as ``make reset-windows`` measured them on the layout of
+release 1.3. A pin that changes within a few picoseconds of that time
+can leave the first flop metastable, and its change may then be taken
+one edge later.
+
+====================  ==========================  ==========  ==========  ===========  ===========
+Pin                   Synchronizer's domain       Capture SS  Capture FF  Recovery SS  Recovery FF
+====================  ==========================  ==========  ==========  ===========  ===========
+``rst_core_n``        clk_core                    +0.20 ns    +0.11 ns    +0.27 ns     +0.15 ns
+``rst_reg_n``         clk_reg                     -0.07 ns    -0.03 ns    +0.05 ns     +0.03 ns
+``rst_reg_n``         clk_core, handshake half    +0.23 ns    +0.12 ns    +0.30 ns     +0.16 ns
+====================  ==========================  ==========  ==========  ===========  ===========
+
+The effects of a reset follow from these edges as listed below. The
+later edge in each row applies when the pin's change is taken one edge
+late.
+
+=================================================  ==========
+Effect                                             From
+=================================================  ==========
+``reg_ack``, ``in_ready``, ``out_valid`` low       E1 or E2
+synchronized reset asserted                        E2 or E3
+registers at their reset values, ``out_last`` low  E3 or E4
+released, ports follow the logic again             E4' or E5'
+=================================================  ==========
+
+The forced ports are launched on the clock edge like every other output,
+so the output budgets of section 2.3 hold for them. A metastable first
+plain flop has the slack of the port's path to resolve, about 0.25 ns at
+SS.
+
+A beat or record that transfers at E1 belongs to the tile that the reset
+clears, and so does one at E2 when the ports are forced at E2. Inside
+the engine a beat may still be taken, or a record removed, at the edges
+up to the synchronized reset while the ports show no transfer. Those
+beats and records belong to the cleared tile as well, and the reset
+clears every trace of them.
 
 The reset pins must stay low for at least the lengths below. Both clocks
 must run during either reset, because the clk_core half of the register
@@ -677,15 +719,20 @@ performed always writes the whole word that the master drove.
      - Completes with one ``reg_ack``. A written register is then
        cleared by the reset.
    * - Either of the two rows above, as the master sees it
-     - The order is free. A read returns the value before the reset or
-       the reset value. After a write the register holds the written
-       value or its reset value. A START may start a tile after the
-       reset, with the reset configuration. Every access is acknowledged
-       exactly once.
+     - The order is free. A read returns exactly the value before the
+       reset or exactly the reset value, never a mix of the two, because
+       the word is held from the access's perform until the clk_reg side
+       has taken it. After a write the register holds the written value
+       or its reset value. A START may start a tile after the reset, with
+       the reset configuration. Every access is acknowledged exactly
+       once.
    * - Write whose handshake is cut off by a clk_reg reset
-     - Performed once or not at all before the reset. If the master keeps
-       ``reg_req`` high through the reset or repeats the access, it is
-       performed again after the release, so it can be performed twice.
+     - Performed once or not at all, at the latest about three clk_core
+       cycles after the pin falls, because the request that the clk_core
+       half sees falls with the pin. If
+       the master keeps ``reg_req`` high through the reset or repeats the
+       access, it is performed again after the release, so it can be
+       performed twice.
        A repeated START is then refused and sets ERROR. A repeated
        configuration write or W1C leaves the same state as a single one.
    * - Read cut off by a clk_reg reset
@@ -701,8 +748,8 @@ performed always writes the whole word that the master drove.
 -------------
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, and each
-reset pin acts directly on its domain. Functional operation holds
-``test_mode`` and ``scan_en`` at 0.
+reset pin acts directly on its domain and on the ports that it forces.
+Functional operation holds ``test_mode`` and ``scan_en`` at 0.
 
 10 Partition interface
 ======================

@@ -311,7 +311,10 @@ into its own domain by ``reset_sync``, whose asynchronous-assert stages are
 followed by two plain flops, so the logic sees both assertion and release
 on its own clock edge. The synchronized reset takes effect at the second
 rising clock edge after the reset pin falls and ends at the fourth rising
-clock edge after it rises. In ``test_mode`` the synchronizer is bypassed.
+clock edge after it rises, each one edge later when the pin changes
+inside the first flop's window. From release 1.3 the ports that a reset
+forces follow the first plain flop, one edge ahead (section 15). In
+``test_mode`` the synchronizer is bypassed.
 
 ``rst_core_n`` must be held low for at least 4 clk_core cycles and
 ``rst_reg_n`` for at least 2 clk_reg cycles.
@@ -471,7 +474,10 @@ asynchronous one.
 
 The synchronized reset gates ``in_ready``, ``out_valid``, ``qry_ready``,
 ``res_valid``, ``reg_ack`` and every SRAM enable directly, and forces
-every clock gate on, so that gated registers still see the reset. The
+every clock gate on, so that gated registers still see the reset. From
+release 1.3 the three ports are also gated by the first plain flop,
+through a second bypass selector, and the request into clk_core by the
+asynchronous stage (section 15.2). The
 held address and data of the register handshake have no reset, so a
 reset during a write cannot change the word being written. The clk_core
 half of the handshake is reset from ``rst_reg_n`` synchronized into
@@ -1734,3 +1740,131 @@ outside the cube and lanes without a query against a model of the
 bound, whose self-test holds that bit at 1 in a copy of the lane and
 sees 642 cases fail, in the tree of the grade and the chain of the
 release alike.
+
+15 Release 1.3
+==============
+
+Release 1.3 removes two faults of the register port under resets that
+the grade's timed simulation showed (Design Review, R5-05 and R5-06).
+Both lie in the RTL that every release shares, so they are fixed at
+their cause, as an ECO on the routed engine of release 1.2, in the way
+of section 12. The partitions, the constraints and the testbench are
+not changed.
+
+15.1 Faults
+-----------
+
+The forced ports followed the synchronized reset, which is the second
+plain flop of ``reset_sync``. A pin that falls inside the capture window
+of the first plain flop is taken one edge later, so the synchronized
+reset came at the third edge after the fall, and ``reg_ack``,
+``in_ready`` and ``out_valid`` could still be high at the second. The
+testbench counts edges from the pin and expects them low from there.
+
+``csr.access_rdata`` has no reset, and its clock gate was also opened by
+the clk_core reset, so the reset reloaded it. A reload within a clk_reg
+cycle of ``reg_bridge`` taking the word into ``reg_rdata`` gives setup
+violations on the capturing registers and can return a mix of the word
+before the reset and the reset value, which Interface Specification
+section 9.4 does not allow.
+
+The review of the change found a third fault of the same port (Design
+Review, R6-04). A minimum ``rst_reg_n`` pulse shortly after an access
+is performed resets the clk_core half of the handshake and releases it
+again before the clk_reg half has dropped its request, so the access
+is performed a second time although the master dropped ``reg_req``.
+
+15.2 Change
+-----------
+
+The change is held in ``eco/reset_port.patch``, applied after the
+patches of releases 1.1 and 1.2. It is listed below.
+
+============================  =====================================================================
+Unit                          Change
+============================  =====================================================================
+``reset_sync``                ``rst_early_n`` from the first plain flop, with the test bypass built
+                              from cells like ``rst_out_n``, and ``rst_async_n`` from the
+                              asynchronous second stage, held off in test mode
+``knn_engine``                ``in_ready`` and ``out_valid`` gated with the core reset's
+                              ``rst_early_n`` at the port; the engine keeps the ungated signals
+``reg_bridge``                ``reg_ack`` gated with the clk_reg reset's ``rst_early_n``; the
+                              request into clk_core gated with ``rst_async_n`` and
+                              ``rst_early_n``; ``reg_rdata`` cleared in reset instead of loaded
+``csr``                       ``access_rdata`` loaded only when an access is performed
+============================  =====================================================================
+
+The forced ports now fall at the first edge after the pin, or at the
+second in the window, one edge ahead of the synchronized reset, and are
+launched on that edge, so they keep their output budgets and gain no
+asynchronous path (Interface Specification, section 9.1). ``hold1_n``
+may go metastable in its window and then drives the ports as well as
+``hold2_n``. It has the rest of the cycle to resolve, at least 0.5 ns at
+SS after the 560 ps output budget.
+
+The request level falls with ``rst_reg_n`` through the asynchronous
+stage, so the clk_core half sees it low within four clk_core cycles of
+the fall, while its own handshake reset is released at the earliest
+four clk_core cycles after the pin rises, 20 ns later. The first plain
+flop keeps the level low until the release, after the request register
+has been cleared, so the gate cannot pass a pulse of the old request
+when the asynchronous stage releases. The pin's path through the
+asynchronous stage is not timed, since it only ends in a synchronizer.
+
+``access_rdata`` changes only when an access is performed. The next
+perform needs a new request, which the clk_reg half raises only after
+it has taken the word and seen ``reg_ack`` fall, so the word is
+constant for at least two clk_reg cycles around its capture whatever
+either reset does. ``reg_rdata`` no longer loads it during a clk_reg
+reset, so no register of clk_reg samples clk_core outside ``finish``.
+
+15.3 ECO stage
+--------------
+
+The stage of section 12.4 runs on the routed engine of release 1.2
+(``knn_engine_eco``), at the level ``knn_engine_eco13``. Besides
+registers, its cones start at pins and output ports whose logic
+changed. The endpoints are the 32 ``reg_rdata`` registers, the request
+synchronizer's first stage ``u_csr.u_req_sync.stage1``, the enable of
+``u_csr.u_read_gate``, and the ports ``reg_ack``, ``in_ready`` and
+``out_valid``. A port's cone drives the input of its output buffer. The
+three new cells that the RTL instantiates by name (the two
+``u_early_select`` selectors and ``u_reg_reset.u_async_bypass``) keep
+their names. No register is added, so the clock tree and the scan chains
+stay as they are.
+
+15.4 Frozen set and targets
+---------------------------
+
+The configuration ``knn_engine_eco13`` has the locked limits and a
+frozen table whose start is the routed DEF of release 1.2. Ports, pins,
+pin order, outline, placement and the clock tree are kept, and the cells
+removed from the release cones of the endpoints are the only exception.
+Its goals are those of section 12.5. No start cell is moved, at most
+twice the synthesized patch's cell count is added (53 cells, so 106),
+and cells are removed only from the changed cones. The crossing of the
+gated request gets a ``reset`` entry of its own.
+
+15.5 Verification of the change
+-------------------------------
+
+The testbench, its coverage and the sign-off draw of mutants run on the
+patched copy, and the equivalence proof, the four-state reset
+simulation, scan shift, flat timing and the timed simulation of the
+strip run on the ECO layout. The timed runs cannot reach the fault
+windows by chance, so a directed test of its own drives the strip
+netlist (``make port-reset-sim``). It steps the fall of ``rst_reg_n``
+across a clk_reg edge at the synchronizer in small steps while an
+access is pending, steps a minimum ``rst_core_n`` pulse across the
+capture of a read, and steps ``rst_core_n`` across a clk_core edge with
+``in_ready`` and ``out_valid`` high. It checks ``reg_ack``, every read
+word and the stream handshakes against the Interface Specification,
+sections 9.1 and 9.4, at SS and FF, and fails on any timing-check
+violation outside the synchronizers' first stages. Its self-test runs it
+on the routed engine of release 1.2, on which it must fail. A fourth
+sweep steps a minimum ``rst_reg_n`` pulse across the clk_core cycles after
+a write is performed and counts the performs (R6-04). The same harness
+runs on the RTL at zero delay (``make port-reset-rtl``, in CI), where the
+forced ports must fall at E1 exactly; its self-test holds the clk_reg
+early reset off in a copy of the RTL, the sign-off draw's survivor no. 22
+of release 1.3, and must fail.
