@@ -137,7 +137,7 @@ def write_files(engine_path, partition_path, folder):
 # ---------------------------------------------------------------
 #  Reset bypass for the self-test
 # ---------------------------------------------------------------
-# The copy ties high the reset input of the gate that drives an output
+# The copy ties high the reset inputs of the gate that drives an output
 # port, and makes the register behind the gate's other input shift its
 # own output in (scan enable tied high, scan input from its QN), so that
 # it keeps whatever it started with however synthesis built its reset.
@@ -166,32 +166,35 @@ def bypass_reset(engine_path, port, copy):
         raise Failure("%s is not driven by an AND gate through buffers" % port)
     resets = [pin for pin, net in sorted(gate["pins"].items())
               if pin != "Y" and through_buffers(net) and "reset" in through_buffers(net)["name"]]
-    if len(resets) != 1:
-        raise Failure("%d reset inputs on %s, the driver of %s" % (len(resets), gate["name"], port))
-    pin = resets[0]
-    net = gate["pins"][pin]
+    if not resets:
+        raise Failure("no reset input on %s, the driver of %s" % (gate["name"], port))
     flops = [through_buffers(other, inverters=True) for name, other in sorted(gate["pins"].items())
-             if name not in ("Y", pin)]
+             if name != "Y" and name not in resets]
     flops = [flop for flop in flops if flop and FLOP.match(flop["master"]) and "QN" in flop["pins"]]
     if len(flops) != 1:
         raise Failure("%d registers behind %s, the driver of %s" % (len(flops), gate["name"], port))
     flop = flops[0]
 
-    edits = [(gate, r"\.%s\(\s*%s\s*\)" % (pin, re.escape(net)), ".%s(1'b1)" % pin),
-             (flop, r"\.SE\(\s*[^()]*?\s*\)", ".SE(1'b1)"),
-             (flop, r"\.SI\(\s*[^()]*?\s*\)", ".SI(%s)" % flop["pins"]["QN"])]
+    edits = {gate["name"]: (gate, [(r"\.%s\(\s*%s\s*\)" % (pin, re.escape(gate["pins"][pin])), ".%s(1'b1)" % pin)
+                                   for pin in resets]),
+             flop["name"]: (flop, [(r"\.SE\(\s*[^()]*?\s*\)", ".SE(1'b1)"),
+                                   (r"\.SI\(\s*[^()]*?\s*\)", ".SI(%s)" % flop["pins"]["QN"])])}
     text = engine.text
-    for instance, pattern, replacement in sorted(edits, key=lambda edit: -edit[0]["span"][0]):
+    for instance, changes in sorted(edits.values(), key=lambda edit: -edit[0]["span"][0]):
         start, end = instance["span"]
-        body, count = re.subn(pattern, replacement, text[start:end])
-        if count != 1:
-            raise Failure("pattern %s not found once in %s" % (pattern, instance["name"]))
+        body = text[start:end]
+        for pattern, replacement in changes:
+            body, count = re.subn(pattern, replacement, body)
+            if count != 1:
+                raise Failure("pattern %s not found once in %s" % (pattern, instance["name"]))
         text = text[:start] + body + text[end:]
     os.makedirs(os.path.dirname(os.path.abspath(copy)), exist_ok=True)
     with open(copy, "w") as handle:
         handle.write(text)
-    print("%s: input %s of %s (%s) tied high, was %s from %s" % (
-        port, pin, gate["name"].rstrip(), gate["master"], net, through_buffers(net)["name"].rstrip()))
+    for pin in resets:
+        net = gate["pins"][pin]
+        print("%s: input %s of %s (%s) tied high, was %s from %s" % (
+            port, pin, gate["name"].rstrip(), gate["master"], net, through_buffers(net)["name"].rstrip()))
     print("%s: %s (%s) shifts its own QN in, scan enable tied high" % (port, flop["name"].rstrip(), flop["master"]))
 
 
