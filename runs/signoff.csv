@@ -31,6 +31,22 @@ knn_engine_eco,setup_slack_ns,0.108542
 knn_engine_eco,synth_cells,8491
 knn_engine_eco,timed_endpoints,17551
 knn_engine_eco,wire_length_um,193773
+knn_engine_eco13,bench_build_points_per_cycle,1
+knn_engine_eco13,bench_cycles,60692
+knn_engine_eco13,bench_stream_points_per_cycle,1
+knn_engine_eco13,cell_area_um2,2117.03
+knn_engine_eco13,core_area_um2,12416.9
+knn_engine_eco13,die_area_um2,84593.9
+knn_engine_eco13,excepted_endpoints,2598
+knn_engine_eco13,exceptions,11
+knn_engine_eco13,hold_slack_ns,0.009059
+knn_engine_eco13,max_delays_ns,17
+knn_engine_eco13,period_ns,1.25
+knn_engine_eco13,power_mw,236.632
+knn_engine_eco13,setup_slack_ns,0.108537
+knn_engine_eco13,synth_cells,8481
+knn_engine_eco13,timed_endpoints,17553
+knn_engine_eco13,wire_length_um,194421
 knn_search,bench_build_points_per_cycle,1
 knn_search,bench_cycles,60692
 knn_search,bench_stream_points_per_cycle,1
