@@ -157,7 +157,7 @@ fi
 
 threads=${CHECK_THREADS:-4}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-cell_files="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+cell_files="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 for cells in $cell_files; do
   [ -f "$cells" ] || { echo "reset_xsim: FAIL, no kit cell models at $cells" >&2; exit 2; }
 done
