@@ -100,7 +100,12 @@ port-reset-sim-selftest: strip-sdf eco-sources $(ECO_DIR)/final.v
 port-reset-rtl: $(ENGINE_PREPARE)
 	$(port_reset) --rtl --source $(ENGINE_SOURCE) --jobs $(PORT_JOBS) --out $(CHECKS_DIR)/port_reset_rtl
 
-# A copy whose clk_reg early reset never acts must fail the rule
+# Copies whose early reset, or whose request gate's asynchronous term,
+# never acts must each fail with the report that the patch names
+PORT_MUTANTS := early_off async_off
+
 port-reset-rtl-selftest: $(ENGINE_PREPARE)
-	$(port_reset) --rtl --source $(ENGINE_SOURCE) --mutate tests/cases/port_reset_early_off.patch --expect-fail \
-	  --jobs $(PORT_JOBS) --out $(CHECKS_DIR)/port_reset_rtl_selftest
+	for mutant in $(PORT_MUTANTS); do \
+	  $(port_reset) --rtl --source $(ENGINE_SOURCE) --mutate tests/cases/port_reset_$$mutant.patch --expect-fail \
+	    --jobs $(PORT_JOBS) --out $(CHECKS_DIR)/port_reset_rtl_selftest/$$mutant || exit 1; \
+	done

@@ -273,6 +273,10 @@ def mutate(args, folder):
     changed = re.findall(r"^patching file (\S+)", result.stdout, re.M)
     if not changed:
         raise Failure("%s changed no file" % patch)
+    expected = re.search(r"^The check must report: (.+)$", open(patch).read(), re.M)
+    if not expected:
+        raise Failure("%s names no report that the check must give" % patch)
+    args.mutant_report = expected.group(1).strip()
     print("port_reset_sim: %s applied to a copy of %s (%s)" % (os.path.basename(patch), args.source,
                                                                ", ".join(changed)))
     return copy
@@ -554,14 +558,16 @@ def main():
     for corner in corners:
         mine = sorted([run for run in results if run["corner"] == corner], key=lambda run: run["case"])
         report_corner(corner, mine)
-        early = sum(1 for run in mine for step in run["steps"] if step["early"])
+        reported = args.mutate and any(
+            args.mutant_report in line for run in mine for line in open(run["log"], errors="replace")
+            if "FAIL" in line or "ERROR" in line)
         if all(not run["problems"] for run in mine):
             sound.append(corner)
-            if any(run["faults"] for run in mine) and (early or not args.mutate):
+            if any(run["faults"] for run in mine) and (reported or not args.mutate):
                 caught.append(corner)
 
     if args.expect_fail:
-        rule = " by the early rule" if args.mutate else ""
+        rule = " reported as '%s'" % args.mutant_report if args.mutate else ""
         if len(caught) != len(corners):
             print("port_reset_sim: FAIL, %d of %d corners found a fault%s on the bad input (%s)" % (
                 len(caught), len(corners), rule, ", ".join(caught) or "none"))

@@ -953,6 +953,17 @@ module port_reset_tb;
       fork
         drive_reg_reset();
       join_none
+`ifndef CORE_REFERENCE
+      // The request that the clk_core half sees falls with the pin
+      fork
+        begin
+          wait (rst_reg_n === 1'b0);
+          #(4.0 * period_ns);
+          if (dut.u_csr.req_sync !== 1'b0)
+            fail("the clk_core half still sees the request four clk_core cycles after rst_reg_n fell");
+        end
+      join_none
+`endif
       clear_performs();
       reg_access(1'b1, start ? START : ORIGIN_Y, value, 40, slot);
       wait_reg_reset_over();
