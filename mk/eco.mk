@@ -20,6 +20,7 @@ ECO_START_knn_engine_eco  := build/knn_engine/10_finish.odb
 ECO_FROZEN_knn_engine_eco := --start build/knn_engine/final.def --new-flops "u_csr.tile_cycles*"
 ECO_GROUPS_knn_engine_eco := --group '^u_csr\.tile_cycles' --group '^eco_' --rest
 ECO_AREA_knn_engine_eco   := 296 80 376 131.22
+ECO_WIDTH_knn_engine_eco  := 1200
 
 # Release 1.3: the register port's resets on the routed release 1.2
 # engine
@@ -33,6 +34,7 @@ ECO_FROZEN_knn_engine_eco13 := --start $(ECO_DIR)/final.def --name knn_engine_ec
   --reason "the removed cells are the gates and inverters of the release cones of the read data registers, the read data's clock gate and the three forced ports, which the new cones replace"
 ECO_GROUPS_knn_engine_eco13 := --group '^(eco13_|u_(core|reg)_reset\.u_(early_select|async_bypass))' --rest
 ECO_AREA_knn_engine_eco13   := 296 0 376 131.22 --frame 313 99 357 130.5 --frame 344 55 357 99 --frame 326 14 333 21
+ECO_WIDTH_knn_engine_eco13  := 900
 
 # ---------------------------------------------------------------
 #  Stages of an ECO
@@ -152,7 +154,7 @@ $(2)/final.png: $(2)/11_eco.odb scripts/layout_picture.py
 
 $(2)/eco_cells.png: $(2)/11_eco.odb scripts/layout_picture.py
 	$$(PYTHON) scripts/layout_picture.py $(2)/final.def $$@ $$(ECO_GROUPS_$(1)) --indexed \
-	  --area $$(ECO_AREA_$(1)) --width 1200 > $(2)/logs/picture_cells.log 2>&1 \
+	  --area $$(ECO_AREA_$(1)) --width $$(ECO_WIDTH_$(1)) > $(2)/logs/picture_cells.log 2>&1 \
 	  || { tail -20 $(2)/logs/picture_cells.log; exit 1; }
 endef
 
