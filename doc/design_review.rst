@@ -563,6 +563,15 @@ as released is the revision, with the fixes of both.
        (``u_async_bypass``).
      - Equivalence proof; scan shift simulation
 
+The sign-off draw of mutants left one survivor in the new logic on each
+version of the change: on the revision (run 47), no. 22 held the clk_reg
+early reset off at its selector; on the released change (runs 51 and
+52), no. 22 holds the request gate's asynchronous term at 1. Neither
+breaks a rule that the locked testbench can see. The port reset test's
+RTL form checks both (the forced ports at E1, the request seen low four
+clk_core cycles after the pin), and its self-test runs a copy with each
+mutation, which must fail (``make port-reset-rtl-selftest``).
+
 The earlier rows that the change settles are given their final outcome
 below.
 

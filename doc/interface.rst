@@ -609,9 +609,11 @@ of the domain's clock whose capture window closes after the pin falls,
 and E1' the first whose recovery window closes after the pin rises. The
 windows close at the times below after the edge (before it where
 negative), as ``make reset-windows`` measured them on the layout of
-release 1.3. A pin that changes within a few picoseconds of that time
-can leave the first flop metastable, and its change may then be taken
-one edge later.
+release 1.3. The delay files of the timed simulation, with their own
+setup limits, place the capture windows up to 30 ps from these figures.
+A pin that changes within a few tens of picoseconds of that time can
+leave the first flop metastable, and its change may then be taken one
+edge later.
 
 ====================  ==========================  ==========  ==========  ===========  ===========
 Pin                   Synchronizer's domain       Capture SS  Capture FF  Recovery SS  Recovery FF

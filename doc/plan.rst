@@ -1865,6 +1865,8 @@ on the routed engine of release 1.2, on which it must fail. A fourth
 sweep steps a minimum ``rst_reg_n`` pulse across the clk_core cycles after
 a write is performed and counts the performs (R6-04). The same harness
 runs on the RTL at zero delay (``make port-reset-rtl``, in CI), where the
-forced ports must fall at E1 exactly; its self-test holds the clk_reg
-early reset off in a copy of the RTL, the sign-off draw's survivor no. 22
-of release 1.3, and must fail.
+forced ports must fall at E1 exactly and the clk_core half must see the
+request low four clk_core cycles after ``rst_reg_n`` falls. Its
+self-test runs two copies of the RTL that must fail, each holding off
+one term that a draw of mutants left alive (Design Review, section 6):
+the clk_reg early reset, and the request gate's asynchronous term.

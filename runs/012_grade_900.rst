@@ -215,21 +215,21 @@ project's root first (``LOCK PASS``). The sign-off command wrote the
 record rows that ``grade_900/signoff.csv`` now holds. The grade's results
 against the release are summarized below.
 
-==================================  ==============  ==============
-Figure                              Release 1.2     Release 2.0
-==================================  ==============  ==============
-clk_core period                     1.25 ns         1.111 ns
-Setup, partition (s)                +65.5 ps        +50.1 ps
-Setup, engine (s)                   +108.5 ps       +63.0 ps
-Setup, flat over the strip          +53.6 ps        +42.3 ps
-Hold, flat over the strip (FF)      +9.3 ps         +9.5 ps
-Clock insertion at SS               387 ps          355 ps
-Skew over the strip at SS           33.9 ps         35.1 ps
-Drop, partition VDD / VSS           0.289 / 0.269%  0.153 / 0.257%
-Drop, engine grid VDD / VSS         2.321 / 2.227%  1.974 / 2.148%
-Power, partition / engine           48.7 / 236.6    52.2 / 253.1 mW
-Placed cells, partition / engine    28,174 / 12,897 29,317 / 12,872
-==================================  ==============  ==============
+================================  ===============  ===============
+Figure                            Release 1.2      Release 2.0
+================================  ===============  ===============
+clk_core period                   1.25 ns          1.111 ns
+Setup, partition (s)              +65.5 ps         +50.1 ps
+Setup, engine (s)                 +108.5 ps        +63.0 ps
+Setup, flat over the strip        +53.6 ps         +42.3 ps
+Hold, flat over the strip (FF)    +9.3 ps          +9.5 ps
+Clock insertion at SS             387 ps           355 ps
+Skew over the strip at SS         33.9 ps          35.1 ps
+Drop, partition VDD / VSS         0.289 / 0.269%   0.153 / 0.257%
+Drop, engine grid VDD / VSS       2.321 / 2.227%   1.974 / 2.148%
+Power, partition / engine         48.7 / 236.6     52.2 / 253.1 mW
+Placed cells, partition / engine  28,174 / 12,897  29,317 / 12,872
+================================  ===============  ===============
 
 Not run on the grade: the timed simulation at TT and of the other six
 tests, as for release 1.2.
