@@ -173,6 +173,52 @@ File                                  SHA-256
 ``knn_engine_eco13/final.v``          b9a4b2947c0dff7e69a7a4f5fcbde44b0c8d2518d5dd7d7114eab63384be51b0
 ====================================  ================================================================
 
+Release runs
+------------
+
+Run 54 was the sign-off command's release runs (``make signoff-levels
+SIGNOFF_FLAGS=--release``) in run 52's checkout, whose commit holds the
+record rows of run 51, on run 52's build::
+
+    SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine_eco13: 31 passed; not applicable: antenna, rebuilt, faults
+
+Run 53 was ``make signoff-release-1.0`` at commit febabdc on a copy of
+run 51's build, which holds release 1.0's layouts of this job::
+
+    SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat_timing: func  SS setup WNS    53.6 ps TNS       0.0 ps, hold WNS    26.7 ps TNS       0.0 ps, PASS
+    scan_shift: 48 passed, 0 failed
+
+Every script of the target passed. Run 55 was ``make
+signoff-release-1.2`` at commit 5377814 on a copy of run 52's build.
+It gave::
+
+    SIGNOFF PASS knn_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    check-eco-frozen: frozen table matches the ECO stage
+    flat_timing: func  SS setup WNS    53.6 ps TNS       0.0 ps, hold WNS    26.8 ps TNS       0.0 ps, PASS
+    strip_sim: 12 of 12 runs passed
+
+Every script of release 1.2 passed, both self-tests of the timed
+simulation were caught, and the record check against run 31's rows
+passed.
+
+Run 49 was ``make -k grade-signoff`` from a clean checkout of commit
+3027f5a with an empty build link, the grade's run of this job. It gave
+SIGNOFF PASS at ``knn_search`` (28 passed) and ``knn_engine`` (29
+passed, the record check against run 43's rows included), every script
+as in run 43, and the timed ``reset_min`` failing at SS alone, so the
+target failed as expected::
+
+    strip_sim: SS reset_min    395 s, 133487 core cycles, 97 violations at synchronizer first stages, FAIL (no BENCH PASS; 10 timing-check violations, ...)
+    strip_sim: 11 of 12 runs passed
+
+The grade's DEF files and netlists equal those of run 43 byte for byte
+(``knn_search/final.def`` 2a026204..., ``knn_engine/final.def``
+e7da015f...).
+
 Before and after
 ----------------
 
@@ -201,3 +247,15 @@ copied cells in their own colour, framed in white in three groups: the
 read data and request gate beside the register port at the top, the
 early reset selectors and port gates along the synchronizers, and the
 ``out_valid`` gate at the south edge.
+
+Not run or not met
+------------------
+
+The port reset test runs one clk_core phase in case d and reads
+ORIGIN_X only in case b, and its self-test times release 1.2's engine
+from the parasitics of its ECO stage. The timed runs keep the limits of
+record 011: no OCV derates or clock uncertainty, no typical corner, six
+of twelve tests, SRAMs timed at their pins from typical views. The
+windows of Interface Specification 9.1 come from static timing with the
+set and clear arcs on, and the delay files place them up to 30 ps
+apart. The grade keeps R5-05, R5-06 and R6-04 until its next release.
