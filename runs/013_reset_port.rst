@@ -140,14 +140,14 @@ exit 0::
     flat_timing: func  SS setup WNS    53.6 ps TNS       0.0 ps, hold WNS    26.7 ps TNS       0.0 ps, PASS
     flat_timing: func  FF setup WNS   307.6 ps TNS       0.0 ps, hold WNS     9.3 ps TNS       0.0 ps, PASS
     scan_shift: 48 passed, 0 failed
-    [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
     strip_sim: 12 of 12 runs passed
     port_reset_sim: 2 passed, 0 failed
     port_reset_sim: PASS, every corner found a fault on the bad input, as it must
     reset_windows: SS u_core_reset capture closes +204.0 ps from the clock edge at the pin
     reset_windows: SS u_reg_reset capture closes -74.4 ps from the clock edge at the pin
 
-The sign-off command's frozen check read 0 changes to ports, pins, pin
+The equivalence proof of the routed ECO netlist against the patched RTL
+passed. The sign-off command's frozen check read 0 changes to ports, pins, pin
 order, outline, placement and clock tree against release 1.2's routed
 DEF, with 69 cells added, 35 removed (the 35 of the except list), none
 resized or moved, and 172 nets rerouted. The draw of mutants caught 29
