@@ -98,14 +98,14 @@ and its listing of the Liberty, LEF and GDS files of the kit that were
 used, with the cell lists and checksums. The listing names no SLVT view
 or cell. ``build/handoff/vt_report.txt`` counts the threshold voltages of
 the delivered netlists and GDS, summarized below for the GDS of
-release 1.1 (run 26).
+release 1.3 (run 52).
 
 =============================  ========  =======  =======  ========
 Level                          Cells     RVT      LVT      SLVT
 =============================  ========  =======  =======  ========
 ``knn_search``, each           28,174    77.0%    23.0%    0
-``knn_engine`` alone           12,897    87.9%    12.1%    0
-whole strip                    125,593   78.1%    21.9%    0
+``knn_engine`` alone           12,931    87.9%    12.1%    0
+whole strip                    125,627   78.1%    21.9%    0
 =============================  ========  =======  =======  ========
 
 3 Outline and pins
@@ -291,8 +291,8 @@ levels as below. The drops are estimates (est., section 9).
 ==================  ======  ========  ======================  ======================
 Level               Share   Limit     VDD drop                VSS drop
 ==================  ======  ========  ======================  ======================
-partition           0.5%    3.5 mV    0.288% (run 12), est.   0.269% (run 12), est.
-engine grid         2.5%    17.5 mV   2.331% (run 16), est.   2.236% (run 16), est.
+partition           0.5%    3.5 mV    0.289% (run 54), est.   0.269% (run 54), est.
+engine grid         2.5%    17.5 mV   2.320% (run 52), est.   2.226% (run 52), est.
 ==================  ======  ========  ======================  ======================
 
 The IR analysis of the engine feeds each rail through the bump pads
