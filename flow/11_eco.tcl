@@ -252,13 +252,19 @@ foreach register $eco_registers {
   touch [$pin getNet]
 }
 
-# Clock-gate enables and output ports move to their new cones
+# Clock-gate enables and output ports move to their new cones. A port
+# buffer that the tree stage kept at its size is released for the
+# reconnection only.
 foreach endpoint $eco_endpoints {
-  set pin [endpoint_pin $endpoint]
+  set pin  [endpoint_pin $endpoint]
+  set inst [$pin getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   touch [$pin getNet]
   $pin disconnect
   $pin connect [eco_net [lindex $endpoint end]]
   touch [$pin getNet]
+  $inst setDoNotTouch $kept
 }
 
 # ---------------------------------------------------------------
