@@ -3,7 +3,8 @@
 # ==============================================================
 
 .PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen eco-pictures eco-equiv \
-        eco13-sources eco13-synth eco13 eco13-frozen check-eco13-frozen eco13-pictures eco13-equiv eco13-equiv-synth
+        eco13-sources eco13-synth eco13 eco13-frozen check-eco13-frozen eco13-pictures eco13-equiv eco13-equiv-synth \
+        eco21-sources eco21-synth eco21 eco21-frozen check-eco21-frozen eco21-pictures eco21-equiv eco21-equiv-synth
 
 # The patched copy holds the same files as the release
 ECO_COPIED   := rtl tb model sim
@@ -35,6 +36,21 @@ ECO_FROZEN_knn_engine_eco13 := --start $(ECO_DIR)/final.def --name knn_engine_ec
 ECO_GROUPS_knn_engine_eco13 := --group '^(eco13_|u_(core|reg)_reset\.u_(early_select|async_bypass))' --rest
 ECO_AREA_knn_engine_eco13   := 296 0 376 131.22 --frame 313 99 357 130.5 --frame 344 55 357 99 --frame 326 14 333 21
 ECO_WIDTH_knn_engine_eco13  := 900
+
+# Release 2.1: release 1.3's change on the grade's routed engine. Its
+# rules serve the grade's copy, whose RTL already holds the release 1.1
+# and 1.2 patches and the grade's own.
+ECO21_DIR     := build/knn_engine_eco21
+ECO21_SRC     := $(ECO21_DIR)/src
+ECO21_PATCHES := eco/reset_port.patch
+ECO21_RTL     := $(addprefix $(ECO21_SRC)/,$(RTL_knn_engine))
+
+ECO_START_knn_engine_eco21  := build/knn_engine/10_finish.odb
+ECO_FROZEN_knn_engine_eco21 := --start build/knn_engine/final.def --name knn_engine_eco21_frozen.toml \
+  --reason "the removed cells are the gates and inverters of the release cones of the read data registers, the read data's clock gate and the three forced ports, which the new cones replace"
+ECO_GROUPS_knn_engine_eco21 := --group '^(eco21_|u_(core|reg)_reset\.u_(early_select|async_bypass))' --rest
+ECO_AREA_knn_engine_eco21   := 296 0 376 131.22 --frame 340 99 357 127.5 --frame 341 55 352 95 --frame 326 12 333 17
+ECO_WIDTH_knn_engine_eco21  := 900
 
 # ---------------------------------------------------------------
 #  Stages of an ECO
@@ -160,6 +176,7 @@ endef
 
 $(eval $(call eco_rules,knn_engine_eco,$(ECO_DIR),$(ECO_PATCHES),$(ECO_RTL),eco))
 $(eval $(call eco_rules,knn_engine_eco13,$(ECO13_DIR),$(ECO13_PATCHES),$(ECO13_RTL),eco13))
+$(eval $(call eco_rules,knn_engine_eco21,$(ECO21_DIR),$(ECO21_PATCHES),$(ECO21_RTL),eco21))
 
 # ---------------------------------------------------------------
 #  Release 1.0

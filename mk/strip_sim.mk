@@ -80,21 +80,25 @@ port-reset-sim: strip-sdf $(ENGINE_PREPARE)
 	$(port_reset) --engine $(ENGINE_DIR)/final.v --partition build/knn_search/final.v --sdf-dir $(STRIP_DIR)/sdf \
 	  --source $(ENGINE_SOURCE) --corners SS,FF --jobs $(PORT_JOBS) --timeout $(STRIP_TIMEOUT) --out $(PORT_DIR)/runs
 
-# Release 1.2's routed engine holds the faults and must fail. Its delay
-# files come from the parasitics that its ECO stage wrote.
-PORT_SELFTEST_SDF := $(PORT_DIR)/sdf_release_1.2
+# The release before the change holds the faults and must fail: release
+# 1.2's routed engine, or release 2.0's on the grade. Its delay files
+# come from the parasitics that its last stage wrote.
+PORT_SELFTEST_DIR     := $(ECO_DIR)
+PORT_SELFTEST_SOURCE  := $(ECO_SRC)
+PORT_SELFTEST_PREPARE := eco-sources
+PORT_SELFTEST_SDF     := $(PORT_DIR)/sdf_before
 
-port-reset-sim-selftest: strip-sdf eco-sources $(ECO_DIR)/final.v
+port-reset-sim-selftest: strip-sdf $(PORT_SELFTEST_PREPARE) $(PORT_SELFTEST_DIR)/final.v
 	@rm -rf $(PORT_SELFTEST_SDF) && mkdir -p $(PORT_SELFTEST_SDF)
 	for corner in $(STRIP_CORNERS); do \
-	  LEVEL=knn_engine CORNER=$$corner NETLIST=$(ECO_DIR)/final.v SPEF=$(ECO_DIR)/final.spef \
+	  LEVEL=knn_engine CORNER=$$corner NETLIST=$(PORT_SELFTEST_DIR)/final.v SPEF=$(PORT_SELFTEST_DIR)/final.spef \
 	    SDC_FILE=constraints/knn_engine_func.sdc TECH_DIR=$(TECH_DIR) OUT_FILE=$(PORT_SELFTEST_SDF)/knn_engine_$$corner.sdf \
 	    $(PNR) scripts/write_sdf.tcl > $(PORT_SELFTEST_SDF)/knn_engine_$$corner.log 2>&1 \
 	    || { tail -20 $(PORT_SELFTEST_SDF)/knn_engine_$$corner.log; exit 1; }; \
 	  cp $(STRIP_DIR)/sdf/knn_search_$$corner.sdf $(PORT_SELFTEST_SDF)/; \
 	done
-	$(port_reset) --engine $(ECO_DIR)/final.v --partition build/knn_search/final.v --sdf-dir $(PORT_SELFTEST_SDF) \
-	  --source $(ECO_SRC) --corners SS,FF --jobs $(PORT_JOBS) --timeout $(STRIP_TIMEOUT) --expect-fail \
+	$(port_reset) --engine $(PORT_SELFTEST_DIR)/final.v --partition build/knn_search/final.v --sdf-dir $(PORT_SELFTEST_SDF) \
+	  --source $(PORT_SELFTEST_SOURCE) --corners SS,FF --jobs $(PORT_JOBS) --timeout $(STRIP_TIMEOUT) --expect-fail \
 	  --out $(PORT_DIR)/selftest
 
 port-reset-rtl: $(ENGINE_PREPARE)
