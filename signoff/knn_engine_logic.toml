@@ -48,5 +48,17 @@ reason = "asserts asynchronously into u_reg_reset on clk_reg and u_handshake_res
 scheme = "other"
 modes  = ["shift"]
 from   = ["rst_core_n", "rst_reg_n"]
-reason = "test_mode is 1 in the shift mode and routes both reset pins past their synchronizers to every synchronous reset, so the pins act as plain test inputs there"
+reason = "test_mode is 1 in the shift mode and routes both reset pins past their synchronizers, so the pins act as plain test inputs there. They reach the synchronous resets and what these qualify, such as clock gate enables and the handshake's perform, and where the request level is gated with the early reset (releases 1.3 and 2.1), rst_reg_n also reaches the first stage of u_csr.u_req_sync through u_early_select and the request gate"
+
+# ---------------------------------------------------------------
+#  Scan enable
+# ---------------------------------------------------------------
+# The check takes scan_en as 0 once scan flops read it, so this entry
+# matches only a netlist from before the scan swap. It names no end
+# point, since one would match nothing in the routed layout.
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["scan_en"]
+reason = "tester input into the test enables of every clock gate and partition. It changes only between shift and capture, a whole shift cycle ahead of the next edge of either clock. The shift constraints time it on clk_core and give it one clk_reg period into the reg_bridge clock gates"
 
