@@ -260,10 +260,10 @@ model-test:
 # ---------------------------------------------------------------
 #  Continuous integration
 # ---------------------------------------------------------------
-# Release 1.3, release 1.2 and the 900 MHz grade side by side, each
-# with its own build folders; the patched copies are made first, since
-# releases 1.2 and 1.3 share the first. The logs of release 1.3 and the
-# grade are printed at the end.
+# Release 1.3, release 1.2 and the grade's release 2.1 side by side,
+# each with its own build folders; the patched copies are made first,
+# since releases 1.2 and 1.3 share the first. The logs of release 1.3
+# and the grade are printed at the end.
 ci:
 	@mkdir -p build
 	$(MAKE) setup eco-sources eco13-sources
@@ -274,7 +274,7 @@ ci:
 	wait $$grade; graded=$$?; \
 	tail -30 build/eco13_ci.log; \
 	tail -40 build/grade_ci.log; \
-	echo "ci: release 1.2 exit $$release, release 1.3 exit $$checked, grade exit $$graded"; \
+	echo "ci: release 1.2 exit $$release, release 1.3 exit $$checked, release 2.1 exit $$graded"; \
 	[ $$release -eq 0 ] && [ $$checked -eq 0 ] && [ $$graded -eq 0 ]
 
 ci-release: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \

@@ -78,17 +78,18 @@ File                          Content
 Each release's views have a target and a folder of their own, listed
 below. The files in each folder have the same names, so a set is known
 by its folder only, and sets must not be mixed. The partition's views
-are the same in releases 1.0 to 1.3, while the engine's belong to their
-own release.
+are the same in releases 1.0 to 1.3, and again in releases 2.0 and 2.1,
+while the engine's belong to their own release.
 
-=============  ============================  ==================================
+=============  ============================  ==============================================
 Release        Target                        Folder
-=============  ============================  ==================================
+=============  ============================  ==============================================
 1.3            ``make handoff``              ``build/handoff/``
 1.2 (and 1.1)  ``make handoff-release-1.2``  ``build/release_1.2/handoff/``
 1.0            ``make handoff-release-1.0``  ``build/release_1.0/handoff/``
-2.0, 900 MHz   ``make grade-handoff``        ``build/grade_900/build/handoff/``
-=============  ============================  ==================================
+2.1, 900 MHz   ``make grade-handoff``        ``build/grade_900/build/handoff/``
+2.0, 900 MHz   ``make grade-handoff-2.0``    ``build/grade_900/build/release_2.0/handoff/``
+=============  ============================  ==============================================
 
 The timing views are written from the routed layout with the hand-off
 parasitics, one corner at a time, and carry the clock insertion delay as
