@@ -21,7 +21,8 @@ from strip_sim import (PARTITION_SCOPES, derive_delay_files, read_synchronizers,
 
 HARNESS = os.path.join(REPO, "tests/gatesim/port_reset_tb.sv")
 TOP = "port_reset_tb"
-CASES = {"a": ["a.read", "a.write"], "b": ["b"], "c": ["c.in_ready", "c.out_valid"], "d": ["d.config", "d.start"]}
+CASES = {"a": ["a.read", "a.write"], "b": ["b.origin_x", "b.status", "b.tile_cycles"],
+         "c": ["c.in_ready", "c.out_valid"], "d": ["d.config", "d.start"]}
 PRELOAD = 640
 
 # The clock pins of the stages that sample a reset's assertion, and the
@@ -243,8 +244,42 @@ def fine_range(timing):
 def sweep_plusargs(args, timings):
     return ["+a_ranges=%s%s" % (args.a_ranges, fine_range(timings.get("clk_reg"))),
             "+b_ranges=%s" % args.b_ranges,
+            "+b_status_ranges=%s" % (args.b_status_ranges or args.b_ranges),
+            "+b_cycles_ranges=%s" % (args.b_cycles_ranges or args.b_ranges),
             "+c_ranges=%s%s" % (args.c_ranges, fine_range(timings.get("clk_core"))),
-            "+d_ranges=%s" % args.d_ranges]
+            "+d_ranges=%s" % args.d_ranges,
+            "+d_phases=%s" % args.d_phases]
+
+
+# Ranges FROM:TO:STEP, FROM and TO in ps or in clk_core periods (-5.2p),
+# the step in ps, and phases as fractions of the clk_core period
+RANGE = re.compile(r"^-?\d+(\.\d+)?p?:-?\d+(\.\d+)?p?:\d+$")
+
+
+def check_sweeps(args):
+    def ps(bound):
+        return float(bound[:-1]) * args.period_ns * 1000.0 if bound.endswith("p") else float(bound)
+
+    for option in ("a_ranges", "b_ranges", "b_status_ranges", "b_cycles_ranges", "c_ranges", "d_ranges"):
+        text = getattr(args, option)
+        if text is None:
+            continue
+        for part in text.split(","):
+            if not RANGE.match(part):
+                raise Failure("--%s %s: %s is not FROM:TO:STEP" % (option.replace("_", "-"), text, part))
+            bounds = part.split(":")
+            if any("." in bound and not bound.endswith("p") for bound in bounds[:2]):
+                raise Failure("--%s %s: %s gives ps with a fraction" % (option.replace("_", "-"), text, part))
+            if int(bounds[2]) <= 0 or ps(bounds[1]) < ps(bounds[0]):
+                raise Failure("--%s %s: %s is empty" % (option.replace("_", "-"), text, part))
+    fractions = []
+    for part in args.d_phases.split(","):
+        try:
+            fractions.append(float(part))
+        except ValueError:
+            raise Failure("--d-phases %s: %s is not a fraction" % (args.d_phases, part))
+    if not fractions or any(not 0.0 <= value < 1.0 for value in fractions) or len(set(fractions)) != len(fractions):
+        raise Failure("--d-phases %s: not distinct fractions from 0 up to 1" % args.d_phases)
 
 
 # Release 1.3's rule for the forced ports. At zero delay the fall is
@@ -273,10 +308,10 @@ def mutate(args, folder):
     changed = re.findall(r"^patching file (\S+)", result.stdout, re.M)
     if not changed:
         raise Failure("%s changed no file" % patch)
-    expected = re.search(r"^The check must report: (.+)$", open(patch).read(), re.M)
+    expected = re.findall(r"^The check must report: (.+)$", open(patch).read(), re.M)
     if not expected:
         raise Failure("%s names no report that the check must give" % patch)
-    args.mutant_report = expected.group(1).strip()
+    args.mutant_reports = [text.strip() for text in expected]
     print("port_reset_sim: %s applied to a copy of %s (%s)" % (os.path.basename(patch), args.source,
                                                                ", ".join(changed)))
     return copy
@@ -313,6 +348,7 @@ def run_case(args, corner, folder, case, plusargs):
 STEP = re.compile(r"^STEP (\S+) (\d+) (.*) \(([0-9.]+) to ([0-9.]+) ns\): (PASS|FAIL)(?: (.*))?$")
 EARLY = re.compile(r", (\d+) by the early rule$")
 CASE = re.compile(r"^CASE (\S+): (\d+) steps, (\d+) failed")
+PHASE = re.compile(r"^phase ([0-9.]+) \(clk_core pin edges ([0-9.]+) ns after clk_reg's\)")
 
 
 def judge(run, args, synchronizers):
@@ -418,8 +454,17 @@ def report_corner(corner, runs):
             bad = [step for step in steps if not step["passed"] or step["violations"]]
             listed = ": " + " ".join(str(step["index"]) for step in bad) if bad else ""
             early = sum(1 for step in bad if step["early"])
-            print("    %-12s %4d steps, %d failed%s%s" % (
+            print("    %-13s %4d steps, %d failed%s%s" % (
                 name, len(steps), len(bad), " (%d by the early rule)" % early if early else "", listed))
+            phases = {}
+            for step in steps:
+                match = PHASE.match(step["where"])
+                if match:
+                    phases.setdefault(match.group(1), []).append(step)
+            for phase, listed_steps in sorted(phases.items(), key=lambda item: float(item[0])):
+                print("      phase %s, clk_core %s ns after clk_reg: %d steps, %d failed" % (
+                    phase, PHASE.match(listed_steps[0]["where"]).group(2), len(listed_steps),
+                    sum(1 for step in listed_steps if not step["passed"] or step["violations"])))
             for step in bad:
                 print("      step %d, %s" % (step["index"], step["where"]))
                 if not step["passed"]:
@@ -446,11 +491,18 @@ def main():
     parser.add_argument("--period-ns", type=float, default=1.25)
     parser.add_argument("--preload", type=int, default=PRELOAD, help="scan cycles of random bits before power-on")
     parser.add_argument("--a-ranges", default="-400:400:20", help="rst_reg_n falls in ps from the u_reg_reset edge")
-    parser.add_argument("--b-ranges", default="-30000:2500:500,-6500:-3000:10",
-                        help="rst_core_n falls in ps from the clk_reg edge that captures the read")
+    parser.add_argument("--b-ranges", default="-30000:2500:500,-5.2p:-2.4p:10",
+                        help="rst_core_n falls in ps from the clk_reg edge that captures the read, FROM and TO in ps "
+                             "or in clk_core periods (-5.2p); the fine range follows the clk_core edges that a "
+                             "reset reloads")
+    parser.add_argument("--b-status-ranges", help="as --b-ranges, for the STATUS read (default: --b-ranges)")
+    parser.add_argument("--b-cycles-ranges", help="as --b-ranges, for the TILE_CYCLES read (default: --b-ranges)")
     parser.add_argument("--c-ranges", default="-400:400:20", help="rst_core_n falls in ps from the u_core_reset edge")
-    parser.add_argument("--d-ranges", default="100:4000:100",
-                        help="rst_reg_n falls in ps from the clk_core pin edge that performs a write")
+    parser.add_argument("--d-ranges", default="100:3.2p:100",
+                        help="rst_reg_n falls in ps from the clk_core pin edge that performs a write, FROM and TO "
+                             "in ps or in clk_core periods")
+    parser.add_argument("--d-phases", default="0,0.125,0.25,0.375,0.5,0.625,0.75,0.875",
+                        help="clk_core phases against clk_reg at which case d runs, fractions of its period")
     parser.add_argument("--early-ports", action="store_true",
                         help="reg_ack, in_ready and out_valid low from the sample that sees E1 (release 1.3)")
     parser.add_argument("--early-band-ps", type=float, default=30.0,
@@ -476,7 +528,10 @@ def main():
             if name not in os.environ:
                 raise Failure("%s is not set" % name)
         if not cases or set(cases) - set(CASES):
-            raise Failure("cases %s, not a, b or c" % args.cases)
+            raise Failure("cases %s, not a, b, c or d" % args.cases)
+        if args.period_ns <= 0:
+            raise Failure("--period-ns %g is not a period" % args.period_ns)
+        check_sweeps(args)
         if not args.rtl and (not corners or set(corners) - {"SS", "FF"}):
             raise Failure("corners %s, not SS or FF" % args.corners)
         if not args.rtl and not (args.engine and args.partition and args.sdf_dir):
@@ -558,16 +613,16 @@ def main():
     for corner in corners:
         mine = sorted([run for run in results if run["corner"] == corner], key=lambda run: run["case"])
         report_corner(corner, mine)
-        reported = args.mutate and any(
-            args.mutant_report in line for run in mine for line in open(run["log"], errors="replace")
-            if "FAIL" in line or "ERROR" in line)
+        failing = [line for run in mine for line in open(run["log"], errors="replace")
+                   if "FAIL" in line or "ERROR" in line]
+        reported = args.mutate and all(any(report in line for line in failing) for report in args.mutant_reports)
         if all(not run["problems"] for run in mine):
             sound.append(corner)
             if any(run["faults"] for run in mine) and (reported or not args.mutate):
                 caught.append(corner)
 
     if args.expect_fail:
-        rule = " reported as '%s'" % args.mutant_report if args.mutate else ""
+        rule = " reported as '%s'" % "' and '".join(args.mutant_reports) if args.mutate else ""
         if len(caught) != len(corners):
             print("port_reset_sim: FAIL, %d of %d corners found a fault%s on the bad input (%s)" % (
                 len(caught), len(corners), rule, ", ".join(caught) or "none"))

@@ -42,15 +42,22 @@ module port_reset_tb;
   real   core_reset_ns   = 0.0;
   real   reg_reset_ns    = 0.0;
 
-  // Sweeps, as ranges FROM:TO:STEP in ps joined by commas
+  // Sweeps, as ranges FROM:TO:STEP in ps joined by commas. FROM and TO
+  // may instead count clk_core periods, as in -5.2p, so that a range
+  // that follows clk_core's edges keeps its span at any period.
   //   a: rst_reg_n fall from the clk_reg edge at u_reg_reset
-  //   b: rst_core_n fall from the clk_reg edge at the pins that captures the read
+  //   b: rst_core_n fall from the clk_reg edge at the pins that captures the read,
+  //      for ORIGIN_X, STATUS and TILE_CYCLES (empty: as ORIGIN_X)
   //   c: rst_core_n fall from the clk_core edge at u_core_reset
-  //   d: rst_reg_n fall from the clk_core pin edge that performs the access
-  string a_ranges = "-400:400:20";
-  string b_ranges = "-30000:2500:500,-6500:-3000:10";
-  string c_ranges = "-400:400:20";
-  string d_ranges = "100:4000:100";
+  //   d: rst_reg_n fall from the clk_core pin edge that performs the access,
+  //      at each clk_core phase of d_phases, in fractions of its period
+  string a_ranges        = "-400:400:20";
+  string b_ranges        = "-30000:2500:500,-5.2p:-2.4p:10";
+  string b_status_ranges = "";
+  string b_cycles_ranges = "";
+  string c_ranges        = "-400:400:20";
+  string d_ranges        = "100:3.2p:100";
+  string d_phases        = "0,0.125,0.25,0.375,0.5,0.625,0.75,0.875";
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -65,8 +72,11 @@ module port_reset_tb;
     void'($value$plusargs("limit_steps=%d", limit_steps));
     void'($value$plusargs("a_ranges=%s", a_ranges));
     void'($value$plusargs("b_ranges=%s", b_ranges));
+    void'($value$plusargs("b_status_ranges=%s", b_status_ranges));
+    void'($value$plusargs("b_cycles_ranges=%s", b_cycles_ranges));
     void'($value$plusargs("c_ranges=%s", c_ranges));
     void'($value$plusargs("d_ranges=%s", d_ranges));
+    void'($value$plusargs("d_phases=%s", d_phases));
     early_ports = $test$plusargs("early_ports");
     void'($value$plusargs("early_band_ns=%f", early_band_ns));
     void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
@@ -552,11 +562,13 @@ module port_reset_tb;
   // ------------------------------------------------------------
   //  Register master
   // ------------------------------------------------------------
-  localparam logic [11:0] ORIGIN_X = 12'h000;
-  localparam logic [11:0] ORIGIN_Y = 12'h004;
-  localparam logic [11:0] START    = 12'h014;
-  localparam logic [11:0] STATUS   = 12'h018;
-  localparam logic [31:0] PATTERN  = 32'h0000_A5A5;
+  localparam logic [11:0] ORIGIN_X    = 12'h000;
+  localparam logic [11:0] ORIGIN_Y    = 12'h004;
+  localparam logic [11:0] K           = 12'h010;
+  localparam logic [11:0] START       = 12'h014;
+  localparam logic [11:0] STATUS      = 12'h018;
+  localparam logic [11:0] TILE_CYCLES = 12'h01C;
+  localparam logic [31:0] PATTERN     = 32'h0000_A5A5;
 
   logic [31:0] origin_x = '0;
   logic [31:0] origin_y = '0;
@@ -673,22 +685,64 @@ module port_reset_tb;
     step_open = 1'b0;
   endtask
 
-  // Offsets in ns from ranges FROM:TO:STEP in ps, sorted, each once
-  function automatic void offsets(string ranges, ref real values[$]);
-    int points[$];
-    int from;
-    int to;
-    int step;
+  // Splits a list at its commas
+  function automatic void fields(string text, ref string parts[$]);
     int start;
+    parts.delete();
     start = 0;
-    for (int i = 0; i <= ranges.len(); i++) begin
-      if (i == ranges.len() || ranges[i] == ",") begin
-        if ($sscanf(ranges.substr(start, i - 1), "%d:%d:%d", from, to, step) != 3 || step <= 0 || to < from)
-          $fatal(1, "sweep %s: range %s is not FROM:TO:STEP", ranges, ranges.substr(start, i - 1));
-        for (int point = from; point <= to; point += step)
-          points.push_back(point);
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        parts.push_back(text.substr(start, i - 1));
         start = i + 1;
       end
+  endfunction
+
+  // A bound in ps, given in ps or, ending in p, in clk_core periods
+  function automatic bit bound_ps(string text, output int value);
+    real periods;
+    int  length;
+    length = text.len();
+    if (length > 1 && text[length - 1] == "p") begin
+      if ($sscanf(text.substr(0, length - 2), "%f", periods) != 1)
+        return 1'b0;
+      value = int'($floor(periods * period_ns * 1000.0 + 0.5));
+      return 1'b1;
+    end
+    return $sscanf(text, "%d", value) == 1;
+  endfunction
+
+  // Offsets in ns from ranges FROM:TO:STEP in ps, sorted, each once
+  function automatic void offsets(string ranges, ref real values[$]);
+    int    points[$];
+    string parts[$];
+    string range_text;
+    int    from;
+    int    to;
+    int    step;
+    int    first_colon;
+    int    second_colon;
+    fields(ranges, parts);
+    foreach (parts[k]) begin
+      range_text   = parts[k];
+      first_colon  = -1;
+      second_colon = -1;
+      for (int i = 0; i < range_text.len(); i++)
+        if (range_text[i] == ":") begin
+          if (first_colon < 0)
+            first_colon = i;
+          else if (second_colon < 0)
+            second_colon = i;
+          else
+            second_colon = range_text.len();
+        end
+      if (first_colon < 1 || second_colon <= first_colon + 1 || second_colon >= range_text.len() - 1 ||
+          !bound_ps(range_text.substr(0, first_colon - 1), from) ||
+          !bound_ps(range_text.substr(first_colon + 1, second_colon - 1), to) ||
+          $sscanf(range_text.substr(second_colon + 1, range_text.len() - 1), "%d", step) != 1 ||
+          step <= 0 || to < from)
+        $fatal(1, "sweep %s: range %s is not FROM:TO:STEP", ranges, range_text);
+      for (int point = from; point <= to; point += step)
+        points.push_back(point);
     end
     points.sort();
     values.delete();
@@ -775,58 +829,173 @@ module port_reset_tb;
   // access_rdata. clk_core is placed so that the fall always comes half
   // a cycle after a clk_core pin edge, so each step moves the core edges
   // that reload access_rdata against that capture edge by its own size.
-  task automatic sweep_b();
-    real points[$];
-    int  slot;
-    int  latency;
-    int  write_latency;
-    real phase;
-    real fall_at;
+  //
+  // Three registers are read, each static at the read and cleared by the
+  // reset, so that the read must return exactly the old word or exactly
+  // 0 (Interface Specification, section 9.4):
+  //   ORIGIN_X    written with PATTERN, through the configuration's gate;
+  //   STATUS      BUSY and ERROR, written by clk_core: a START opens a tile
+  //               that waits for its first beat, and a refused K write
+  //               sets ERROR, so the step needs no tile to end;
+  //   TILE_CYCLES the count of a tile with one point and no query that
+  //               has ended, timed so that its ten low bits are mostly set.
+  // An access at the step's phase before the read finds the capture edge,
+  // and for STATUS and TILE_CYCLES reads the old word, which must be the
+  // one that the first step read.
+  localparam logic [31:0] STATUS_HELD = 32'h0000_0003;
+  localparam logic [31:0] TILE_TARGET = 32'h0000_05FF;
+  localparam int          TILE_BITS   = 8;
 
-    offsets(b_ranges, points);
+  // A tile with one point and no query holds TILE_CYCLES at
+  // (I - R) + 1361 + 1 after it ends (Interface Specification, section
+  // 6.4). The point is offered at the sample before I, where R is the
+  // sample that first sees in_ready high.
+  task automatic run_tile(string name, output bit ended);
+    logic [31:0] status;
+    ended = 1'b0;
+    write_register(START, 32'd1);
+    for (int waited = 0; waited < 400 && in_ready_now !== 1'b1; waited++)
+      @(core_sampled);
+    if (in_ready_now !== 1'b1) begin
+      fail($sformatf("%s: in_ready not high 400 clk_core cycles after START", name));
+      return;
+    end
+    repeat (int'(TILE_TARGET) - 1362 - 1) @(core_sampled);
+    in_valid_b = 1'b1;
+    in_data_b  = {16'd0, 16'd3, 16'd2, 16'd1};
+    in_query_b = 1'b0;
+    in_last_b  = 1'b1;
+    @(core_sampled);
+    in_valid_b = 1'b0;
+    in_last_b  = 1'b0;
+    if (in_ready_now !== 1'b1) begin
+      fail($sformatf("%s: in_ready %b when the point was offered", name, in_ready_now));
+      return;
+    end
+    // BUSY falls 1231 clk_core cycles after the beat
+    repeat (1231) @(core_sampled);
+    for (int reads = 0; reads < 40; reads++) begin
+      read_register(STATUS, status);
+      if (status[0] === 1'b0)
+        break;
+    end
+    if (status !== 32'h0000_0010) begin
+      fail($sformatf("%s: STATUS %h after the tile, DONE expected alone", name, status));
+      return;
+    end
+    ended = 1'b1;
+  endtask
+
+  function automatic int ones(logic [31:0] value);
+    ones = 0;
+    for (int i = 0; i < 32; i++)
+      ones += value[i] === 1'b1;
+  endfunction
+
+  task automatic sweep_b(int which);
+    string       name;
+    string       register;
+    logic [11:0] addr;
+    real         points[$];
+    int          slot;
+    int          latency;
+    int          pre_latency;
+    real         phase;
+    real         fall_at;
+    bit          ready;
+    logic [31:0] old;
+    logic [31:0] reference;
+    logic [31:0] value;
+
+    case (which)
+      0: begin name = "b.origin_x";    register = "ORIGIN_X";    addr = ORIGIN_X;    offsets(b_ranges, points); end
+      1: begin name = "b.status";      register = "STATUS";      addr = STATUS;
+               offsets(b_status_ranges.len() ? b_status_ranges : b_ranges, points); end
+      default: begin name = "b.tile_cycles"; register = "TILE_CYCLES"; addr = TILE_CYCLES;
+               offsets(b_cycles_ranges.len() ? b_cycles_ranges : b_ranges, points); end
+    endcase
     align_core(A_PHASE_NS, slot);
     reg_access(1'b1, ORIGIN_X, PATTERN, 40, slot);
     if (access_acks != 1) begin
-      fail($sformatf("b: the calibration write was acknowledged %0d times", access_acks));
+      fail($sformatf("%s: the calibration write was acknowledged %0d times", name, access_acks));
       return;
     end
     origin_x = PATTERN;
     latency = access_ack_edge - slot;
-    $display("CALIBRATION b: reg_ack first seen %0d clk_reg samples after the request slot", latency);
+    $display("CALIBRATION %s: reg_ack first seen %0d clk_reg samples after the request slot", name, latency);
 
+    reference = 'x;
     foreach (points[index]) begin
       step_begin();
       phase = (latency - 1) * reg_period_ns + reg_clock_ns + points[index] - core_clock_ns - 0.5 * period_ns - 1.0;
       phase = picoseconds(1.0 + phase - period_ns * $floor(phase / period_ns));
 
-      align_core(phase, slot);
-      reg_access(1'b1, ORIGIN_X, PATTERN, 40, slot);
-      write_latency = access_ack_edge - slot;
-      if (access_acks != 1) begin
-        fail($sformatf("write of ORIGIN_X acknowledged %0d times", access_acks));
-        step_end("b", index, $sformatf("fall %+.3f ns from the capture edge at the pins", points[index]));
+      // The old word, and the capture edge at this phase
+      ready = 1'b1;
+      if (which == 1) begin
+        write_register(START, 32'd1);
+        write_register(K, 32'd0);
+      end else if (which == 2) begin
+        run_tile(name, ready);
+      end
+      if (ready) begin
+        align_core(phase, slot);
+        if (which == 0) begin
+          reg_access(1'b1, ORIGIN_X, PATTERN, 40, slot);
+          old = PATTERN;
+        end else begin
+          reg_access(1'b0, addr, 32'd0, 40, slot);
+          old = access_rdata;
+        end
+        pre_latency = access_ack_edge - slot;
+        if (access_acks != 1) begin
+          fail($sformatf("%s of %s acknowledged %0d times", which == 0 ? "write" : "read", register, access_acks));
+          ready = 1'b0;
+        end else if (which == 1 && old !== STATUS_HELD) begin
+          fail($sformatf("STATUS reads %h before the reset, BUSY and ERROR (%h) expected", old, STATUS_HELD));
+          ready = 1'b0;
+        end else if (which == 2 && $isunknown(reference)) begin
+          reference = old;
+          $display("port: %s: TILE_CYCLES holds %h (%0d) after the tile, %0d bits set", name, old, old, ones(old));
+          if (old !== TILE_TARGET)
+            fail($sformatf("TILE_CYCLES reads %h after a tile timed for %h", old, TILE_TARGET));
+          if (ones(old) < TILE_BITS) begin
+            fail($sformatf("TILE_CYCLES reads %h, fewer than %0d bits set", old, TILE_BITS));
+            ready = 1'b0;
+          end
+        end else if (which == 2 && old !== reference) begin
+          fail($sformatf("TILE_CYCLES reads %h before the reset, %h in the first step", old, reference));
+          ready = 1'b0;
+        end
+      end
+      if (!ready) begin
+        idle_engine();
+        step_end(name, index, $sformatf("fall %+.3f ns from the capture edge at the pins, %s not prepared",
+                                        points[index], register));
         continue;
       end
 
       align_core(phase, slot);
-      fall_at = picoseconds(reg_pin_edge(slot + write_latency - 1) + points[index]);
+      fall_at = picoseconds(reg_pin_edge(slot + pre_latency - 1) + points[index]);
       if (fall_at < $realtime + 0.01)
-        $fatal(1, "b: the fall %.3f ns from the capture edge comes before its step", points[index]);
+        $fatal(1, "%s: the fall %.3f ns from the capture edge comes before its step", name, points[index]);
       schedule_core_reset(fall_at, 4.0 * period_ns);
       fork
         drive_core_reset();
       join_none
-      reg_access(1'b0, ORIGIN_X, 32'd0, 60, slot);
+      reg_access(1'b0, addr, 32'd0, 60, slot);
       wait_core_reset_over();
+      value = access_rdata;
       if (access_acks != 1)
-        fail($sformatf("read acknowledged %0d times", access_acks));
-      else if (access_rdata !== PATTERN && access_rdata !== 32'd0)
-        fail($sformatf("read word %h, neither %h before the reset nor the reset value 0", access_rdata, PATTERN));
+        fail($sformatf("read of %s acknowledged %0d times", register, access_acks));
+      else if (value !== old && value !== 32'd0)
+        fail($sformatf("read %s word %h, neither %h before the reset nor the reset value 0", register, value, old));
       origin_x = 32'd0;
-      step_end("b", index, $sformatf("fall %+.3f ns from the capture edge at the pins, %s", points[index],
-                                     access_acks == 0 ? "no reg_ack" :
-                                     $sformatf("read %h seen %0d samples after the slot", access_rdata,
-                                               access_ack_edge - slot)));
+      origin_y = 32'd0;
+      step_end(name, index, $sformatf("fall %+.3f ns from the capture edge at the pins, %s", points[index],
+                                      access_acks == 0 ? "no reg_ack" :
+                                      $sformatf("read %h of %h seen %0d samples after the slot", value, old,
+                                                access_ack_edge - slot)));
     end
   endtask
 
@@ -909,10 +1078,18 @@ module port_reset_tb;
   // from the same pin and must not see the old request when its reset is
   // released, or it performs the write again. A second START finds the
   // engine busy and sets ERROR. A second configuration write leaves the
-  // same word, so only the count of performs shows it.
+  // same word, so only the count of performs shows it. The bench's clocks
+  // keep one relation, so the sweep runs again at each phase of d_phases,
+  // with clk_core's edges moved by that fraction of its period against
+  // clk_reg's, and each phase calibrates its own perform edge.
   task automatic sweep_d(bit start);
     string name;
     real   points[$];
+    real   fractions[$];
+    real   phase_ns;
+    real   relation;
+    string at_phase;
+    int    step;
     int    slot;
     int    count;
     real   perform_delay;
@@ -925,76 +1102,102 @@ module port_reset_tb;
 
     name = start ? "d.start" : "d.config";
     offsets(d_ranges, points);
+    phases(fractions);
     if (start) begin
       read_register(STATUS, after);
       if (after !== 32'd0)
         fail($sformatf("d.start: STATUS reads %h before the sweep, the engine is not idle", after));
     end
-    align_core(A_PHASE_NS, slot);
-    clear_performs();
-    reg_access(1'b1, ORIGIN_Y, origin_y, 40, slot);
-    if (access_acks != 1 || performs != 1) begin
-      fail($sformatf("%s: the calibration write was acknowledged %0d times and performed %0d times", name,
-                     access_acks, performs));
-      return;
-    end
-    perform_delay = picoseconds(perform_at - reg_edge(slot));
-    $display("CALIBRATION %s: performed at the clk_core pin edge %.3f ns after the request slot, %s", name,
-             perform_delay, $sformatf("access_ack clocked %.3f ns after that edge", perform_lag));
 
-    foreach (points[index]) begin
-      step_begin();
-      previous = origin_y;
-      value    = start ? 32'd1 : 32'(16'h2000 + index);
-      align_core(A_PHASE_NS, slot);
-      expected = picoseconds(reg_edge(slot) + perform_delay);
-      fall_at  = picoseconds(expected + points[index]);
-      schedule_reg_reset(fall_at, 2.0 * reg_period_ns);
-      fork
-        drive_reg_reset();
-      join_none
-`ifndef CORE_REFERENCE
-      // The request that the clk_core half sees falls with the pin
-      fork
-        begin
-          wait (rst_reg_n === 1'b0);
-          #(4.0 * period_ns);
-          if (dut.u_csr.req_sync !== 1'b0)
-            fail("the clk_core half still sees the request four clk_core cycles after rst_reg_n fell");
-        end
-      join_none
-`endif
+    // Each phase places clk_core's edges at its fraction of the period
+    // later against clk_reg's, and finds its own perform edge
+    step = 0;
+    foreach (fractions[phase]) begin
+      phase_ns = picoseconds(A_PHASE_NS + fractions[phase] * period_ns);
+      relation = phase_ns + core_clock_ns - reg_clock_ns;
+      relation = picoseconds(relation - period_ns * $floor(relation / period_ns));
+      at_phase = $sformatf("phase %.3f (clk_core pin edges %.3f ns after clk_reg's)", fractions[phase], relation);
+      align_core(phase_ns, slot);
       clear_performs();
-      reg_access(1'b1, start ? START : ORIGIN_Y, value, 40, slot);
-      wait_reg_reset_over();
-      repeat (8) @(reg_sampled);
-
-      count = performs;
-      first = perform_at;
-      if (count == 0)
-        fail("write not performed");
-      else if (first < expected - 0.0005 || first > expected + 0.0005)
-        fail($sformatf("write performed at the clk_core pin edge %.3f ns, %+.3f ns from the calibrated one", first,
-                       first - expected));
-      if (count > 1)
-        fail($sformatf("write performed %0d times", count));
-      if (start) begin
-        read_register(STATUS, after);
-        if (after[1] !== 1'b0)
-          fail($sformatf("STATUS %h after one START, ERROR set", after));
-        else if (after !== 32'd1)
-          fail($sformatf("STATUS %h after one START, BUSY expected alone", after));
-        idle_engine();
-      end else begin
-        read_register(ORIGIN_Y, after);
-        if (after !== previous && after !== value)
-          fail($sformatf("ORIGIN_Y holds %h after the write of %h, was %h", after, value, previous));
-        origin_y = after;
+      reg_access(1'b1, ORIGIN_Y, origin_y, 40, slot);
+      if (access_acks != 1 || performs != 1) begin
+        fail($sformatf("%s: the calibration write at %s was acknowledged %0d times and performed %0d times", name,
+                       at_phase, access_acks, performs));
+        continue;
       end
-      step_end(name, index, $sformatf("fall %+.3f ns from the perform edge at the pins, performed %0d times, %s %h",
-                                      points[index], count, start ? "STATUS" : "ORIGIN_Y", after));
+      perform_delay = picoseconds(perform_at - reg_edge(slot));
+      $display("CALIBRATION %s: %s, performed at the clk_core pin edge %.3f ns after the request slot, %s", name,
+               at_phase, perform_delay, $sformatf("access_ack clocked %.3f ns after that edge", perform_lag));
+
+      foreach (points[index]) begin
+        step_begin();
+        previous = origin_y;
+        value    = start ? 32'd1 : 32'(16'h2000 + step);
+        align_core(phase_ns, slot);
+        expected = picoseconds(reg_edge(slot) + perform_delay);
+        fall_at  = picoseconds(expected + points[index]);
+        schedule_reg_reset(fall_at, 2.0 * reg_period_ns);
+        fork
+          drive_reg_reset();
+        join_none
+`ifndef CORE_REFERENCE
+        // The request that the clk_core half sees falls with the pin
+        fork
+          begin
+            wait (rst_reg_n === 1'b0);
+            #(4.0 * period_ns);
+            if (dut.u_csr.req_sync !== 1'b0)
+              fail("the clk_core half still sees the request four clk_core cycles after rst_reg_n fell");
+          end
+        join_none
+`endif
+        clear_performs();
+        reg_access(1'b1, start ? START : ORIGIN_Y, value, 40, slot);
+        wait_reg_reset_over();
+        repeat (8) @(reg_sampled);
+
+        count = performs;
+        first = perform_at;
+        if (count == 0)
+          fail("write not performed");
+        else if (first < expected - 0.0005 || first > expected + 0.0005)
+          fail($sformatf("write performed at the clk_core pin edge %.3f ns, %+.3f ns from the calibrated one", first,
+                         first - expected));
+        if (count > 1)
+          fail($sformatf("write performed %0d times", count));
+        if (start) begin
+          read_register(STATUS, after);
+          if (after[1] !== 1'b0)
+            fail($sformatf("STATUS %h after one START, ERROR set", after));
+          else if (after !== 32'd1)
+            fail($sformatf("STATUS %h after one START, BUSY expected alone", after));
+          idle_engine();
+        end else begin
+          read_register(ORIGIN_Y, after);
+          if (after !== previous && after !== value)
+            fail($sformatf("ORIGIN_Y holds %h after the write of %h, was %h", after, value, previous));
+          origin_y = after;
+        end
+        step_end(name, step, $sformatf("%s, fall %+.3f ns from the perform edge at the pins, %s %s %h", at_phase,
+                                       points[index], $sformatf("performed %0d times,", count),
+                                       start ? "STATUS" : "ORIGIN_Y", after));
+        step++;
+      end
     end
   endtask
+
+  // The phases of case d, fractions of the clk_core period from 0 up to 1
+  function automatic void phases(ref real values[$]);
+    string parts[$];
+    real   fraction;
+    fields(d_phases, parts);
+    values.delete();
+    foreach (parts[k]) begin
+      if ($sscanf(parts[k], "%f", fraction) != 1 || fraction < 0.0 || fraction >= 1.0)
+        $fatal(1, "d_phases %s: %s is not a fraction from 0 up to 1", d_phases, parts[k]);
+      values.push_back(fraction);
+    end
+  endfunction
 
   // ------------------------------------------------------------
   //  Sequence
@@ -1044,8 +1247,11 @@ module port_reset_tb;
       sweep_a(1'b0);
       sweep_a(1'b1);
     end
-    if (wanted("b"))
-      sweep_b();
+    if (wanted("b")) begin
+      sweep_b(0);
+      sweep_b(1);
+      sweep_b(2);
+    end
     if (wanted("c")) begin
       sweep_c(1'b0);
       sweep_c(1'b1);
