@@ -251,8 +251,7 @@ def sweep_plusargs(args, timings):
             "+d_phases=%s" % args.d_phases]
 
 
-# Ranges FROM:TO:STEP, FROM and TO in ps or in clk_core periods (-5.2p),
-# the step in ps, and phases as fractions of the clk_core period
+# FROM and TO can also be given in clk_core periods (-5.2p)
 RANGE = re.compile(r"^-?\d+(\.\d+)?p?:-?\d+(\.\d+)?p?:\d+$")
 
 
@@ -493,8 +492,8 @@ def main():
     parser.add_argument("--a-ranges", default="-400:400:20", help="rst_reg_n falls in ps from the u_reg_reset edge")
     parser.add_argument("--b-ranges", default="-30000:2500:500,-5.2p:-2.4p:10",
                         help="rst_core_n falls in ps from the clk_reg edge that captures the read, FROM and TO in ps "
-                             "or in clk_core periods (-5.2p); the fine range follows the clk_core edges that a "
-                             "reset reloads")
+                             "or in clk_core periods (-5.2p). The fine range follows the clk_core edges that a "
+                             "reset reloads.")
     parser.add_argument("--b-status-ranges", help="as --b-ranges, for the STATUS read (default: --b-ranges)")
     parser.add_argument("--b-cycles-ranges", help="as --b-ranges, for the TILE_CYCLES read (default: --b-ranges)")
     parser.add_argument("--c-ranges", default="-400:400:20", help="rst_core_n falls in ps from the u_core_reset edge")

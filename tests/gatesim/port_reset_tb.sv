@@ -43,14 +43,14 @@ module port_reset_tb;
   real   reg_reset_ns    = 0.0;
 
   // Sweeps, as ranges FROM:TO:STEP in ps joined by commas. FROM and TO
-  // may instead count clk_core periods, as in -5.2p, so that a range
-  // that follows clk_core's edges keeps its span at any period.
+  // can also be given in clk_core periods (-5.2p), so that a range that
+  // follows clk_core's edges keeps its span at any period.
   //   a: rst_reg_n fall from the clk_reg edge at u_reg_reset
   //   b: rst_core_n fall from the clk_reg edge at the pins that captures the read,
-  //      for ORIGIN_X, STATUS and TILE_CYCLES (empty: as ORIGIN_X)
+  //      for ORIGIN_X, STATUS and TILE_CYCLES, the last two taking b_ranges if empty
   //   c: rst_core_n fall from the clk_core edge at u_core_reset
   //   d: rst_reg_n fall from the clk_core pin edge that performs the access,
-  //      at each clk_core phase of d_phases, in fractions of its period
+  //      at each clk_core phase in d_phases, given as fractions of the period
   string a_ranges        = "-400:400:20";
   string b_ranges        = "-30000:2500:500,-5.2p:-2.4p:10";
   string b_status_ranges = "";
@@ -697,7 +697,7 @@ module port_reset_tb;
       end
   endfunction
 
-  // A bound in ps, given in ps or, ending in p, in clk_core periods
+  // One bound in ps
   function automatic bit bound_ps(string text, output int value);
     real periods;
     int  length;
@@ -830,26 +830,24 @@ module port_reset_tb;
   // a cycle after a clk_core pin edge, so each step moves the core edges
   // that reload access_rdata against that capture edge by its own size.
   //
-  // Three registers are read, each static at the read and cleared by the
-  // reset, so that the read must return exactly the old word or exactly
-  // 0 (Interface Specification, section 9.4):
-  //   ORIGIN_X    written with PATTERN, through the configuration's gate;
-  //   STATUS      BUSY and ERROR, written by clk_core: a START opens a tile
-  //               that waits for its first beat, and a refused K write
-  //               sets ERROR, so the step needs no tile to end;
-  //   TILE_CYCLES the count of a tile with one point and no query that
-  //               has ended, timed so that its ten low bits are mostly set.
-  // An access at the step's phase before the read finds the capture edge,
-  // and for STATUS and TILE_CYCLES reads the old word, which must be the
-  // one that the first step read.
+  // Three registers are read. Each is static at the read and cleared by
+  // the reset, so the read must return the old word or 0 and no mix of
+  // the two. ORIGIN_X is written with PATTERN through the configuration's
+  // gate. STATUS holds BUSY and ERROR, which clk_core sets. A START opens
+  // a tile that waits for its first beat and a refused K write sets ERROR,
+  // so the step needs no tile to end. TILE_CYCLES holds the count of an
+  // ended tile with one point and no query, timed to give 0x5FF (ten bits
+  // set). An access at the step's phase before the read finds the capture
+  // edge. For STATUS and TILE_CYCLES it also reads the old word, which
+  // must match the first step's.
   localparam logic [31:0] STATUS_HELD = 32'h0000_0003;
   localparam logic [31:0] TILE_TARGET = 32'h0000_05FF;
   localparam int          TILE_BITS   = 8;
 
-  // A tile with one point and no query holds TILE_CYCLES at
-  // (I - R) + 1361 + 1 after it ends (Interface Specification, section
-  // 6.4). The point is offered at the sample before I, where R is the
-  // sample that first sees in_ready high.
+  // A tile with one point and no query leaves TILE_CYCLES at
+  // (I - R) + 1361 + 1, with R the sample that first sees in_ready high
+  // and I the sample at which the point transfers. The point is offered
+  // at the sample before I.
   task automatic run_tile(string name, output bit ended);
     logic [31:0] status;
     ended = 1'b0;
@@ -899,7 +897,7 @@ module port_reset_tb;
     real         points[$];
     int          slot;
     int          latency;
-    int          pre_latency;
+    int          probe_latency;
     real         phase;
     real         fall_at;
     bit          ready;
@@ -947,7 +945,7 @@ module port_reset_tb;
           reg_access(1'b0, addr, 32'd0, 40, slot);
           old = access_rdata;
         end
-        pre_latency = access_ack_edge - slot;
+        probe_latency = access_ack_edge - slot;
         if (access_acks != 1) begin
           fail($sformatf("%s of %s acknowledged %0d times", which == 0 ? "write" : "read", register, access_acks));
           ready = 1'b0;
@@ -976,7 +974,7 @@ module port_reset_tb;
       end
 
       align_core(phase, slot);
-      fall_at = picoseconds(reg_pin_edge(slot + pre_latency - 1) + points[index]);
+      fall_at = picoseconds(reg_pin_edge(slot + probe_latency - 1) + points[index]);
       if (fall_at < $realtime + 0.01)
         $fatal(1, "%s: the fall %.3f ns from the capture edge comes before its step", name, points[index]);
       schedule_core_reset(fall_at, 4.0 * period_ns);
@@ -1078,10 +1076,10 @@ module port_reset_tb;
   // from the same pin and must not see the old request when its reset is
   // released, or it performs the write again. A second START finds the
   // engine busy and sets ERROR. A second configuration write leaves the
-  // same word, so only the count of performs shows it. The bench's clocks
-  // keep one relation, so the sweep runs again at each phase of d_phases,
-  // with clk_core's edges moved by that fraction of its period against
-  // clk_reg's, and each phase calibrates its own perform edge.
+  // same word, so only the count of performs shows it. Because the bench's
+  // clocks keep one relation, the sweep is repeated at each phase in
+  // d_phases. clk_core's edges are moved later against clk_reg's by that
+  // fraction of its period, and each phase calibrates its perform edge.
   task automatic sweep_d(bit start);
     string name;
     real   points[$];
@@ -1109,8 +1107,7 @@ module port_reset_tb;
         fail($sformatf("d.start: STATUS reads %h before the sweep, the engine is not idle", after));
     end
 
-    // Each phase places clk_core's edges at its fraction of the period
-    // later against clk_reg's, and finds its own perform edge
+    // One sweep a phase
     step = 0;
     foreach (fractions[phase]) begin
       phase_ns = picoseconds(A_PHASE_NS + fractions[phase] * period_ns);
@@ -1186,7 +1183,7 @@ module port_reset_tb;
     end
   endtask
 
-  // The phases of case d, fractions of the clk_core period from 0 up to 1
+  // Phases of case d
   function automatic void phases(ref real values[$]);
     string parts[$];
     real   fraction;
