@@ -104,9 +104,10 @@ port-reset-sim-selftest: strip-sdf $(PORT_SELFTEST_PREPARE) $(PORT_SELFTEST_DIR)
 port-reset-rtl: $(ENGINE_PREPARE)
 	$(port_reset) --rtl --source $(ENGINE_SOURCE) --jobs $(PORT_JOBS) --out $(CHECKS_DIR)/port_reset_rtl
 
-# Copies whose early reset, or whose request gate's asynchronous term,
-# never acts must each fail with the report that the patch names
-PORT_MUTANTS := early_off async_off
+# Copies whose early reset or whose request gate's asynchronous term
+# never acts, or whose held read word reloads one bit in reset, must
+# each fail with the reports that the patch names
+PORT_MUTANTS := early_off async_off read_reload
 
 port-reset-rtl-selftest: $(ENGINE_PREPARE)
 	for mutant in $(PORT_MUTANTS); do \
