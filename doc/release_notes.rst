@@ -1,0 +1,362 @@
+.. ==============================================================
+.. release_notes.rst   releases of knn_engine and their sign-off
+.. ==============================================================
+
+=============
+Release Notes
+=============
+
+``knn_engine`` is built on ASAP7 from RVT and LVT cells as one hardened
+partition, ``knn_search``, placed four times beside the engine region in
+a 5:1 strip with 43 SRAM macros. Releases 1.0 to 1.3 run ``clk_core`` at
+800 MHz (1.25 ns at SS), and release 2.0 is a grade of the same strip at
+900 MHz (1.111 ns at SS). Release 1.0 is built from the committed
+sources. Every later release applies its patches to a copy of them, so
+the released files are not edited and each release can still be built
+as it was released.
+
+The releases are listed below with the commit and the runs that signed
+them off. Each measured figure in these notes names the run of the Run
+Table that made it. "Sign-off" is the sign-off command, and "flat" the
+project's flat timing and clock scripts over the whole strip.
+
+=======  ========  ==============================  =======  ======  ============================
+Release  clk_core  Levels                          Commit   Runs    State
+=======  ========  ==============================  =======  ======  ============================
+1.0      800 MHz   ``knn_search``, ``knn_engine``  1d3a157  18, 19  signed off
+1.1      800 MHz   ``knn_search``,                 6df16c2  26, 27  signed off
+                   ``knn_engine_eco``
+1.2      800 MHz   ``knn_search``,                 810aab6  31, 32  signed off
+                   ``knn_engine_eco``
+2.0      900 MHz   ``knn_search``, ``knn_engine``  1010331  43, 44  SIGNOFF PASS at both levels,
+                   in the grade's copy                              not signed off in full
+1.3      800 MHz   ``knn_search``,                 5377814  52, 54  signed off
+                   ``knn_engine_eco13``
+=======  ========  ==============================  =======  ======  ============================
+
+1 Release 1.0
+=============
+
+1.1 Content
+-----------
+
+Release 1.0 is the design of the specification as first built, with the
+partition ``knn_search`` and the top level ``knn_engine``. Every later
+release starts from its committed RTL, testbench, constraints and flow
+scripts.
+
+1.2 Build and sign-off
+----------------------
+
+``make backend`` builds both levels to GDS, the partition first and then
+the engine against the routed partition's views. At the release, ``make
+signoff`` rebuilt every level, ran the sign-off command on both and then
+the project's own scripts, and built the hand-off views with their check
+and self-test. ``SIGNOFF_FLAGS=--record`` writes the run's figures to
+``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the
+release bars, under which the record check compares every main figure
+with those rows.
+
+Since later releases took over ``make signoff``, ``make
+signoff-release-1.0`` builds and signs off release 1.0 as released, with
+its own testbench, configuration and scripts, in folders of its own
+under ``build/release_1.0/``.
+
+1.3 Runs and commits
+--------------------
+
+Runs 12 and 13 were the first full sign-off runs, from commit 280784f.
+The partition failed gatesim and record, and the engine failed ir,
+levels and record (run record *First full sign-off runs*). Runs 14 to 17
+fixed them, as run record *Closure to SIGNOFF PASS* describes.
+
+The runs that signed off release 1.0, and those that built it again as
+later releases were added, are listed below with the number of checks
+that passed at each level.
+
+===  =======  =================================  ========================  ==========  ==========
+Run  Commit   Command                            Build                     knn_search  knn_engine
+===  =======  =================================  ========================  ==========  ==========
+18   1d3a157  ``make -k signoff``, ``--record``  clean checkout, empty     PASS, 28    PASS, 29
+                                                 build folder
+19   35c821b  sign-off command, ``--release``    run 18's                  PASS, 29    PASS, 30
+28   d459e2d  ``make -k signoff-release-1.0``    working build             PASS, 29    PASS, 30
+29   0dfd86c  ``make signoff-release-1.0``       clean clone, empty build  PASS, 29    PASS, 30
+                                                 link, 33 minutes
+33   5bf8116  ``make signoff-release-1.0``       run 31's, 27 minutes      PASS, 29    PASS, 30
+45   f9531ea  ``make signoff-release-1.0``       run 42's, 32 minutes      PASS, 29    PASS, 30
+53   febabdc  ``make signoff-release-1.0``       a copy of run 51's        PASS, 29    PASS, 30
+===  =======  =================================  ========================  ==========  ==========
+
+Release 1.0 is run 18 with its release runs, run 19. Commit 35c821b
+holds run 18's record rows, and the checkout was moved to it with no
+change to a source or a built file. Every run from 28 on included the
+record check against release 1.0's rows, and every script of the target
+passed in it. Run 28 was made in the working build and not repeated from
+a clean checkout until run 29. Run 33 followed the partition's move to
+the patched testbench of release 1.2, while release 1.0 kept its own,
+run 45 the addition of the grade and run 53 that of release 1.3.
+
+1.4 Layouts
+-----------
+
+The partition ``knn_search`` and the engine ``knn_engine`` are the
+layouts of release 1.0. Releases 1.1 to 1.3 keep the partition as it
+is. Release 1.1's ECO starts from the routed engine of release 1.0, and
+release 1.3's from that of release 1.1. The layouts of runs 14 and 18
+came out as those of runs 12 and 13, so timing, area and the Vt mix did
+not move. The DEF files and netlists of both levels are the same byte
+for byte in the builds of runs 31, 42 and 52, and their digests are
+given in section 5.4.
+
+The picture of the routed strip, ``doc/layout_strip.png``, is generated
+by ``scripts/layout_picture.py`` from the engine's final DEF (``make
+pictures``). It was first made at commit 280784f, and the layout of
+commit 1d3a157 gives the same file byte for byte.
+
+1.5 Results
+-----------
+
+The figures of release 1.0 come from run 18 (commit 1d3a157), as given
+by run records *Closure to SIGNOFF PASS*, *Release 1.0* and *Release
+1.1, the TILE_CYCLES ECO*, and are compared with their targets below.
+
+==============================  =====================  =================================================  ========================
+Target                          Limit                  Measured                                           Run
+==============================  =====================  =================================================  ========================
+clk_core at SS, 0.63 V, 100 C   1.25 ns                setup slack +65.5 ps (partition), +108.1 ps        run 18, sign-off slack;
+                                                       (engine), +53.6 ps flat                            flat timing
+Hold, every corner and mode     0 ps                   +10.3 ps (partition), +9.1 ps (engine),            run 18, sign-off slack;
+                                                       +9.3 ps flat                                       flat timing
+Skew over the strip             100 ps                 33.9 ps at SS                                      run 18, flat clock
+                                                                                                          report
+Partition starting utilization  54%                    55.9% routed                                       run 18
+Outline, engine                 84,600 um2             84,594 um2                                         run 18
+Static IR drop, partition       0.5%                   0.289% (estimate)                                  run 18, sign-off ir
+Static IR drop, engine grid     2.5%                   2.321% VDD, 2.226% VSS (estimate)                  run 18, sign-off ir
+RVT share                       at least 30%           87.6% engine's own cells, 78.1% of the 125,277     run 18, Vt report
+                                                       instances of the whole strip
+SLVT instances                  0                      0 in every delivered netlist and GDS               run 18, Vt report
+Stream throughput               0.98 points per cycle  1.000                                              run 18, bench workload
+Build throughput                0.98 points per cycle  1.0000 (704 points over 704 cycles)                no run named
+Engine own instances            about 18,000           8,282 cells synthesized, 12,581 placed             run 18, sign-off size
+Mutants caught, sign-off draw   85%, 70% in control    30 of 30 at both levels, 19 and 18 of 20 in        run 18, sign-off mutants
+                                                       control (partition, engine)
+Power on the workload                                  48.7 mW per partition, 236.6 mW engine (estimate)  run 18, sign-off power
+==============================  =====================  =================================================  ========================
+
+The build figure is the one that run record *Closure to SIGNOFF PASS*
+gives for the figure tiles as changed for release 1.0, with one batch on
+each partition and 64 points in shell 1. The record names no run for it.
+
+1.6 Misses and limits
+---------------------
+
+The following checks and cases were not run, not applicable or not met
+in release 1.0:
+
+* Not applicable at both levels: frozen (no ECO), antenna (the kit has
+  no antenna rules), rebuilt (no committed view is compared) and faults
+  (no project-specific fault is listed). Levels is not applicable at the
+  partition, which holds no hardened block.
+* Gate-level simulation with cell delays was not run, because no check
+  asked for it. Release 1.2 added it (section 3).
+* The SRAM timing views are typical only, so slack on SRAM paths, power
+  and IR drop are estimates (Integration Notes, section 9).
+* The DRC deck ran on the sample of windows that the sign-off command
+  chooses, 37 of 182 at the partition (run 18).
+* Three mutants of the sign-off draw survive, with reasons argued from
+  the RTL in the specification, section 11.5: partition no. 91 (a tag
+  clock gate not forced on in reset), and engine nos. 93 (the free
+  choice of partition for a batch) and 108 (``prefix_start`` kept out of
+  reset, reloaded from the second reset edge on).
+* The four-state reset simulation of the routed netlists passes the
+  power-on that the interface allows, with both pins low from the start.
+  From an unknown state with both pins high, which Interface
+  Specification, section 9.1, excludes, the clk_core half of the
+  register handshake leaves reset before the clk_reg request is reset,
+  and the gate-level run reads unknown control outputs at lags 0 and -16
+  on the netlists of releases 1.0 and 1.1. The RTL run hides this.
+* The register port faults that release 1.3 removes lie in the RTL that
+  every release shares (section 5.1).
+
+1.7 Hand-off
+------------
+
+``make handoff-release-1.0`` collects release 1.0's views under
+``build/release_1.0/handoff/``. For each level they are the GDS (with the
+partitions merged at the top), LEF, Liberty at SS, TT and FF, the routed
+netlist, SPEF and the SDC of each mode. The technology set-up script
+comes with its listing of the kit's libraries, LEF and cell lists, which
+names no SLVT view or cell, and the Vt report counts every delivered
+netlist and GDS. In run 18 the hand-off check passed 24 items at the
+partition and 25 at the engine, and its self-test passed.
+
+2 Release 1.1
+=============
+
+2.1 Change
+----------
+
+Release 1.1 adds the read-only register TILE_CYCLES at 0x01C, which
+counts the clk_core cycles of the last or current tile (Interface
+Specification, section 6.4). It is made as a functional ECO on the
+routed engine of release 1.0 (specification, section 12), and the ECO
+engine is signed off as ``knn_engine_eco``. The RTL, testbench and model
+changes are held in ``eco/tile_cycles.patch``, which is applied to a
+copy of the released sources. Only the engine's ``csr`` changes.
+
+The patched engine synthesizes to 8,491 cells, against 8,282 in release
+1.0. The cones of its 32 new registers (``u_csr.tile_cycles``) and 32
+changed ones (``u_csr.access_rdata``) hold 275 gates and 32 flops, so
+the patch has 307 cells.
+
+2.2 Build and sign-off
+----------------------
+
+``make eco`` applies the patch to a copy of the sources and runs the ECO
+stage on the routed release 1.0 engine (``build/knn_engine/10_finish.odb``).
+At the release, ``make signoff`` built release 1.0's two levels, applied
+the ECO, signed off ``knn_search`` and the ECO engine and ran every
+project script on the ECO layout. ``make eco-pictures`` draws the cells
+of the ECO.
+
+Release 1.1 has no sign-off target of its own now. Its layouts are
+those of release 1.2, which ``make signoff-release-1.2`` builds and
+judges on release 1.2's testbench (section 3.2).
+
+2.3 Runs and commits
+--------------------
+
+The runs of the ECO and its sign-off are listed below.
+
+===  ========================  ==========================================  =============================
+Run  Commit and build          What ran                                    Result
+===  ========================  ==========================================  =============================
+20   working build             ECO stage                                   stopped, see below
+21   working build             ECO stage                                   stopped, 27 start cells moved
+22   working build             ECO stage                                   completed
+23   working build             sign-off command on the ECO configuration,  29 passed, levels and record
+                               release 1.0's testbench                     failed
+24   b1c1540, clean checkout   ``make -k signoff``, ``--record``           SIGNOFF PASS at both levels,
+                                                                           skew over the strip 79.5 ps
+25   working build             ECO stage and flat timing                   skew 33.9 ps
+26   6df16c2, clean checkout,  ``make -k signoff``, ``--record``           PASS, 28 and PASS, 30
+     31 minutes
+27   16a45a7, run 26's build   sign-off command, ``--release``             PASS, 29 and PASS, 31
+===  ========================  ==========================================  =============================
+
+Run 20 stopped on a cone inverter whose nets all had over 12 pins, so
+the placement by the mean of neighbours found none for it. Wide nets now
+pull a cell that has no other placed neighbour. Run 21 stopped on its
+own check, because the timing repair moved 27 start cells (hold buffers,
+port buffers and gates next to the edits) although they were marked not
+to be touched. The start cells are now also locked during the repair.
+Run 23 found no run of the partition's own on its GDS, because the
+partition had been rebuilt, and no record row for ``knn_engine_eco``.
+Both are answered by a whole ``make signoff``.
+
+In run 24 four new flops (bits 5, 6, 21 and 30) arrived at 308 ps,
+against 361 to 368 ps for the others, because their clock peer sat on a
+leaf net that also drives eight leaf buffers. The stage now takes as
+clock peers only scan flops on nets that drive registers alone (2,390 of
+2,413). Run 25 repeated the stage in the working build, and the repair
+needed 128 changed cells instead of 172. A release run that had started
+on run 24's build was stopped when the fault was found.
+
+Release 1.1 is run 26 at commit 6df16c2, with its release runs, run 27,
+at commit 16a45a7, which holds run 26's record rows. CI (``make ci``)
+passed on a clean clone of commit 16a45a7 in 15 minutes.
+
+2.4 Layouts
+-----------
+
+The partition and release 1.0's engine are unchanged. The ECO engine
+``knn_engine_eco`` is the routed release 1.0 engine with the patch's
+cells copied in and the dead cells removed. The sign-off command's
+frozen check of run 26 read 379 cells added, 63 removed, 0 resized, 0
+moved and 636 nets rerouted. The 63 removed cells are the read
+multiplexer of release 1.0 and the 16 tie cells that held
+``access_rdata[31:16]`` low. The longest engine chain is now chain 4
+with 431 flops, against 399 in release 1.0.
+
+The DEF files and netlists of run 31 are those of run 26 byte for byte,
+and runs 42 and 52 gave them again, with the digests of section 5.4.
+``doc/eco_cells.png`` (``make eco-pictures``, run 26) shows the register
+block of the ECO layout, with the 32 new flops and the 275 copied cone
+cells in colours of their own. It differs from the picture of release
+1.0 only in those cells inside the engine region.
+
+2.5 Results
+-----------
+
+The figures of release 1.1 come from run 26 (commit 6df16c2). Release
+1.2 has the same layouts, and run 31 measured these figures again. They
+are compared with their targets below.
+
+=======================================  =============================  ======================================================  ================================
+Target                                   Limit                          Measured                                                Run
+=======================================  =============================  ======================================================  ================================
+clk_core at SS, 0.63 V, 100 C            1.25 ns                        setup slack +65.5 ps (partition), +108.5 ps             run 26, sign-off slack;
+                                                                        (engine), +53.6 ps flat                                 flat timing
+Hold, every corner and mode              0 ps                           +10.3 ps (partition), +9.1 ps (engine), +9.3 ps flat    run 26, sign-off slack;
+                                                                                                                                flat timing
+Clock insertion at SS                    595 ps                         387 ps latest clock pin                                 run 26, flat clock report
+Skew over the strip                      100 ps                         33.9 ps at SS                                           run 26, flat clock report
+Skew inside a partition                  50 ps                          20.0 ps at SS                                           run 26, flat clock report
+Engine registers against the partitions  50 ps                          4.8 ps at SS                                            run 26, flat clock report
+Partition starting utilization           54%                            54.7% placed, 55.9% routed                              run 26, floorplan check;
+                                                                                                                                sign-off placement
+Outline, partition                       16,510 um2                     16,508 um2 (130.086 x 126.9 um)                         run 26, sign-off goals
+Outline, engine                          84,600 um2                     84,594 um2 (644.672 x 131.22 um, 4.9:1)                 run 26, sign-off goals
+Static IR drop, partition                0.5%                           0.289% VDD, 0.269% VSS (estimate)                       run 26, sign-off ir
+Static IR drop, engine grid              2.5%                           2.321% VDD, 2.227% VSS (estimate)                       run 26, sign-off ir
+RVT share per level                      at least 30%                   77.0% partition, 87.9% engine's own cells, 78.1%        run 26, Vt report
+                                                                        whole strip (final GDS)
+SLVT instances                           0                              0 in every netlist and GDS                              run 26, Vt report
+Build throughput                         0.98 points per cycle          1.000                                                   run 26, bench workload
+Stream throughput                        0.98 points per cycle          1.000                                                   run 26, bench workload
+Partition instances                      about 27,000                   25,223 logic cells synthesized, 28,174 placed           run 26, sign-off size, Vt report
+Engine own instances                     about 18,000                   8,481 logic cells synthesized, 12,897 placed            run 26, sign-off size, Vt report
+Whole strip                              about 126,000 and 43 SRAMs     125,593 placed instances and 43 SRAM macros             run 26, Vt report of the merged
+                                                                                                                                GDS
+ECO: start cells moved                   0                              0                                                       run 26, sign-off frozen
+ECO: cells added                         614, twice the 307-cell patch  379                                                     run 26, sign-off frozen
+ECO: cells removed                       only the changed cones (63)    63, all in the release cones of ``u_csr.access_rdata``  run 26, sign-off frozen
+Power on the workload                                                   48.7 mW per partition, 236.7 mW engine (estimate)       run 26, sign-off power
+=======================================  =============================  ======================================================  ================================
+
+The equivalence proof of the ECO netlist, the four-state reset
+simulation and the TILE_CYCLES proof (all five properties proved, the
+top value covered) passed in run 26, as did scan shift (48 of 48), the
+clock report (19 passed) and the hand-off check.
+
+2.6 Misses and limits
+---------------------
+
+The following checks and cases were not run, not applicable or not met
+in release 1.1:
+
+* Not applicable: antenna, rebuilt and faults at both levels, as in
+  release 1.0, and frozen and levels at the partition.
+* A read of TILE_CYCLES during a tile is checked only within its request
+  and acknowledge window, about 40 clk_core cycles.
+* A second draw of mutants (``--seed 2``, a probe and not the sign-off
+  draw) caught 25 of 30, one under the bar, with the same seven
+  survivors as the release 1.0 testbench and none in the new logic.
+  Release 1.2 takes up this draw and a third (section 3).
+* The four-state reset case of section 1.6, from an unknown state with
+  both pins high, reads unknown on the ECO netlist too.
+* No gate-level simulation with cell delays was run, and the SRAM views
+  are typical only, so SRAM paths, power and IR drop are estimates.
+* The register port faults that release 1.3 removes are present
+  (section 5.1).
+
+2.7 Hand-off
+------------
+
+At the release, ``make handoff`` delivered the views of ``knn_search``
+and ``knn_engine_eco`` in the set of section 1.7 (hand-off check of the
+engine 25 of 25 in run 26). The same layouts are now delivered as
+release 1.2's views by ``make handoff-release-1.2`` under
+``build/release_1.2/handoff/`` (Integration Notes, section 2).
