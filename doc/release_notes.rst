@@ -360,3 +360,192 @@ and ``knn_engine_eco`` in the set of section 1.7 (hand-off check of the
 engine 25 of 25 in run 26). The same layouts are now delivered as
 release 1.2's views by ``make handoff-release-1.2`` under
 ``build/release_1.2/handoff/`` (Integration Notes, section 2).
+
+3 Release 1.2
+=============
+
+3.1 Change
+----------
+
+Release 1.2 changes tests only (specification, section 13). The design
+and the layouts of both levels are those of release 1.1. It adds two
+things:
+
+* A timed gate-level simulation of the whole strip (specification,
+  section 11.9). The routed ECO engine's netlist runs with the routed
+  partition netlist in each of its four ``knn_search`` instances and
+  with delay files of both levels at SS and FF, which are written from
+  the parasitics that the sign-off command extracts. The testbench is
+  clocked at 800 and 100 MHz, and its ports are driven and sampled at
+  the port budgets. Its two self-tests run the strip at a clk_core
+  period of 1.0 ns and send one wire of the engine's delay file to a
+  missing pin, and both must fail.
+* The testbench patch ``eco/bench_1_2.patch``, applied after
+  ``eco/tile_cycles.patch`` to the copy of the sources. It answers the
+  survivors of two further draws of mutants (``--seed 2`` and ``--seed
+  3``), and both levels are now judged on the patched testbench.
+
+3.2 Build and sign-off
+----------------------
+
+At the release, ``make signoff`` built release 1.0's levels, applied the
+ECO, signed off both levels on the patched testbench and ran every
+project script, with the timed simulation and its self-tests last. With
+release 1.3 in place, ``make signoff`` builds release 1.2's levels on
+the way and judges release 1.3. ``make signoff-release-1.2`` builds and
+judges release 1.2 as it was released, with its own configuration and
+scripts, in folders of its own under ``build/release_1.2/``.
+
+``make strip-sim`` runs the timed simulation and ``make
+strip-sim-selftest`` its self-tests. Each run is single-threaded and
+has a time-out of an hour. The twelve runs go side by side in about 8
+minutes on 12 cores, and both self-tests take another 8. The timed runs
+take their delay files from the sign-off runs' parasitics, so they run
+after them.
+
+In CI (``make ci-release`` with release 1.2's settings, part of ``make
+ci``) release 1.2 is checked by the reference model's self-test and that
+of the patched model, the sign-off command's lock, design, bench,
+coverage and mutant checks on the partition and on the release 1.1
+engine, synthesis and its equivalence proofs, and the partition's flow
+from floorplan through detailed placement with the placement gate
+(unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies). The equivalence proof of the placed
+partition, the floorplan and scan target check, the Vt report, the
+four-state reset simulation of the patched RTL, the TILE_CYCLES proof
+and the early sign-off of both levels follow. Each of the project's own
+checks runs together with the bad input that it must reject. The layouts
+and the timed runs are not part of CI.
+
+3.3 Runs and commits
+--------------------
+
+The runs of release 1.2 and those that built it again later are listed
+below with the number of checks that passed at each level.
+
+===  =======================================  =====================================  ==========  ==============
+Run  Commit and build                         Command                                knn_search  knn_engine_eco
+===  =======================================  =====================================  ==========  ==============
+30   working build, layouts of run 26         ``make strip-sim strip-sim-selftest``  n/a         n/a
+31   810aab6, clean clone, empty build link,  ``make -k signoff``, ``--record``      PASS, 28    PASS, 30
+     46 minutes
+32   5a307bd, run 31's build                  sign-off command, ``--release``        PASS, 29    PASS, 31
+42   d0c6d20, clean checkout, empty build     ``make -k signoff``                    PASS, 29    PASS, 31
+     link, 51 minutes
+55   5377814, a copy of run 52's build        ``make signoff-release-1.2``           PASS, 29    PASS, 31
+===  =======================================  =====================================  ==========  ==============
+
+The first timed runs in the working build found four faults of the
+simulation's set-up and none of the design. Run 30 then gave the timed
+results of section 3.5 on release 1.1's layouts.
+
+Release 1.2 is run 31 at commit 810aab6, which rebuilt release 1.0's
+levels, applied the ECO and passed every project script, the timed
+simulation included, with its release runs, run 32, at commit 5a307bd,
+which holds run 31's record rows. CI (``make ci``) passed on a clean
+clone of commit e3b144f in 14 minutes.
+
+Run 42 followed the addition of the grade. Its record check against run
+31's rows passed, and every project script passed. Run 55 followed the
+addition of release 1.3. Its record check against run 31's rows passed,
+every script of release 1.2 passed, and the timed simulation ran 12 of
+12 with both self-tests caught.
+
+3.4 Layouts
+-----------
+
+The layouts are those of release 1.1. The DEF files and netlists of run
+31 are those of run 26 byte for byte. In run 42 the DEF files and
+netlists of all three layouts (``knn_search``, ``knn_engine`` and
+``knn_engine_eco``) were those of run 31 byte for byte, and the GDS
+files differed only in their time stamps. Release 1.3's clean build (run
+52) gave release 1.2's DEF files and netlists byte for byte again, with
+the digests of section 5.4.
+
+3.5 Results
+-----------
+
+The layout figures of section 2.5 (run 26) hold for release 1.2, and run
+31 measured them again. The figures that release 1.2's tests add, and
+those that its testbench changed, are compared with their targets below.
+
+======================================  ========================  ===========================================  =========================
+Target                                  Limit                     Measured                                     Run
+======================================  ========================  ===========================================  =========================
+Coverage                                90%                       99.7% lines, 99.6% branches at both levels   run 31, sign-off coverage
+Mutants caught, sign-off draw           85%, 70% in control       100%, 95% (partition); 100%, 90% (engine)    run 31, sign-off mutants
+Mutants caught, draws 2 and 3 (probes)  26 and 14 of 30 and 20    partition 28/18, 29/19; engine 29/19, 26/19  record 011
+Timed netlist runs, SS and FF           BENCH PASS, no violation  12 of 12, violations only at synchronizer    run 31, timed simulation
+                                                                  first stages
+Power on the workload                                             48.7 mW per partition, 236.6 mW engine       run 31, sign-off power
+                                                                  (estimate)
+======================================  ========================  ===========================================  =========================
+
+In detail, coverage stood at 99.67% of lines and 99.62% of branches at
+the partition and 99.66% and 99.60% at the engine, and the sign-off
+draws caught 30 of 30 and 19 of 20 at the partition and 30 of 30 and 18
+of 20 at the engine (run 31). The record rows that moved from run 26 are
+the partition's bench cycles (59,732 to 60,692, because its bench is now
+the patched engine's) and the workload power (48.70 to 48.69 mW and
+236.70 to 236.63 mW).
+
+The timed runs are the six tests ``registers``, ``reset_core``,
+``reset_min``, ``workload``, ``basic`` and ``reset_reg`` at SS and at
+FF. In run 30 every run passed, and the five timing-check violations
+were all at the core reset synchronizer in the reset cases, which
+samples an asynchronous release and assertion by design. No timing
+check fired anywhere else. Run 31 gave the same lines, except that the
+patched testbench lengthens ``reset_core`` to 123,588 cycles at SS and
+123,444 at FF. In run 30 the self-test at 1.0 ns failed, as it must, on
+7,309 timing-check violations, the first at a lane's ``high_low``
+register.
+
+3.6 Misses and limits
+---------------------
+
+The following faults, limits and unchecked cases hold for release 1.2:
+
+* The register port's faults that release 1.3 removes are in release
+  1.2 too (run 50). A clk_core reset across a read's capture can return
+  a mixed word with setup violations on ``reg_rdata`` (R5-06, against
+  Interface Specification, section 9.4), and a minimum ``rst_reg_n``
+  pulse just after a write is performed makes it performed twice
+  (R6-04). The release's own timed runs never met them, because they
+  keep one phase between the clocks.
+* The SRAM timing views are typical only, so figures on SRAM paths,
+  power and IR drop are estimates. In the timed simulation the SRAMs are
+  timed only at their pins, from those views.
+* The timed simulation does not apply the OCV derates or the clock
+  uncertainty and does not run the typical corner. It runs six of the
+  twelve tests, so ``edges``, ``homecell``, ``backpressure`` and the
+  three random seeds are not run on the netlist. It starts from random
+  registers loaded through the scan chains, except in ``reset_min``,
+  because from unknown registers the netlist keeps an unknown that the
+  RTL hides (Design Review, R4-01).
+* Every draw of mutants passes its bars, but 16 survivors of the six
+  draws have no test. Thirteen change no port, with reasons in the
+  specification, section 11.5 (three of the sign-off draws, as before,
+  and ten of the new draws), argued from the RTL and not proved. One of
+  them, the lane's query clock gate, may still shift a walk within the
+  cycle bound (Design Review, R4-01). Three (search seed 2, nos. 91 and
+  93, and seed 3, no. 108) only lengthen the search by less than the
+  cycle bound detects. Engine seed 3 sits exactly at the bar (26 of 30).
+  Run record 011 lists every survivor. The thinnest margin of a new case
+  is engine seed 2, no. 109, caught at 3,475 cycles against a bound of
+  3,250.
+* Under the team's simulator, ``test=reset_core`` of the RTL fails three
+  walker assertions whose look-back crosses a core reset (Design Review,
+  R4-02), although the bench passes. The sign-off command's run passes.
+  The released RTL is not changed for it.
+* The four-state gate-level reset simulation passes the power-on that
+  the interface allows, with both pins low from the start. From an
+  unknown state with both pins high, which it excludes, the register
+  handshake leaves reset unknown (section 1.6). A TILE_CYCLES read during
+  a tile is checked only within its request and acknowledge window.
+
+3.7 Hand-off
+------------
+
+``make handoff-release-1.2`` collects release 1.2's views, those of
+``knn_search`` and of the release 1.1 engine, under
+``build/release_1.2/handoff/``, in the set of section 1.7.
