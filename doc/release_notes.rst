@@ -549,3 +549,241 @@ The following faults, limits and unchecked cases hold for release 1.2:
 ``make handoff-release-1.2`` collects release 1.2's views, those of
 ``knn_search`` and of the release 1.1 engine, under
 ``build/release_1.2/handoff/``, in the set of section 1.7.
+
+4 Release 2.0, the 900 MHz grade
+================================
+
+4.1 Change
+----------
+
+Release 2.0 closes the same strip with ``clk_core`` at 1.111 ns (900 MHz)
+at SS, and every other requirement is unchanged (specification, section
+14). It is a derivative and not an ECO. ``grade_900/grade.patch`` holds
+all of its changes, which are these:
+
+* The lane's RTL. The nearest face of the exit bound is found by a tree
+  of three compares instead of a chain of five, and the square's cross
+  product is taken as two 8x4 products. The nine-cycle pipeline and the
+  one-cycle accept and exit decisions are unchanged.
+* The two findings of the last review. A lane without a query has its
+  exit bound at once (Design Review, R4-01), and the walker's assertions
+  look back only over cycles out of reset (R4-02).
+* The constraints and budgets at 900 MHz (specification, section 14.4),
+  with 700 ps on the partition's scan outputs for the engine's wires.
+* The floorplan. Release 1.2's partition outline is held fixed, the M5
+  straps in the partition are 2.7 um apart, each stack from the engine's
+  mesh to a partition rail has three cuts, and the clock tree's leaves
+  are clustered within 20 um.
+
+4.2 Build and sign-off
+----------------------
+
+``make grade-signoff`` copies the released files to
+``build/grade_900/src``, applies the patches of releases 1.1 and 1.2 and
+then ``grade_900/grade.patch``, and lays out both levels anew from the
+patched RTL in ``build/grade_900/build``. It runs the sign-off command on
+``knn_search`` and ``knn_engine`` there and then the same project
+scripts as ``make signoff``, with the timed simulation at 1.111 ns, its
+self-test at 0.8 ns, and ``reset_core`` once more from unknown registers
+(``make strip-sim-power-on``). The lock is compared first, in the
+project's root, because the copy has no lock to compare. The released
+files are not edited, so releases 1.0 to 1.2 still build as released.
+
+``SIGNOFF_FLAGS`` passes on as for ``make signoff``. After a
+``--record`` run, ``make grade-record`` copies the copy's record to
+``grade_900/signoff.csv``, and ``make grade-release`` runs the release
+runs. ``make grade`` stops at the GDS, ``make grade-pictures`` draws the
+strip and ``make check-lane-bound`` runs the lane's exit bound test.
+
+In CI (``make grade-ci``, part of ``make ci``) the lock is compared
+first. Then, in the grade's copy, the reference model's self-test, the
+sign-off command's design, bench, coverage and mutant checks at both
+levels, synthesis and its equivalence proofs at both levels, and the
+partition's flow through detailed placement with the placement gate
+run. The equivalence proof of the placed partition, the floorplan and
+scan target check, the Vt report, the early sign-off of both levels, the
+four-state reset simulation of the RTL, the TILE_CYCLES proof and the
+lane's exit bound test follow.
+
+4.3 Runs and commits
+--------------------
+
+The runs that took the grade from its trial to its sign-off are listed
+below. Slacks are setup at SS in ps, from the flow unless marked (s) for
+the sign-off command.
+
+===  ========================  ======================================================================
+Run  Commit and build          What ran and what it found
+===  ========================  ======================================================================
+34   3851b25, working build    trial with release 1.2's RTL, partition +18.3 after placement and +32
+                               after routing, exit bound and cross product the worst paths
+35   working build             RTL change of section 14.3, floorplan past the locked outline, stopped
+                               at ``check-bumps``
+36   working build             partition passed every check but record (+56.7 (s)), flat timing -21.9
+                               on the partitions' scan outputs
+37   working build             700 ps on the partition's scan outputs, engine +95 after routing
+38   working build             1,248 cuts a partition rail, partition drop 0.503% VDD against 0.5%
+39   working build             M5 straps at 2.7 um, partition drop 0.159%
+40   working build             partition clock check failed on one pin's slew (65.912 ps against 60)
+41   working build             clock leaves within 20 um, every check of both levels passed
+43   1010331, clean clone,     ``make -k grade-signoff``, ``--record``, SIGNOFF PASS at both levels,
+     empty build link,         timed ``reset_min`` failing at SS
+     58 minutes
+44   7f78ad3, run 43's build   ``make grade-release``, SIGNOFF PASS at both levels
+49   3027f5a, clean checkout,  ``make -k grade-signoff`` after release 1.3 was added, as run 43
+     empty build link
+50   run 43's build            register port reset test, before release 1.3's change (section 5.1)
+===  ========================  ======================================================================
+
+Release 2.0 is run 43 at commit 1010331, whose layouts, sign-off figures
+and timed runs equal those of run 41, with its release runs, run 44, at
+commit 7f78ad3, which holds run 43's record rows. The sign-off command
+wrote those rows in run 43, and ``grade_900/signoff.csv`` holds them.
+
+Run 43 built both levels from the patched RTL and gave SIGNOFF PASS at
+``knn_search`` (27 checks passed) and ``knn_engine`` (28 passed) at
+1.111 ns, with goals that fail a slower build. Every project script
+passed on the grade but one timed run. Those that passed are flat timing
+over the strip at SS, TT and FF in both modes, the clock report, scan
+shift through all 48 chain items, the four-state reset simulation of the
+RTL and of the routed netlists, the equivalence proofs of the
+synthesized and placed netlists, the TILE_CYCLES proof, the Vt report,
+the floorplan and scan target check, the hand-off with its self-test,
+both self-tests of the timed simulation, and ``reset_core`` from unknown
+registers at SS and FF. The last shows that the unknown of Design
+Review R4-01 is gone. The timed simulation at 900 MHz passed 11 of its
+12 runs, and ``reset_min`` failed at SS (section 4.6).
+
+Run 44 (``make grade-release``, ``--release`` at both levels) ran in the
+same checkout on the same build and gave SIGNOFF PASS at ``knn_search``
+(28 passed) and ``knn_engine`` (29 passed), the record check included.
+After release 1.3 was added, run 49 gave the same as run 43. It passed
+at ``knn_search`` (28 passed) and ``knn_engine`` (29 passed, the record
+check against run 43's rows included), every script ran as in run 43,
+and the timed ``reset_min`` failed at SS alone. Runs 43 and 49 are
+described in run records *Release 2.0, the 900 MHz grade* and *Release
+1.3, the register port under resets*.
+
+4.4 Layouts
+-----------
+
+Both levels are laid out anew from the grade's own RTL, so release 2.0
+shares no layout with the 800 MHz releases. It keeps their ports, pins,
+register map, outline, bumps and supplies (Integration Notes, section
+10). The DEF files and netlists of both levels in run 49 are those of
+run 43 byte for byte. Their digests begin with 2a026204 for
+``knn_search/final.def`` and with e7da015f for ``knn_engine/final.def``.
+
+The grade holds release 1.2's partition outline. At the floorplan the
+synthesized partition netlist (flops counted as their scan flops, 3,999
+um2, with 4,605 um2 of SRAMs and 68 um2 of taps) fills 54.3% of the held
+core of 15,957 um2, against the 54% at which the floorplan would have
+sized it (128.196 x 125.28 um). Placed, it is 55.0%, and routed 56.7%
+(runs 43 and 49, floorplan log and sign-off placement).
+
+The engine's stacks take three cuts each over 611 crossings, 1,833 cuts
+a rail, and the partition's clock tree has 209 leaf buffers instead of
+152 (runs 39 and 41).
+
+The picture of the routed grade, ``doc/grade_900_strip.png``, is
+generated by ``scripts/layout_picture.py`` from the grade's final engine
+DEF of run 43 (``make grade-pictures``).
+
+4.5 Results
+-----------
+
+The figures come from the clean build of run 43 (commit 1010331), whose
+sign-off figures equal those of run 41 in the working build. They are
+compared with their targets below.
+
+=========================================  ================================  ================================================  ================================
+Target                                     Limit                             Measured                                          Run
+=========================================  ================================  ================================================  ================================
+clk_core at SS, 0.63 V, 100 C              1.111 ns (goal), 1.25 ns (limit)  setup slack +50.1 ps (partition), +63.0 ps        run 43, sign-off slack and
+                                                                             (engine), +42.3 ps flat                           goals; flat timing
+Hold, every corner and mode                0 ps                              +10.6 ps (partition), +9.5 ps (engine), +9.5 ps   run 43, sign-off slack;
+                                                                             flat                                              flat timing
+Clock insertion at SS                      595 ps                            355.2 ps latest clock pin                         run 43, flat clock report
+Skew over the strip                        100 ps                            35.1 ps at SS, 31.4 ps at TT, 27.8 ps at FF       run 43, flat clock report
+Skew inside a partition                    50 ps                             28.7 ps at SS                                     run 43, flat clock report
+Engine registers against the partitions    50 ps                             6.1 ps at SS                                      run 43, flat clock report
+Partition starting utilization             54%                               54.3% at the floorplan (synthesized netlist in    runs 43 and 49, floorplan log;
+                                                                             the held outline), 55.0% placed, 56.7% routed     floorplan check; sign-off
+                                                                                                                               placement
+Outline, partition                         16,510 um2                        16,508 um2 (130.086 x 126.9 um)                   run 43, sign-off goals
+Outline, engine                            84,600 um2                        84,594 um2 (644.672 x 131.22 um, 4.9:1)           run 43, sign-off goals
+Static IR drop, partition                  0.5%                              0.153% VDD, 0.257% VSS (estimate)                 run 43, sign-off ir
+Static IR drop, engine grid                2.5%                              1.974% VDD, 2.148% VSS (estimate)                 run 43, sign-off ir
+RVT share per level                        at least 30%                      77.7% partition, 86.7% engine's own cells, 78.6%  run 43, Vt report
+                                                                             whole strip (final GDS)
+SLVT instances                             0                                 0 in every netlist and GDS                        run 43, Vt report
+Build and stream throughput                0.98 points per cycle             1.000 and 1.000                                   run 43, bench workload
+Offset read to accept decision             9 cycles                          9 cycles, unchanged stages (specification,        Design Review, section 5
+                                                                             section 14.3)
+Partition instances                        about 27,000                      25,684 logic cells synthesized, 29,317 placed     run 43, sign-off size, Vt report
+Engine own instances                       about 18,000                      8,466 logic cells synthesized, 12,872 placed      run 43, sign-off size, Vt report
+Whole strip                                about 126,000 and 43 SRAMs        130,140 placed instances and 43 SRAM macros       run 43, Vt report of the merged
+                                                                                                                               GDS
+Coverage                                   90%                               99.7% lines, 99.6% branches at both levels        run 43, sign-off coverage
+Mutants caught, sign-off draw              85%, 70% in control               96.7%, 95% (partition); 100%, 90% (engine)        run 43, sign-off mutants
+Timed netlist runs at 1.111 ns, SS and FF  BENCH PASS, no violation          11 of 12; ``reset_min`` at SS fails (R5-05,       run 43, timed simulation
+                                                                             R5-06)
+``reset_core`` from unknown registers      BENCH PASS                        passes at SS and FF                               run 43, timed simulation
+Power on the workload                                                        52.2 mW per partition, 253.1 mW engine            run 43, sign-off power
+                                                                             (estimate)
+=========================================  ================================  ================================================  ================================
+
+The lane's exit bound test passed its 4,036 cases in run 44's checkout,
+and its self-test, which holds bit 7 of a high face's distance at 1,
+failed 642 of them, as it must.
+
+4.6 Misses and limits
+---------------------
+
+Release 2.0 has SIGNOFF PASS at both levels, but ``make grade-signoff``
+fails on the timed ``reset_min`` at SS, so it is not signed off in full.
+The miss stands with its figure in the grade's own pending list
+(``grade_900/pending``, copied into the grade's copy as its
+``signoff/pending``), under a key without a colon, until the grade's
+next release takes release 1.3's patch. The misses and limits are these:
+
+* The timed ``reset_min`` test fails at SS (Design Review, R5-05 and
+  R5-06, and specification, section 14.5). In the grade's layout the
+  ``rst_reg_n`` path to the synchronizer's first plain flop is longer
+  than the clock's, so a fall up to 54 ps before a clk_reg edge at the
+  pin is taken one edge late and ``reg_ack`` can be high where the
+  interface holds it low. A clk_core reset in a read gives setup
+  violations on ``reg_rdata`` and can return a mixed word, which
+  Interface Specification, section 9.4, does not allow. Both are faults
+  of the RTL shared by every release (R3-05's reading of 9.4 was wrong),
+  shown by the register port reset test on the grade (run 50) and fixed
+  in release 1.3. The run stays in and fails, and with it ``make
+  grade-signoff``, until the grade's next release. The same RTL performs
+  a write a second time after a minimum ``rst_reg_n`` pulse (R6-04),
+  which the grade's own tests do not reach.
+* Mutants of the sign-off draw caught 29 of 30 and 19 of 20 at the
+  partition and 30 of 30 and 18 of 20 at the engine. The new survivor,
+  partition no. 32, holds bit 7 of a high face's distance at 1 in lane
+  2's nearest-face tree. It can make that lane's exit bound too large
+  and a batch end early, which the testbench's exit-bound cases do not
+  reach in lane 2. The testbench is locked, so it gets no new case. The
+  lane's own test (``make check-lane-bound``, run by ``make
+  grade-signoff`` and by CI on the grade) catches the same fault in 642
+  of its 4,036 cases. Nos. 91 (partition) and 93 and 109 (engine) are
+  the survivors of release 1.2, argued in the specification, section
+  11.5.
+* The limits that the timed simulation leaves out, the typical-only SRAM
+  views and the gate-level reset from an unknown state with both pins
+  high are as for release 1.2 (section 3.6). From unknown registers
+  ``reset_core`` now passes at SS and FF.
+* The timed simulation was not run at TT, nor on the six other tests, as
+  for release 1.2.
+
+4.7 Hand-off
+------------
+
+``make grade-handoff`` collects the grade's views under
+``build/grade_900/build/handoff/``, in the same files and folders as
+those of section 1.7. Each file names the grade only by the folder it
+lies in, so the views of the two grades must not be mixed (Integration
+Notes, section 10).
