@@ -787,3 +787,295 @@ next release takes release 1.3's patch. The misses and limits are these:
 those of section 1.7. Each file names the grade only by the folder it
 lies in, so the views of the two grades must not be mixed (Integration
 Notes, section 10).
+
+5 Release 1.3
+=============
+
+5.1 Change
+----------
+
+Release 1.3 removes three faults of the register port under resets,
+which lay in the RTL that every release shares (specification, section
+15, and Interface Specification, section 9):
+
+* A reset pin falling inside the capture window of its synchronizer's
+  first plain flop reached the logic one edge late, so ``reg_ack`` could
+  be seen high where the interface holds it low (Design Review, R5-05).
+  ``in_ready`` and ``out_valid`` had the same structure.
+* A clk_core reset reloaded the read data while the clk_reg side took
+  it, which could return a mix of the old and the reset value (R5-06,
+  R3-05).
+* A minimum ``rst_reg_n`` pulse just after a write was performed made
+  the clk_core half perform it a second time, although the master had
+  dropped ``reg_req``, and a repeated START set ERROR (R6-04, found by
+  the review of the change).
+
+The forced ports now follow the synchronizer's first plain flop, one
+edge ahead of the synchronized reset and launched on the clock edge.
+The request into clk_core falls with ``rst_reg_n``, and the read data is
+loaded only when an access is performed. The change was reviewed twice
+before it landed (Design Review, section 6).
+
+Release 1.3 is a functional ECO on release 1.2's routed engine, signed
+off at the level ``knn_engine_eco13``. The patch ``eco/reset_port.patch``
+is applied after those of releases 1.1 and 1.2 to a copy of the sources.
+The ECO stage copies the patch's 53 cells into the routed engine,
+removes 35 cells of the cones they replace and buffers in repair, with
+no start cell moved (69 cells added against a goal of at most 106). The
+partitions, the constraints and the testbench are unchanged.
+
+Run 50 showed the faults on the routed strips of releases 1.2 (run 42's
+build) and 2.0 (run 43's build) before any change. The register port
+reset test found a mixed read word (for example 0x8420 for 0xA5A5) with
+setup violations on ``reg_rdata`` and a write performed twice on both
+releases, and the late ``reg_ack`` of R5-05 on release 2.0 alone. The
+sweeps that failed are listed below.
+
+===============  ====  =====  =============  =================================================
+Release, corner  Case  Steps  Failing steps  First failure
+===============  ====  =====  =============  =================================================
+1.2 SS           b     409    220 to 222     9 setup violations on ``reg_rdata``, reads 0x8420
+1.2 FF           b     409    240, 241       7 setup violations, reads 0x0420
+2.0 SS           a     69     22 to 38       ``reg_ack`` 1 at the third sample after a fall
+                                             54 ps before the clk_reg pin edge
+2.0 SS           b     409    270 to 272     14 setup violations, reads 0xA5A1
+2.0 FF           a     60     25 to 31       as at SS, falls up to 22 ps before the edge
+2.0 FF           b     409    288            16 setup violations
+===============  ====  =====  =============  =================================================
+
+Cases a and c passed on release 1.2, and case c on release 2.0. Case d
+performed the write twice and set ERROR on release 1.2 at every step
+from 0.1 to 3.7 ns at zero delay, and to 4.0 ns at SS and 3.9 ns at FF,
+and on release 2.0 at all 40 steps of each sweep at SS and FF.
+
+5.2 Build and sign-off
+----------------------
+
+``make eco13`` applies the release 1.3 change to a copy of the sources
+and runs the ECO stage on the routed release 1.1 engine. ``make
+signoff`` runs ``make backend``, ``make eco`` and ``make eco13``, then
+the sign-off command on the partition and on ``knn_engine_eco13``, and
+then the project's own scripts on the layout. These are flat timing over
+the hierarchy, clock insertion and skew over the strip, and scan shift
+through every chain, whose 48 items are the partition netlist's 8
+chains, simulated alone, and the strip's 40. The four-state reset
+simulation of the patched RTL and of the routed netlists, the
+equivalence proof of the routed ECO netlist, the TILE_CYCLES proof, the
+Vt mix, the floorplan and the hand-off with its self-test follow. Last
+come the timed simulation of the strip with its two self-tests (section
+3.2), the register port reset test on the strip at SS and FF (``make
+port-reset-sim``, about 3 minutes) with its self-test on release 1.2's
+routed engine, which must fail, and the reset pins' windows (``make
+reset-windows``). ``make signoff-levels SIGNOFF_FLAGS=--release`` runs
+the release runs of both levels. ``make eco13-pictures`` draws the cells
+of the ECO. ``build/`` should be a link to a folder under /var/cache.
+
+The register port reset test steps each reset pin across the edges that
+decide the outcome. It steps ``rst_reg_n`` across a clk_reg edge while a
+read or a write is acknowledged (case a), a minimum ``rst_core_n`` across
+the capture of a read (case b), ``rst_core_n`` across a clk_core edge
+with ``in_ready`` or ``out_valid`` high (case c), and a minimum
+``rst_reg_n`` after a write is performed (case d). Its RTL form (``make
+port-reset-rtl``) runs in CI.
+
+In CI (``make ci-eco13``, part of ``make ci``) release 1.3 is checked by
+the sign-off command's lock, design, bench, coverage and mutant checks on
+the release 1.3 engine (its patched sources), synthesis of the patched
+engine and its equivalence proof, the four-state reset simulation of the
+patched RTL, the TILE_CYCLES proof on its ``csr`` and the register port
+reset test on the RTL, each with its self-test. The reset test's
+self-test holds the clk_reg early reset off in a copy of the RTL, which
+must fail.
+
+5.3 Runs and commits
+--------------------
+
+The runs of release 1.3 are listed below. Runs 49, 53 and 55 built
+releases 2.0, 1.0 and 1.2 again after release 1.3 was added (sections
+4.3, 1.3 and 3.3).
+
+===  ====================================  ======================================  ==========  ================
+Run  Commit and build                      What ran                                knn_search  knn_engine_eco13
+===  ====================================  ======================================  ==========  ================
+46   working build                         ECO stage on the first proposal         n/a         n/a
+47   working build                         ECO stage and sign-off on the revision  n/a         29 passed,
+                                                                                               levels and
+                                                                                               record failed
+48   working build                         ECO stage on the final patch            n/a         n/a
+50   run 42's and run 43's builds          register port reset test on releases    n/a         n/a
+                                           1.2 and 2.0
+51   8c662cd, clean checkout, empty build  ``make -k signoff``, ``--record``,      PASS, 27    PASS, 29
+     link                                  stopped in the timed simulation
+52   5377814, clean checkout, empty build  ``make -k signoff``, ``--record``       PASS, 28    PASS, 30
+     link, about 60 minutes
+54   5377814, run 52's build               ``make signoff-levels``, ``--release``  PASS, 29    PASS, 31
+===  ====================================  ======================================  ==========  ================
+
+A first clean run at commit 9ccfef5 was stopped by hand after ten
+minutes, because the netlist reset simulation's self-test stopped on
+the two reset inputs of the new ``in_ready`` gate. The self-test now
+ties every reset input of the port's gate high. Run 51 wrote the record
+rows, which were committed as febabdc, but the four-state reset
+simulation of the patched RTL stopped at elaboration, because the new
+OR2 cell's model lies in a kit file that the script did not read. The
+run was stopped during the timed simulation, the script was mended and
+the sweep of case d got the check of survivor 22.
+
+Both levels of release 1.3 are signed off. Run 52 is ``make -k signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 5377814 with an
+empty build link, in about 60 minutes. It rebuilt release 1.0's levels,
+applied the ECOs of releases 1.1 and 1.3 and gave SIGNOFF PASS at
+``knn_search`` (28 checks passed) and at ``knn_engine_eco13`` (30 passed,
+the lock, frozen, goals and levels included). Every project script
+passed:
+
+* flat timing over the strip at SS, TT and FF in both modes, and the
+  clock report
+* scan shift through all 48 chain items
+* the four-state reset simulation of the patched RTL and of the routed
+  netlists, with their self-tests
+* the equivalence proof of the routed ECO netlist and the TILE_CYCLES
+  proof
+* the Vt report, the floorplan check, and the hand-off with its
+  self-test
+* the timed simulation of the strip at 800 MHz (12 of 12, both
+  self-tests caught)
+* the register port reset test at SS and FF, where every case passed and
+  its self-test on release 1.2's routed engine failed, as it must
+* the reset pins' windows
+
+The sign-off command's release runs (run 54) in the same checkout, whose
+commit holds the record rows, on the same build gave SIGNOFF PASS at
+``knn_search`` (29 passed) and ``knn_engine_eco13`` (31 passed), the
+record check included. The record rows that run 52 wrote equal those of
+run 51, which gave the same sign-off figures. Later commits change
+documents, records and a picture's size only. CI (``make ci``) passed on
+clean clones of commits 5377814 and 3088025 with an empty HOME, in about
+19 minutes. ``signoff/pending`` is empty.
+
+5.4 Layouts
+-----------
+
+The partition, release 1.0's engine and release 1.1's engine are those
+of release 1.2. In run 52's build the DEF files and netlists of
+``knn_search``, ``knn_engine`` (release 1.0) and ``knn_engine_eco``
+(release 1.1) are those of run 42, and so of run 31, byte for byte.
+Those of the release 1.3 engine equal those of the working build of run
+48. The digests of run 52's build are listed below.
+
+==============================  ================================================================
+File                            SHA-256
+==============================  ================================================================
+``knn_search/final.def``        9a22034aab9c6c795de27e8e3661e952d39bac20f16bf442fb2e879c2f045781
+``knn_search/final.v``          cd9f0569333723a7fd1af705c45f503a0ad643142ee2bf27903f56abf5004a65
+``knn_engine/final.def``        38646d25429d8dc9a398d49acba921b7a8332e9c9fd7c3aa86656166f59a206f
+``knn_engine/final.v``          86a236836a9f88c776c6454aece1c7490b59e2e849f7812d37c910f01e17316a
+``knn_engine_eco/final.def``    a99f0b72a9ec80cad6b76f3e139825e4f98e6f2d7476f02d9f01ddcd0c8e7482
+``knn_engine_eco/final.v``      a463f208a441808146f7a48d5c375eea12d3ddfb5db362d7fcd5d848674b55b1
+``knn_engine_eco13/final.def``  a77612bc7307c0cf3202663a9770c507c0337fe9a077fe691ebf30145e2db891
+``knn_engine_eco13/final.v``    b9a4b2947c0dff7e69a7a4f5fcbde44b0c8d2518d5dd7d7114eab63384be51b0
+==============================  ================================================================
+
+The sign-off command's frozen check of run 52 read 0 changes to ports,
+pins, pin order, outline, placement and clock tree against release 1.2's
+routed DEF, with 69 cells added, 35 removed (those of the except list),
+none resized or moved, and 172 nets rerouted. No register is added, so
+the scan chains stay as they are.
+
+``doc/eco13_cells.png`` (``make eco13-pictures``, run 52) shows the
+engine region with the copied cells in a colour of their own, framed in
+white in three groups. These are the read data and request gate beside
+the register port at the top, the early reset selectors and port gates
+along the synchronizers, and the ``out_valid`` gate at the south edge.
+It differs from the picture of release 1.0 only in the cells of the ECO
+inside the engine region.
+
+5.5 Results
+-----------
+
+The figures come from the clean build of run 52 (commit 5377814). The
+partition and release 1.0's engine are those of release 1.2 byte for
+byte, so their figures are unchanged. They are compared with their
+targets below.
+
+=======================================  ============================  ====================================================  =================================
+Target                                   Limit                         Measured                                              Run
+=======================================  ============================  ====================================================  =================================
+clk_core at SS, 0.63 V, 100 C            1.25 ns                       setup slack +65.5 ps (partition), +108.5 ps           run 52, sign-off slack;
+                                                                       (engine), +53.6 ps flat                               flat timing
+Hold, every corner and mode              0 ps                          +10.3 ps (partition), +9.1 ps (engine), +9.3 ps flat  run 52, sign-off slack;
+                                                                                                                             flat timing
+Clock insertion at SS                    595 ps                        387.3 ps latest clock pin                             run 52, flat clock report
+Skew over the strip                      100 ps                        34.0 ps at SS, 27.0 ps at TT, 28.1 ps at FF           run 52, flat clock report
+Skew inside a partition                  50 ps                         20.0 ps at SS                                         run 52, flat clock report
+Engine registers against the partitions  50 ps                         4.8 ps at SS                                          run 52, flat clock report
+Partition starting utilization           54%                           54.0% at the floorplan, 54.7% placed, 55.9% routed    run 52, floorplan log and check;
+                                                                                                                             sign-off placement
+Outline, partition                       16,510 um2                    16,508 um2 (130.086 x 126.9 um)                       run 52, sign-off goals
+Outline, engine                          84,600 um2                    84,594 um2 (644.672 x 131.22 um, 4.9:1)               run 52, sign-off goals
+Static IR drop, partition                0.5%                          0.289% VDD, 0.269% VSS (estimate)                     runs 52 and 54, sign-off ir
+Static IR drop, engine grid              2.5%                          2.320% VDD, 2.226% VSS (estimate)                     run 52, sign-off ir
+RVT share per level                      at least 30%                  77.0% partition, 87.9% engine's own cells, 78.1%      run 52, Vt report
+                                                                       whole strip (final GDS)
+SLVT instances                           0                             0 in every netlist and GDS                            run 52, Vt report
+Build and stream throughput              0.98 points per cycle         1.000 and 1.000                                       run 52, bench workload
+Engine own instances                     about 18,000                  8,481 logic cells synthesized, 12,931 placed          run 52, sign-off size, Vt report
+Whole strip                              about 126,000 and 43 SRAMs    125,627 placed instances and 43 SRAM macros           run 52, Vt report of the merged
+                                                                                                                             GDS
+Coverage                                 90%                           99.7% lines, 99.6% branches at both levels            runs 52 and 54, sign-off coverage
+Mutants caught, sign-off draw            85%, 70% in control           100%, 95% (partition); 96.7%, 90% (engine)            run 52, sign-off mutants
+Timed netlist runs, SS and FF            BENCH PASS, no violation      12 of 12, violations only at synchronizer first       run 52, timed simulation
+                                                                       stages
+Register port reset test, SS and FF      every step                    839 and 773 steps pass; self-test on release 1.2      run 52, port reset test
+                                                                       caught
+ECO: start cells moved                   0                             0                                                     run 52, sign-off frozen
+ECO: cells added                         106, twice the 53-cell patch  69                                                    run 52, sign-off frozen
+ECO: cells removed                       only the changed cones (35)   35, all in the release cones of the endpoints         run 52, sign-off frozen
+Power on the workload                                                  48.7 mW per partition, 236.6 mW engine (estimate)     run 52, sign-off power
+=======================================  ============================  ====================================================  =================================
+
+On release 1.3 all 839 steps of the register port reset test at SS and
+773 at FF pass (run 52), with no timing-check violation outside the
+synchronizers' first stages. The reset windows close +204.0 ps
+(``u_core_reset``) and -74.4 ps (``u_reg_reset``) from the clock edge at
+the pin at SS (run 52).
+
+5.6 Misses and limits
+---------------------
+
+The known limits and misses of release 1.3 are these:
+
+* The sign-off draw of mutants on the engine leaves one new survivor,
+  no. 22, the request gate's asynchronous term held at 1, which moves
+  the request's fall from the pin to the next clk_reg edge. It breaks no
+  rule that the locked testbench or the port-level cases can see, since
+  a write is still performed at most once. The port reset test checks
+  on the RTL that the clk_core half sees the request low four clk_core
+  cycles after the pin falls. Its self-test holds that term at 1 in a
+  copy and is caught (``make port-reset-rtl-selftest``, in CI). Nos. 93
+  and 108 are release 1.2's survivors (specification, section 11.5).
+* The windows in Interface Specification, section 9.1, come from static
+  timing with the synchronizers' set and clear arcs on (``make
+  reset-windows``). The delay files of the timed simulation place them
+  up to 30 ps apart, and the port reset test accepts either edge within
+  60 ps of the window.
+* The port reset test sweeps one clk_core phase in its case d and reads
+  ORIGIN_X only in its case b. Its self-test times release 1.2's engine
+  from the parasitics of its ECO stage rather than from a sign-off
+  extraction. It keeps the limits of the timed simulation below.
+* The limits of release 1.2 (section 3.6) are unchanged. The SRAM
+  timing views are typical only, so figures on SRAM paths, power and IR
+  drop are estimates. The timed simulation applies no OCV derates or clock
+  uncertainty, does not run the typical corner and runs six of the
+  twelve tests. The gate-level reset from an unknown state with both
+  pins high reads unknown. The DRC deck runs on the sign-off command's
+  sample of windows.
+
+5.7 Hand-off
+------------
+
+``make handoff`` collects the views of release 1.3 under
+``build/handoff/``, in the set of section 1.7. The engine's views are
+those of release 1.3, and the partition's are unchanged. The target
+fails where a view is missing, empty or of another design. The files
+that chip integration uses are listed in Integration Notes, section 2.
