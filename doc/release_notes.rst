@@ -266,7 +266,8 @@ on run 24's build was stopped when the fault was found.
 
 Release 1.1 is run 26 at commit 6df16c2, with its release runs, run 27,
 at commit 16a45a7, which holds run 26's record rows. CI (``make ci``)
-passed on a clean clone of commit 16a45a7 in 15 minutes.
+passed on a clean clone of commit 16a45a7 in 15 minutes. The runs are
+described in run record *Release 1.1, the TILE_CYCLES ECO*.
 
 2.4 Layouts
 -----------
@@ -443,7 +444,8 @@ Release 1.2 is run 31 at commit 810aab6, which rebuilt release 1.0's
 levels, applied the ECO and passed every project script, the timed
 simulation included, with its release runs, run 32, at commit 5a307bd,
 which holds run 31's record rows. CI (``make ci``) passed on a clean
-clone of commit e3b144f in 14 minutes.
+clone of commit e3b144f in 14 minutes. The runs are described in run
+record 011.
 
 Run 42 followed the addition of the grade. Its record check against run
 31's rows passed, and every project script passed. Run 55 followed the
@@ -951,7 +953,8 @@ record check included. The record rows that run 52 wrote equal those of
 run 51, which gave the same sign-off figures. Later commits change
 documents, records and a picture's size only. CI (``make ci``) passed on
 clean clones of commits 5377814 and 3088025 with an empty HOME, in about
-19 minutes. ``signoff/pending`` is empty.
+19 minutes. ``signoff/pending`` is empty. The runs are described in run
+record *Release 1.3, the register port under resets*.
 
 5.4 Layouts
 -----------
