@@ -351,8 +351,59 @@ proc neighbours_mean {inst {widest 12}} {
   list [expr {round([mean $xs])}] [expr {round([mean $ys])}]
 }
 
+# A level may pin new cells before the passes: a named cell beside the
+# start cell given as its anchor, and a cell whose output drives one start
+# cell alone beside that cell. The mean would otherwise pull a port's
+# gate and the early reset selectors towards the quasi-static test and
+# reset pin nets, away from the paths they time.
+if {![info exists eco_anchors]} {
+  set eco_anchors {}
+}
+if {![info exists eco_place_at_load]} {
+  set eco_place_at_load 0
+}
+
+proc single_start_load {inst} {
+  global start
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend loads [$other getInst]
+      }
+    }
+  }
+  if {[llength $loads] == 1 && [dict exists $start [plain_name [lindex $loads 0]]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+set pinned {}
+foreach inst $created {
+  set name [plain_name $inst]
+  set anchor ""
+  if {[dict exists $eco_anchors $name]} {
+    set anchor [find_cell [dict get $eco_anchors $name]]
+  } elseif {$eco_place_at_load} {
+    set anchor [single_start_load $inst]
+  }
+  if {$anchor ne ""} {
+    $inst setLocation {*}[$anchor getLocation]
+    $inst setPlacementStatus PLACED
+    lappend pinned $inst
+  }
+}
+puts "eco: [llength $pinned] new cells placed at their anchor or load"
+
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $created {
+    if {$inst in $pinned} {
+      continue
+    }
     set place [neighbours_mean $inst]
     if {$place eq {} && $pass > 1} {
       set place [neighbours_mean $inst 1000]
@@ -542,6 +593,23 @@ proc cell_states {} {
   return $states
 }
 
+# A level may keep repair on the nets of the patch. Every other net is
+# held, so slew and hold margins elsewhere in the start layout, which
+# sign-off passed, are not padded again.
+if {![info exists eco_repair_patch_only]} {
+  set eco_repair_patch_only 0
+}
+set held_nets {}
+if {$eco_repair_patch_only} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "eco: [llength $held_nets] nets outside the patch held during repair"
+}
+
 set before [cell_states]
 set locked [lock_start]
 global_route -start_incremental
@@ -574,6 +642,9 @@ puts "eco: repair added or resized $repaired cells"
 
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # ---------------------------------------------------------------

@@ -24,6 +24,22 @@ set eco_start_dir      build/knn_engine
 set eco_start_stage    10_finish
 
 # ---------------------------------------------------------------
+#  Placement and repair
+# ---------------------------------------------------------------
+# The early reset selectors sit at their synchronizer's first plain
+# flop and the request bypass at the asynchronous stage, and the gate
+# of each forced port at its output buffer, so that the path from a
+# metastable first flop to the port is short. Repair is kept to the
+# patch's nets.
+set eco_anchors {
+  u_core_reset.u_early_select  u_core_reset.hold1_n$_DFF_P_
+  u_reg_reset.u_early_select   u_reg_reset.hold1_n$_DFF_P_
+  u_reg_reset.u_async_bypass   u_reg_reset.u_stage2
+}
+set eco_place_at_load     1
+set eco_repair_patch_only 1
+
+# ---------------------------------------------------------------
 #  Clock and scan
 # ---------------------------------------------------------------
 set eco_leaf_limit     4        ;# new flops on one clock leaf net
