@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--scan", action="store_true",
                         help="the netlist has stitched chains: hold scan_en low and leave scan_out unseen")
+    parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
+                        help="a further input held at a constant, such as test_mode=1")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=3600, help="seconds")
     parser.add_argument("--out", required=True, help="job folder, made afresh")
@@ -90,8 +92,14 @@ def main():
     if len(arguments.clock) > 1:
         # Glitches and crossings left to sign-off
         lines.append("control_rule: off")
-    if arguments.scan:
-        lines.append("constants: {scan_en: 0}")
+    constants = ["scan_en: 0"] if arguments.scan else []
+    for hold in arguments.hold:
+        port, _, value = hold.partition("=")
+        if not port or value not in ("0", "1"):
+            parser.error(f"--hold {hold}: expected PORT=0 or PORT=1")
+        constants.append(f"{port}: {value}")
+    if constants:
+        lines.append("constants: {" + ", ".join(constants) + "}")
     if hints:
         lines.append(f"hints: {listed(hints)}")
     lines += [

@@ -65,3 +65,8 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # real job folder, $(1)
 equiv = cd "$$(realpath $(1))" && eqcheck --config job.yaml > equiv.log 2>&1 \
   || { tail -5 equiv.log; exit 1; }; tail -1 equiv.log
+
+# A self-test's proof must end in a difference, exit 1 with its verdict
+# in the report; a crash, time-out or undecided proof fails it
+equiv_differs = cd "$$(realpath $(1))" && { eqcheck --config job.yaml > equiv.log 2>&1; test $$? -eq 1; } \
+  && grep -Eq '"verdict": ?"NOT-EQUIVALENT"' report.json || { tail -5 equiv.log; exit 1; }; tail -1 equiv.log
