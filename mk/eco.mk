@@ -4,7 +4,9 @@
 
 .PHONY: eco-sources eco-synth eco eco-frozen check-eco-frozen eco-pictures eco-equiv \
         eco13-sources eco13-synth eco13 eco13-frozen check-eco13-frozen eco13-pictures eco13-equiv eco13-equiv-synth \
-        eco21-sources eco21-synth eco21 eco21-frozen check-eco21-frozen eco21-pictures eco21-equiv eco21-equiv-synth
+        eco13-equiv-test eco13-equiv-test-selftest \
+        eco21-sources eco21-synth eco21 eco21-frozen check-eco21-frozen eco21-pictures eco21-equiv eco21-equiv-synth \
+        eco21-equiv-test eco21-equiv-test-selftest
 
 # The patched copy holds the same files as the release
 ECO_COPIED   := rtl tb model sim
@@ -151,6 +153,22 @@ $(2)/eq_final/report.json: $(2)/final_proof.v $(2)/place_ref.v
 	$$(EQUIV_JOB) --top knn_engine --reference $(2)/place_ref.v \
 	  --netlist $(2)/final_proof.v --scan $$(CLOCKS_knn_engine) --out $(2)/eq_final
 	$$(call equiv,$(2)/eq_final)
+
+# The same proof with test_mode held high, where the reset pins bypass
+# their synchronizers through the change's selector and bypass cells
+$(5)-equiv-test: $(2)/eq_test/report.json
+
+$(2)/eq_test/report.json: $(2)/final_proof.v $(2)/place_ref.v
+	$$(EQUIV_JOB) --top knn_engine --reference $(2)/place_ref.v \
+	  --netlist $(2)/final_proof.v --scan --hold test_mode=1 $$(CLOCKS_knn_engine) --out $(2)/eq_test
+	$$(call equiv,$(2)/eq_test)
+
+# A copy whose request bypass never acts in test mode must differ
+$(5)-equiv-test-selftest: $(2)/final_proof.v $(2)/place_ref.v
+	$$(PYTHON) scripts/tie_pin.py $(2)/final_proof.v u_reg_reset.u_async_bypass B 0 $(2)/bypass_off.v
+	$$(EQUIV_JOB) --top knn_engine --reference $(2)/place_ref.v \
+	  --netlist $(2)/bypass_off.v --scan --hold test_mode=1 $$(CLOCKS_knn_engine) --out $(2)/eq_test_selftest
+	$$(call equiv_differs,$(2)/eq_test_selftest)
 
 # Equivalence of the patched synthesis, without layout
 $(5)-equiv-synth: $(2)/eq_synth/report.json
