@@ -15,7 +15,7 @@ ENGINE_PREPARE := eco-sources eco13-sources
 ENGINE_CHECKS  := check-eco13-frozen
 SEARCH_DESIGN  := knn_search_eco
 ENGINE_SCRIPTS := eco13-equiv eco13-equiv-test eco13-equiv-test-selftest check-reset-netlist check-reset-netlist-selftest check-tile-cycles check-tile-cycles-selftest \
-                  strip-sim strip-sim-selftest strip-sim-selftest-sdf port-reset-sim port-reset-sim-selftest reset-windows
+                  strip-sim strip-sim-selftest strip-sim-selftest-sdf port-reset-sim port-reset-sim-selftest reset-windows reset-windows-selftest
 
 include tools/tools.mk
 include mk/checks.mk

@@ -66,7 +66,7 @@ check-lane-bound-selftest: $(ENGINE_PREPARE)
 # The capture and recovery windows of the reset pins on the final engine
 # layout, at each timing corner, with the synchronizers' set and clear
 # arcs timed
-.PHONY: reset-windows
+.PHONY: reset-windows reset-windows-selftest
 
 RESET_WINDOW_CORNERS := SS FF
 
@@ -79,3 +79,13 @@ reset-windows: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef
 	    || { tail -5 $(CHECKS_DIR)/reset_windows/windows_$$corner.log; exit 1; }; \
 	  grep -h "^reset_windows:" $(CHECKS_DIR)/reset_windows/windows_$$corner.log; \
 	done
+
+# A floor above every port's slack must fail the run with its message
+reset-windows-selftest: $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.spef
+	@mkdir -p $(CHECKS_DIR)/reset_windows_selftest
+	! LEVEL=knn_engine TECH_DIR=$(TECH_DIR) BUILD_DIR=$(ENGINE_DIR) CORNER=SS RESOLVE_FLOOR_PS=100000 \
+	  OUT_FILE=$(CHECKS_DIR)/reset_windows_selftest/windows_SS.txt $(PNR) scripts/reset_windows.tcl \
+	  > $(CHECKS_DIR)/reset_windows_selftest/windows_SS.log 2>&1
+	grep "first plain flop less than 100000 ps" $(CHECKS_DIR)/reset_windows_selftest/windows_SS.log
+	@echo "reset-windows-selftest: 1 passed, 0 failed"
+

@@ -45,7 +45,7 @@ GRADE_COMMON = SEARCH_DESIGN=knn_search ECO_PATCHES= STRIP_PERIOD_NS=$(GRADE_PER
 GRADE_2_1 = $(GRADE_COMMON) ENGINE_DIR=build/knn_engine_eco21 ENGINE_CONFIG=signoff/knn_engine_eco21.toml \
   ENGINE_SOURCE=build/knn_engine_eco21/src ENGINE_PREPARE=eco21-sources ENGINE_CHECKS=check-eco21-frozen \
   ENGINE_SCRIPTS="$(GRADE_SCRIPTS) eco21-equiv eco21-equiv-test eco21-equiv-test-selftest port-reset-sim \
-  port-reset-sim-selftest reset-windows" \
+  port-reset-sim-selftest reset-windows reset-windows-selftest" \
   PORT_SELFTEST_DIR=build/knn_engine PORT_SELFTEST_SOURCE=. PORT_SELFTEST_PREPARE=
 
 # Release 2.0: the engine laid out from the grade's own RTL, with its

@@ -59,4 +59,31 @@ foreach {sync pin clock} {u_core_reset rst_core_n clk_core u_reg_reset rst_reg_n
     puts [format "reset_windows: %s %s %s closes %+.1f ps from the clock edge at the pin" $corner $sync $kind $closes]
   }
 }
+
+# ---------------------------------------------------------------
+#  Resolution time of the forced ports
+# ---------------------------------------------------------------
+# A first plain flop that goes metastable in its window drives the
+# forced ports, so the slack of its path to each port is the time it
+# has to resolve. The floor keeps the layout from eating into it.
+set floor [expr {[info exists ::env(RESOLVE_FLOOR_PS)] ? $::env(RESOLVE_FLOOR_PS) : 150}]
+set short 0
+foreach {sync port} {u_core_reset out_valid u_core_reset in_ready u_reg_reset reg_ack} {
+  set hold [get_full_name [get_cells "$sync.hold1_n*"]]
+  set paths [find_timing_paths -from [get_pins $hold/CLK] -to [get_ports $port] -path_delay max]
+  if {[llength $paths] != 1} {
+    error "reset_windows: no path from $hold to $port"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set verdict [expr {$slack >= $floor ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set short 1
+  }
+  puts $handle [format "%-18s %-10s %-6s %9.1f ps to resolve  %s" $sync $port $corner $slack $verdict]
+  puts [format "reset_windows: %s %s resolves in %.1f ps before %s is due (at least %s), %s" \
+    $corner $sync $slack $port $floor $verdict]
+}
 close $handle
+if {$short} {
+  error "reset_windows: a forced port leaves its first plain flop less than $floor ps"
+}
