@@ -492,7 +492,8 @@ as released is the revision, with the fixes of both.
      - Medium
      - The early reset has a bypass selector built from cells, like the
        synchronized reset.
-     - Scan shift simulation; equivalence proof
+     - Scan shift simulation; equivalence proof with ``test_mode`` held
+       high (added for R7-07)
    * - R6-04
      - Release 1.2 and the proposal: a minimum ``rst_reg_n`` pulse 0.3
        to 2.5 ns after a START is performed resets the clk_core half of
@@ -524,12 +525,17 @@ as released is the revision, with the fixes of both.
        synchronizer is taken by the bypass entry, whose reason names
        synchronous resets only.
      - Minor
-     - The sign-off crossing check passes on the routed layouts of
-       releases 1.2 and 1.3 in both modes. The ``scan_en`` crossing
-       shows on the unstitched synthesized netlist only, and its cause in
-       the sign-off command was not found. The bypass entry is shared by
-       every release and stays, and this row states the path.
-     - Sign-off crossings of ``knn_engine_eco13``
+     - Cause found after release 1.3. The shift constraints bound
+       ``scan_en`` as asynchronous to clk_reg, and no crossing entry named
+       it. The check holds ``scan_en`` at 0 once scan flops read it, so on
+       the routed layouts it never searched that path, while on the
+       synthesized netlist, before the scan swap, the clock gates of
+       ``reg_bridge`` were its only loads. A static shift-mode entry now
+       covers ``scan_en``, and the bypass entry's reason names the path of
+       ``rst_reg_n`` into ``u_csr.u_req_sync.stage1``.
+     - Crossing check on the synthesized and routed engines of releases
+       1.0 and 1.3 and the routed engine of release 1.2 (run 58); sign-off
+       crossings of ``knn_engine_eco13`` and ``knn_engine_eco21``
    * - R6-08
      - Revision: the windows were given at the flop's clock pin, so the
        clk_core count was one edge off at the engine's pins, the
@@ -561,7 +567,8 @@ as released is the revision, with the fixes of both.
      - Minor
      - The asynchronous term is held off by ``test_mode`` through a cell
        (``u_async_bypass``).
-     - Equivalence proof; scan shift simulation
+     - Equivalence proof with ``test_mode`` held high and its self-test
+       (added for R7-07); scan shift simulation
 
 The sign-off draw of mutants left one survivor in the new logic on each
 version of the change: on the revision (run 47), no. 22 held the clk_reg
@@ -589,3 +596,107 @@ R5-06       Fixed at its cause, with R3-05. No ``reg_rdata`` register samples a
 
 Release 2.0 keeps R5-05 and R5-06 as misses until its next release,
 which takes the same patch.
+
+7 Release 2.1 review
+====================
+
+Release 2.1 brings release 1.3's change to the 900 MHz grade as an ECO on
+release 2.0's routed engine (Spec 16). It was reviewed by a reviewer who
+had no part in it, with the requirements, the grade's section of the
+specification, release 1.3's change and the review rows above, on the
+first run of the ECO stage (run 57). The review worked the grade's longer
+path from ``rst_reg_n`` to the first plain flop, the forced ports' paths
+and their resolution time at 1.111 ns, the request gate's crossing and
+the ordering of section 15.2, scan and test mode, and the new cells'
+places among release 2.0's routed cells, with static timing of the ECO
+layout and of release 2.0's at SS and FF in both modes. It found no
+functional fault. The edge counts of Interface 9.1, the request's
+ordering (the clk_core half sees the request low about 3.6 ns after the
+pin falls, under four cycles of 4.44 ns) and the test-mode paths (at
+least 273 ps of slack) hold at 900 MHz. The rows and their fixes are
+listed below, and the fixes were in the second run of the stage (run 60)
+and in the clean sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-01
+     - The new gate of ``out_valid`` sat 55 um from its output buffer,
+       between the buffer and the core reset's early selector, so the
+       path from ``u_collect.out_valid_q`` ran about 130 um up the strip
+       and back. Its slack at SS fell from 283.7 ps (release 2.0) to
+       148.4 ps.
+     - Medium
+     - The stage places a new cell whose output drives one start cell
+       alone beside that cell, and the early selectors at their first
+       plain flops. The slack from ``out_valid_q`` is 292.5 ps in the
+       review's analysis. ``in_ready``'s gate now stands at its buffer
+       as well, and its path from ``ready_q`` has 60 ps less slack than
+       on release 2.0 (Spec 16.2).
+     - Static timing of the port paths on runs 57 and 60; sign-off slack
+   * - R7-02
+     - A metastable first plain flop had 135.5 ps to resolve before
+       ``out_valid`` was due at SS, not the "at least 0.5 ns" of Spec
+       15.2, which was already wrong at 800 MHz (about 245 ps there).
+     - Medium
+     - The placement of R7-01 raises it. ``make reset-windows`` reports
+       the slack from each first plain flop to each forced port and fails
+       under 150 ps. The specification gives the figures of both grades
+       (Spec 15.2, 16.4). The reviewer estimated a settling constant of
+       about 10.5 ps for the scan flop at SS, which leaves a late port a
+       chance in the order of one in 10^8 per reset, so no design change
+       is made.
+     - ``make reset-windows`` and its self-test
+   * - R7-03
+     - Interface 9.1 holds release 1.3's windows. On the grade the
+       windows move by up to 85 ps, and the recovery window of
+       ``rst_reg_n`` on clk_reg closes before the edge, so a rise just
+       after an edge is taken one clk_reg cycle later than the table
+       says.
+     - Medium
+     - The grade's windows are given in Spec 16.4, which Interface 9.1
+       names. Interface 9.1 keeps release 1.3's figures.
+     - ``make reset-windows`` on ``knn_engine_eco21``
+   * - R7-04
+     - The request bypass sat 17.8 um from the asynchronous stage whose
+       output it shares with the clk_reg synchronizer's first plain flop,
+       which put 2.5 fF more on that net and moved the capture window of
+       ``rst_reg_n`` about 22 ps earlier. The early selectors were pulled
+       off their cones in the same way.
+     - Minor
+     - The three named cells are anchored at their synchronizer's flops.
+       The window closes 131.4 ps before the clk_reg edge at SS instead
+       of 152.8 ps.
+     - ``make reset-windows``
+   * - R7-05
+     - 23 of the 28 buffers that repair inserted lay outside the patch,
+       on slew and hold margins that release 2.0 had passed, and cost
+       the partitions' ``rst_n`` about 37 ps of setup slack.
+     - Minor
+     - Repair is held to the patch's nets. The stage adds 12 repair
+       cells instead of 32.
+     - Frozen check and goals; sign-off slack
+   * - R7-06
+     - The working build's sign-off of the ECO level failed ``levels``
+       and ``record``, because making the grade's copy again merged the
+       partition's GDS anew and no record row existed yet.
+     - Medium
+     - A clean ``make grade-signoff`` signs off both levels in one run
+       and writes the record.
+     - Run 63
+   * - R7-07
+     - Nothing checked the change's cells in test mode. The equivalence
+       proof that R6-03 and R6-11 name holds ``test_mode`` low, so a
+       request bypass whose test input is tied low passes every check.
+     - Minor
+     - The routed netlists of releases 1.3 and 2.1 are also proved equal
+       to their RTL with ``test_mode`` held high, and a copy with the
+       bypass's test input tied low must differ.
+     - ``make eco13-equiv-test``, ``eco21-equiv-test`` and their
+       self-tests

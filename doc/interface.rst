@@ -638,8 +638,9 @@ released, ports follow the logic again             E4' or E5'
 
 The forced ports are launched on the clock edge like every other output,
 so the output budgets of section 2.3 hold for them. A metastable first
-plain flop has the slack of the port's path to resolve, about 0.25 ns at
-SS.
+plain flop has the slack of the port's path to resolve, about 0.22 ns at
+SS. The windows and resolution times of release 2.1, the 900 MHz grade,
+are given in the Specification, section 16.4.
 
 A beat or record that transfers at E1 belongs to the tile that the reset
 clears, and so does one at E2 when the ports are forced at E2. Inside

@@ -1799,8 +1799,9 @@ second in the window, one edge ahead of the synchronized reset, and are
 launched on that edge, so they keep their output budgets and gain no
 asynchronous path (Interface Specification, section 9.1). ``hold1_n``
 may go metastable in its window and then drives the ports as well as
-``hold2_n``. It has the rest of the cycle to resolve, at least 0.5 ns at
-SS after the 560 ps output budget.
+``hold2_n``. It has the slack of the port's path to resolve, 222.7 ps
+at SS to ``out_valid`` on release 1.3's layout (``make reset-windows``,
+run 64), which fails under 150 ps (Design Review, R7-02).
 
 The request level falls with ``rst_reg_n`` through the asynchronous
 stage, so the clk_core half sees it low within four clk_core cycles of
@@ -1870,3 +1871,144 @@ request low four clk_core cycles after ``rst_reg_n`` falls. Its
 self-test runs two copies of the RTL that must fail, each holding off
 one term that a draw of mutants left alive (Design Review, section 6):
 the clk_reg early reset, and the request gate's asynchronous term.
+
+16 Release 2.1
+==============
+
+Release 2.1 brings the register port's reset change of release 1.3 to
+the 900 MHz grade, so that the grade is free of the faults of section
+15.1 (Design Review, R5-05, R5-06 and R6-04). It is a functional ECO on
+the routed engine of release 2.0, in the way of sections 12 and 15, at
+the level ``knn_engine_eco21``. Every requirement of the grade in
+section 14 is unchanged, and the partition, the constraints and the
+testbench are those of release 2.0.
+
+16.1 Build
+----------
+
+In the grade's copy of the project, ``eco/reset_port.patch`` is applied
+to a further copy of the grade's RTL. It applies unchanged, because the
+grade's own patch changes only ``lane`` and ``walker``, while the change
+lies in ``reset_sync``, ``csr``, ``knn_engine`` and ``reg_bridge``. The
+ECO stage starts from release 2.0's routed engine, whose layout make
+rebuilds byte for byte, so release 2.0's sources and its patch stay as
+they are. ``make grade-signoff`` builds release 2.0's levels, runs the
+stage and signs off ``knn_search`` and ``knn_engine_eco21``, and ``make
+grade-signoff-2.0`` still judges release 2.0 on its own.
+
+16.2 ECO stage
+--------------
+
+The endpoints and the cells that keep their RTL names are those of
+section 15.3. The grade's engine differs from release 1.2's in two ways
+that the stage meets. Its output port buffers still carry the tree
+stage's mark that keeps their size, so the stage lifts the mark for the
+reconnection of a port alone. Its first run, with release 1.3's
+placement, put the new cells at the mean of their neighbours, which the
+test and reset pin nets pulled away from the paths that the cells time
+(run 57, Design Review R7-01, R7-04 and R7-05). The level therefore has
+three settings of its own, which releases 1.2 and 1.3 do not use, so
+their layouts are unchanged.
+
+* The two early reset selectors are placed at their synchronizer's first
+  plain flop, and the request bypass at the clk_reg reset's
+  asynchronous stage.
+* A new cell whose output drives one start cell alone is placed beside
+  that cell. The gate of each forced port stands at the port's output
+  buffer, and the last gate of each read data cone at its register.
+* Repair is held to the nets of the patch, because the rest of the
+  layout passed sign-off as release 2.0.
+
+The review measured 148.4 ps of slack from ``u_collect.out_valid_q`` to
+``out_valid`` at SS on the first run, against 283.7 ps on release 2.0,
+because the port's new gate sat 55 um from its output buffer. The paths
+of the forced ports on release 2.1 are compared with release 2.0 below,
+at SS with the functional constraints and the stage's parasitics.
+
+=============================================  ==========  ==========
+Path, slack at SS                              2.0         2.1
+=============================================  ==========  ==========
+``u_collect.out_valid_q`` to ``out_valid``     266.5 ps    275.5 ps
+``u_ingest.ready_q`` to ``in_ready``           262.7 ps    202.2 ps
+``u_core_reset.hold1_n`` to ``out_valid``      n/a         207.4 ps
+``u_core_reset.hold1_n`` to ``in_ready``       n/a         196.7 ps
+=============================================  ==========  ==========
+
+``in_ready`` loses 60 ps against release 2.0, because its gate and the
+inverter of ``ready_q`` lie in the path now and the gate stands at the
+port's buffer at the top edge, so that three nets instead of one cross
+the 66 um from the port logic to the port. Repair adds 12 cells instead
+of the first run's 32.
+
+The synthesized patch holds 52 cells on the grade's netlist. The stage
+adds them and its repair cells, removes the 35 cells of the release
+cones of the endpoints and moves no start cell.
+
+16.3 Frozen set and targets
+---------------------------
+
+The configuration ``knn_engine_eco21`` has the locked limits, the
+grade's constraints and its goal of 1.111 ns on ``clk_core``, and a
+frozen table whose start is release 2.0's routed DEF. Ports, pins, pin
+order, outline, placement and the clock tree are kept, with the removed
+cells as the only exception. Its goals are those of section 15.4 on the
+grade's netlist: no start cell moved, at most 104 cells added (twice the
+52-cell patch), and cells removed only from the changed cones. The gated
+request has the ``reset`` crossing entry of release 1.3.
+
+16.4 Reset windows
+------------------
+
+The windows of the reset pins on the grade's layout are listed below,
+in the terms of the Interface Specification, section 9.1, which gives
+release 1.3's. They come from ``make reset-windows`` on release 2.1's
+final layout, in ns after the clock edge at the engine's pin (before it
+where negative).
+
+====================  ==========================  ==========  ==========  ===========  ===========
+Pin                   Synchronizer's domain       Capture SS  Capture FF  Recovery SS  Recovery FF
+====================  ==========================  ==========  ==========  ===========  ===========
+``rst_core_n``        clk_core                    +0.16 ns    +0.10 ns    +0.23 ns     +0.13 ns
+``rst_reg_n``         clk_reg                     -0.13 ns    -0.06 ns    -0.03 ns     -0.02 ns
+``rst_reg_n``         clk_core, handshake half    +0.14 ns    +0.10 ns    +0.22 ns     +0.13 ns
+====================  ==========================  ==========  ==========  ===========  ===========
+
+The pin's path to the clk_reg synchronizer's first plain flop takes
+166 ps at SS on the grade against 75 ps of clock, so the capture window
+of ``rst_reg_n`` on clk_reg closes 0.13 ns before the edge, where it
+closes 0.07 ns before it at 800 MHz. Its recovery window also closes
+before the edge on the grade, so a rise just after a clk_reg edge is
+released from the next one. The edges E1 to E5' of section 9.1 and the
+effects that follow from them hold as stated there.
+
+A metastable first plain flop drives the forced ports and has the slack
+of each port's path to resolve. The grade leaves less of the period to
+it than release 1.3, as listed below (``make reset-windows``, which
+fails under 150 ps).
+
+=============  ============  ============
+Port           2.1 at SS     1.3 at SS
+=============  ============  ============
+``out_valid``  207.4 ps      222.7 ps
+``in_ready``   196.7 ps      278.1 ps
+``reg_ack``    5,217 ps      5,170 ps
+=============  ============  ============
+
+The minimum lengths of section 9.1 hold. Four clk_core cycles at
+900 MHz take 4.44 ns, so the 5 ns given for ``rst_core_n`` covers them.
+
+16.5 Verification of the change
+-------------------------------
+
+The verification of section 15.5 runs on the grade. The testbench with
+all twelve tests, its coverage and the sign-off draw of mutants run on
+the patched copy of the grade's RTL. Equivalence of the routed netlist
+to the patched RTL is proved with ``test_mode`` low and again with it
+high, where a copy whose request bypass never acts must differ. The
+timed simulation of the strip runs at 1.111 ns, twelve of twelve at SS
+and FF with both self-tests, and ``reset_core`` from unknown registers
+at SS and FF, and the lane's exit bound test runs with its self-test.
+The port reset test runs at SS and FF on the grade's strip, and its
+self-test on release 2.0's routed engine, which must fail. The test
+sweeps case d at eight clk_core phases and reads STATUS and TILE_CYCLES
+besides ORIGIN_X in case b, on releases 1.3 and 2.1 alike.
