@@ -51,7 +51,7 @@ ECO_START_knn_engine_eco21  := build/knn_engine/10_finish.odb
 ECO_FROZEN_knn_engine_eco21 := --start build/knn_engine/final.def --name knn_engine_eco21_frozen.toml \
   --reason "the removed cells are the gates and inverters of the release cones of the read data registers, the read data's clock gate and the three forced ports, which the new cones replace"
 ECO_GROUPS_knn_engine_eco21 := --group '^(eco21_|u_(core|reg)_reset\.u_(early_select|async_bypass))' --rest
-ECO_AREA_knn_engine_eco21   := 296 0 376 131.22 --frame 340 99 357 127.5 --frame 341 55 352 95 --frame 326 12 333 17
+ECO_AREA_knn_engine_eco21   := 296 0 376 131.22 --frame 325 0 341 6 --frame 340 60 350 97 --frame 338 115 357 130.5
 ECO_WIDTH_knn_engine_eco21  := 900
 
 # ---------------------------------------------------------------
