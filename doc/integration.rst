@@ -236,10 +236,10 @@ A reset of clk_reg alone clears the register port's clk_reg half and the
 clk_core half of its handshake, and holds ``reg_ack`` low. The registers,
 the tile in progress and both streams are not affected. A write cut off
 by the reset may have been performed once, so a master that repeats it
-can have it performed twice. Until release 1.2 a write could also be
-performed a second time after a minimum ``rst_reg_n`` pulse without
-being repeated, and a read across a clk_core reset could return a mix
-of the old and the reset value. Release 1.3 removes both. The two resets may overlap in any way, and each
+can have it performed twice. In releases 1.0 to 1.2 and 2.0 a write can
+also be performed a second time after a minimum ``rst_reg_n`` pulse without
+being repeated, and a read across a clk_core reset can return a mix of
+the old and the reset value. Releases 1.3 and 2.1 remove both. The two resets may overlap in any way, and each
 then acts as if it were alone. The cases are listed in the Interface
 Specification, sections 9.2 to 9.4.
 
@@ -348,8 +348,8 @@ estimate (section 9).
   section 8. The engine's drop under that plan is given by run 16, on the
   layouts of run 14, whose grid is the same as that of runs 12 and 13.
 
-10 Release 2.0, the 900 MHz grade
-=================================
+10 Releases 2.0 and 2.1, the 900 MHz grade
+==========================================
 
 Release 2.0 is a faster grade of the same block, with ``clk_core`` at
 900 MHz (1.111 ns at SS). Its ports, pins, register map, outline, bumps
@@ -382,6 +382,15 @@ reset lengths of section 6 hold, because 4 clk_core cycles at 900 MHz
 take 4.44 ns, within the 5 ns given. In the test modes of section 7 the
 functional clock is 900 MHz.
 
-The grade's measured figures (clock arrivals, skew, drop and power)
-are listed in the README's table for release 2.0 with the run that
-gave each.
+Release 2.1 is release 2.0 with release 1.3's change at the register
+port (section 6), laid into release 2.0's routed engine by ECO. Its
+ports, pins, outline, bumps, clock tree and partitions are those of
+release 2.0, and its engine views come from ``make grade-handoff``,
+while release 2.0's own views now come from ``make grade-handoff-2.0``
+under ``build/grade_900/build/release_2.0/handoff/``. At 900 MHz the
+reset pins' windows differ from those of the 800 MHz grade: the capture
+window of ``rst_reg_n`` on clk_reg closes 0.13 ns before the edge at SS,
+and its recovery window closes before the edge as well (Specification,
+section 16.4). The grade's measured figures are listed in the README's
+table for release 2.1 with the run that gave each, and release 2.0's in
+the Release Notes.
