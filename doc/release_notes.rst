@@ -9,8 +9,8 @@ Release Notes
 ``knn_engine`` is built on ASAP7 from RVT and LVT cells as one hardened
 partition, ``knn_search``, placed four times beside the engine region in
 a 5:1 strip with 43 SRAM macros. Releases 1.0 to 1.3 run ``clk_core`` at
-800 MHz (1.25 ns at SS), and release 2.0 is a grade of the same strip at
-900 MHz (1.111 ns at SS). Release 1.0 is built from the committed
+800 MHz (1.25 ns at SS), and releases 2.0 and 2.1 are a grade of the
+same strip at 900 MHz (1.111 ns at SS). Release 1.0 is built from the committed
 sources. Every later release applies its patches to a copy of them, so
 the released files are not edited and each release can still be built
 as it was released.
@@ -32,6 +32,9 @@ Release  clk_core  Levels                          Commit   Runs    State
                    in the grade's copy                              not signed off in full
 1.3      800 MHz   ``knn_search``,                 5377814  52, 54  signed off
                    ``knn_engine_eco13``
+2.1      900 MHz   ``knn_search``,                 e644788  63, 65  signed off
+                   ``knn_engine_eco21``,
+                   in the grade's copy
 =======  ========  ==============================  =======  ======  ============================
 
 1 Release 1.0
@@ -580,8 +583,12 @@ all of its changes, which are these:
 4.2 Build and sign-off
 ----------------------
 
-``make grade-signoff`` copies the released files to
-``build/grade_900/src``, applies the patches of releases 1.1 and 1.2 and
+Release 2.0 was built and judged by ``make grade-signoff`` until release
+2.1 took that target over. Its own targets are now ``make
+grade-signoff-2.0``, ``make grade-release-2.0`` and ``make
+grade-handoff-2.0``, which write the scripts' results into folders of
+their own under ``build/grade_900/build/release_2.0/``. The target
+copies the released files to ``build/grade_900/src``, applies the patches of releases 1.1 and 1.2 and
 then ``grade_900/grade.patch``, and lays out both levels anew from the
 patched RTL in ``build/grade_900/build``. It runs the sign-off command on
 ``knn_search`` and ``knn_engine`` there and then the same project
@@ -742,12 +749,12 @@ failed 642 of them, as it must.
 4.6 Misses and limits
 ---------------------
 
-Release 2.0 has SIGNOFF PASS at both levels, but ``make grade-signoff``
+Release 2.0 has SIGNOFF PASS at both levels, but its sign-off target
 fails on the timed ``reset_min`` at SS, so it is not signed off in full.
-The miss stands with its figure in the grade's own pending list
-(``grade_900/pending``, copied into the grade's copy as its
-``signoff/pending``), under a key without a colon, until the grade's
-next release takes release 1.3's patch. The misses and limits are these:
+The miss stands with its figure in release 2.0's own pending list
+(``grade_900/pending_2.0``, until release 2.1 ``grade_900/pending``),
+under a key without a colon. Release 2.1 takes release 1.3's patch and
+removes it. The misses and limits are these:
 
 * The timed ``reset_min`` test fails at SS (Design Review, R5-05 and
   R5-06, and specification, section 14.5). In the grade's layout the
@@ -784,8 +791,9 @@ next release takes release 1.3's patch. The misses and limits are these:
 4.7 Hand-off
 ------------
 
-``make grade-handoff`` collects the grade's views under
-``build/grade_900/build/handoff/``, in the same files and folders as
+``make grade-handoff-2.0`` collects release 2.0's views under
+``build/grade_900/build/release_2.0/handoff/`` (until release 2.1, ``make
+grade-handoff`` under ``build/grade_900/build/handoff/``), in the same files and folders as
 those of section 1.7. Each file names the grade only by the folder it
 lies in, so the views of the two grades must not be mixed (Integration
 Notes, section 10).
@@ -1022,7 +1030,7 @@ RVT share per level                      at least 30%                  77.0% par
                                                                        whole strip (final GDS)
 SLVT instances                           0                             0 in every netlist and GDS                            run 52, Vt report
 Build and stream throughput              0.98 points per cycle         1.000 and 1.000                                       run 52, bench workload
-Engine own instances                     about 18,000                  8,481 logic cells synthesized, 12,931 placed          run 52, sign-off size, Vt report
+Engine own instances                     about 18,000                  8,471 logic cells synthesized, 12,931 placed          runs 52 and 64, sign-off size, Vt
 Whole strip                              about 126,000 and 43 SRAMs    125,627 placed instances and 43 SRAM macros           run 52, Vt report of the merged
                                                                                                                              GDS
 Coverage                                 90%                           99.7% lines, 99.6% branches at both levels            runs 52 and 54, sign-off coverage
@@ -1041,7 +1049,9 @@ On release 1.3 all 839 steps of the register port reset test at SS and
 773 at FF pass (run 52), with no timing-check violation outside the
 synchronizers' first stages. The reset windows close +204.0 ps
 (``u_core_reset``) and -74.4 ps (``u_reg_reset``) from the clock edge at
-the pin at SS (run 52).
+the pin at SS (run 52). The engine's synthesized logic cells are 8,471
+by the sign-off size check of run 64 on the same netlist. Release 1.3's
+own README gave 8,481, the netlist's count with its ten macros.
 
 5.6 Misses and limits
 ---------------------
@@ -1062,10 +1072,15 @@ The known limits and misses of release 1.3 are these:
   reset-windows``). The delay files of the timed simulation place them
   up to 30 ps apart, and the port reset test accepts either edge within
   60 ps of the window.
-* The port reset test sweeps one clk_core phase in its case d and reads
-  ORIGIN_X only in its case b. Its self-test times release 1.2's engine
-  from the parasitics of its ECO stage rather than from a sign-off
-  extraction. It keeps the limits of the timed simulation below.
+* The port reset test of run 52 swept one clk_core phase in its case d
+  and read ORIGIN_X only in its case b. Run 64, ``make -k signoff`` from
+  a clean checkout of commit 2b46e88 with the test widened to eight
+  phases and to STATUS and TILE_CYCLES, passed all 2,217 steps at SS and
+  2,151 at FF on the same layouts, with SIGNOFF PASS at both levels (29
+  and 31 passed) and every script passing. The test's self-test times
+  release 1.2's engine from the parasitics of its ECO stage rather than
+  from a sign-off extraction. It keeps the limits of the timed
+  simulation below.
 * The limits of release 1.2 (section 3.6) are unchanged. The SRAM
   timing views are typical only, so figures on SRAM paths, power and IR
   drop are estimates. The timed simulation applies no OCV derates or clock
@@ -1082,3 +1097,35 @@ The known limits and misses of release 1.3 are these:
 those of release 1.3, and the partition's are unchanged. The target
 fails where a view is missing, empty or of another design. The files
 that chip integration uses are listed in Integration Notes, section 2.
+
+6 Release 2.1
+=============
+
+6.1 Change
+----------
+
+Release 2.1 lays release 1.3's change into the routed engine of release
+2.0, so the 900 MHz grade no longer has R5-05, R5-06 and R6-04
+(specification, section 16). The patch applies to the grade's RTL
+unchanged. The ECO stage copies its 52 cells, removes the 35 cells of
+the cones they replace and adds 8 repair cells, with no start cell
+moved (60 cells added against a goal of at most 104). Its own placement
+settings put the early reset selectors at their synchronizers and each
+port's gate at its output buffer, and hold repair to the patch's nets
+(Design Review, section 7). The partition, the constraints and the
+testbench are those of release 2.0.
+
+6.2 Build, runs and layouts
+---------------------------
+
+``make grade-signoff`` builds release 2.1 from a clean checkout: release
+2.0's levels, whose DEF files and netlists are those of run 43 byte for
+byte, then the stage at the level ``knn_engine_eco21``, the sign-off
+command at both levels and every grade script. Run 63 did so at commit
+e644788 and wrote the record rows. The README lists its status, its
+figures against the targets and its limits, and the run record of
+release 2.1 holds the runs, the digests and the comparison with release
+2.0. ``make grade-handoff`` collects its views under
+``build/grade_900/build/handoff/``, and release 2.0's own target and
+views are now ``make grade-signoff-2.0`` and ``make grade-handoff-2.0``.
+
