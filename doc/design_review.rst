@@ -700,3 +700,20 @@ and in the clean sign-off.
        bypass's test input tied low must differ.
      - ``make eco13-equiv-test``, ``eco21-equiv-test`` and their
        self-tests
+
+The rows that release 2.1 settles for the grade are given their outcome
+below.
+
+==========  ===========================================================================
+Row         Outcome in release 2.1
+==========  ===========================================================================
+R5-05       Closed for the grade. The timed ``reset_min`` passes at SS and FF, and
+            the port reset test passes case a at every step (run 63).
+R5-06       Closed for the grade. The reads of case b return exactly the old or the
+            reset word on all three registers (run 63).
+R6-04       Closed for the grade. Case d performs each write at most once at all
+            eight phases (run 63).
+==========  ===========================================================================
+
+Release 2.0 keeps all three, and its own sign-off target still fails on
+the timed ``reset_min`` at SS.

@@ -1923,7 +1923,8 @@ The review measured 148.4 ps of slack from ``u_collect.out_valid_q`` to
 ``out_valid`` at SS on the first run, against 283.7 ps on release 2.0,
 because the port's new gate sat 55 um from its output buffer. The paths
 of the forced ports on release 2.1 are compared with release 2.0 below,
-at SS with the functional constraints and the stage's parasitics.
+at SS with the functional constraints and the stage's parasitics, on
+the layouts of runs 43 and 60 (run 63's are the same byte for byte).
 
 =============================================  ==========  ==========
 Path, slack at SS                              2.0         2.1
@@ -1962,8 +1963,8 @@ request has the ``reset`` crossing entry of release 1.3.
 The windows of the reset pins on the grade's layout are listed below,
 in the terms of the Interface Specification, section 9.1, which gives
 release 1.3's. They come from ``make reset-windows`` on release 2.1's
-final layout, in ns after the clock edge at the engine's pin (before it
-where negative).
+final layout in run 63, in ns after the clock edge at the engine's pin
+(before it where negative).
 
 ====================  ==========================  ==========  ==========  ===========  ===========
 Pin                   Synchronizer's domain       Capture SS  Capture FF  Recovery SS  Recovery FF
@@ -1983,8 +1984,8 @@ effects that follow from them hold as stated there.
 
 A metastable first plain flop drives the forced ports and has the slack
 of each port's path to resolve. The grade leaves less of the period to
-it than release 1.3, as listed below (``make reset-windows``, which
-fails under 150 ps).
+it than release 1.3, as listed below (``make reset-windows`` in runs 63
+and 64, which fails under 150 ps).
 
 =============  ============  ============
 Port           2.1 at SS     1.3 at SS

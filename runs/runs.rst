@@ -13,8 +13,9 @@ the release 1.1 engine, the ECO on the routed release 1.0 engine,
 "strip" the timed gate-level simulation of the whole strip, and "grade"
 both levels of the 900 MHz grade (release 2.0), whose slacks are at
 1.111 ns. Level "eco13" is the release 1.3 engine, the ECO on the routed
-release 1.1 engine, and "port" the register port reset test on the
-strip.
+release 1.1 engine, "port" the register port reset test on the
+strip, "eco21" the release 2.1 engine, the ECO on the grade's routed
+engine (slacks at 1.111 ns), and "ci" the test command of a clean clone.
 
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
 Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  DRC    Area, utilization  Record
@@ -74,4 +75,13 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 53   both         sign-off 1.0    +65, +108 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  013
 54   both, eco13  release         +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  013
 55   both, eco    sign-off 1.2    +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  013
+56   both, eco13  sign-off        +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  014
+57   eco21        11_eco          +63          0         +10         0         0      84,594 um2 die     014
+58   eco13        crossings       n/a          n/a       n/a         n/a       n/a    n/a                014
+59   port         timed sim       n/a          n/a       n/a         n/a       n/a    n/a                014
+60   eco21        11_eco          +63          0         +10         0         0      84,594 um2 die     014
+61   grade        stopped         n/a          n/a       n/a         n/a       n/a    n/a                014
+62   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                014
+63   grade 2.1    sign-off        +50, +62 s   0         +11, +10 s  0         0      56.7%, 84,594 um2  014
+64   both, eco13  sign-off        +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  014
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
