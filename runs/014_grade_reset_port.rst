@@ -221,7 +221,30 @@ File                                  SHA-256
 ``knn_engine_eco21/final.v``          5568a142efad0c368318041f8e5892a9c4e78ae04b8cfb17b4a992b57b3c12a7
 ====================================  ================================================================
 
-@@RUN65_66@@
+Release runs and release 2.0
+----------------------------
+
+Run 65 was ``make grade-release`` in run 63's checkout, pulled to commit
+ec6f562, which holds run 63's record rows, on run 63's build, in 32
+minutes::
+
+    SIGNOFF PASS knn_search: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS knn_engine_eco21: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Run 66 was ``make -k grade-signoff-2.0``, release 2.0's own target, at
+commit 403f646 on a copy of run 63's build, in 60 minutes. No layout
+stage ran again, so its DEF files and netlists are those of run 43 (the
+first four digests above). It gave SIGNOFF PASS at ``knn_search`` (28
+passed) and ``knn_engine`` (29 passed, the record check against run
+43's rows included), and every script but the timed simulation passed.
+The timed ``reset_min`` failed at SS as in runs 43 and 49, so the target
+failed, as it must::
+
+    strip_sim: SS reset_min    523 s, 133487 core cycles, 97 violations at synchronizer first stages, FAIL (no BENCH PASS; 10 timing-check violations, ...)
+    strip_sim: 11 of 12 runs passed
+
+The miss stays in release 2.0's own pending list,
+``grade_900/pending_2.0``.
 
 Before and after
 ----------------
