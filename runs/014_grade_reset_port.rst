@@ -246,6 +246,18 @@ failed, as it must::
 The miss stays in release 2.0's own pending list,
 ``grade_900/pending_2.0``.
 
+CI
+--
+
+Run 62 was ``.ci/run`` with an empty HOME on a clean clone of commit
+32c72e7, beside the working runs of this job. It passed in 31 minutes,
+with release 1.2's, release 1.3's and release 2.1's parts each at exit
+0. Run 67 was the same on a clean clone of commit 502892a, the
+README's rewrite, beside release 1.2's sign-off run of this job. It
+passed in 19 minutes::
+
+    ci: release 1.2 exit 0, release 1.3 exit 0, release 2.1 exit 0
+
 Before and after
 ----------------
 

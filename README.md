@@ -158,7 +158,7 @@ The test command, which CI runs, is
 
 It runs the checks of release 1.3, release 1.2 and release 2.1 side by
 side, each in its own build folders, and passes only if all three pass
-(about 20 minutes on this machine when it runs alone). For release 1.3 (`make ci-eco13`) and
+(19 minutes in run 67, on a clean clone with an empty HOME). For release 1.3 (`make ci-eco13`) and
 release 2.1 (`make grade-ci`) it runs the sign-off command's lock,
 design, bench, coverage and mutant checks on the ECO engine's patched
 sources, synthesis of the patched engine and its equivalence proof, the
