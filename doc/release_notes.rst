@@ -89,6 +89,7 @@ Run  Commit   Command                            Build                     knn_s
 33   5bf8116  ``make signoff-release-1.0``       run 31's, 27 minutes      PASS, 29    PASS, 30
 45   f9531ea  ``make signoff-release-1.0``       run 42's, 32 minutes      PASS, 29    PASS, 30
 53   febabdc  ``make signoff-release-1.0``       a copy of run 51's        PASS, 29    PASS, 30
+69   0923b88  ``make signoff-release-1.0``       a copy of run 64's        PASS, 29    PASS, 30
 ===  =======  =================================  ========================  ==========  ==========
 
 Release 1.0 is run 18 with its release runs, run 19. Commit 35c821b
@@ -437,6 +438,7 @@ Run  Commit and build                         Command                           
 42   d0c6d20, clean checkout, empty build     ``make -k signoff``                    PASS, 29    PASS, 31
      link, 51 minutes
 55   5377814, a copy of run 52's build        ``make signoff-release-1.2``           PASS, 29    PASS, 31
+68   0923b88, a copy of run 64's build        ``make signoff-release-1.2``           PASS, 29    PASS, 31
 ===  =======================================  =====================================  ==========  ==============
 
 The first timed runs in the working build found four faults of the

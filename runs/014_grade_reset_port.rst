@@ -246,6 +246,20 @@ failed, as it must::
 The miss stays in release 2.0's own pending list,
 ``grade_900/pending_2.0``.
 
+Releases 1.2 and 1.0
+--------------------
+
+Run 68 was ``make -k signoff-release-1.2`` and run 69 ``make -k
+signoff-release-1.0``, both at commit 0923b88 on copies of run 64's
+build, whose release 1.0 and 1.1 layouts are those of run 52 and so of
+run 31. No layout stage ran again. Run 68 gave SIGNOFF PASS at
+``knn_search`` (29 passed) and ``knn_engine_eco`` (31 passed), the timed
+simulation 12 of 12 with both self-tests caught and every release 1.2
+script passing, in 54 minutes. Run 69 gave SIGNOFF PASS at
+``knn_search`` (29 passed) and ``knn_engine`` (30 passed) with every
+script passing, in 30 minutes. Both ran with the crossing entries of
+this job and passed the crossing check.
+
 CI
 --
 

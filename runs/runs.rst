@@ -87,4 +87,6 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 65   grade 2.1    release         +50, +62 s   0         +11, +10 s  0         0      56.7%, 84,594 um2  014
 66   grade        sign-off 2.0    +50, +63 s   0         +11, +10 s  0         0      56.7%, 84,594 um2  014
 67   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                014
+68   both, eco    sign-off 1.2    +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  014
+69   both         sign-off 1.0    +65, +108 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  014
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
