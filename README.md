@@ -158,8 +158,8 @@ The test command, which CI runs, is
 
 It runs the checks of release 1.3, release 1.2 and release 2.1 side by
 side, each in its own build folders, and passes only if all three pass
-(19 minutes in run 67, on a clean clone with an empty HOME). For release 1.3 (`make ci-eco13`) and
-release 2.1 (`make grade-ci`) it runs the sign-off command's lock,
+(19 minutes in run 67, on a clean clone with an empty HOME). For
+release 1.3 (`make ci-eco13`) and release 2.1 (`make grade-ci`) it runs the sign-off command's lock,
 design, bench, coverage and mutant checks on the ECO engine's patched
 sources, synthesis of the patched engine and its equivalence proof, the
 four-state reset simulation and the TILE_CYCLES proof on the patched
@@ -168,8 +168,8 @@ self-tests. The grade's part also runs the partition's checks of the
 grade (synthesis and its proof, the flow through detailed placement with
 the placement gate, the placed proof, the floorplan check, the Vt report,
 the early sign-off) and the lane's exit bound test, and release 1.2's
-part runs the 800 MHz partition's. The Release Notes list each part in
-full. The layouts and the timed runs are not part of CI.
+part runs the 800 MHz partition's, as the Release Notes describe. The
+layouts and the timed runs are not part of CI.
 
 `make signoff` builds release 1.3 from a clean checkout: release 1.0's
 levels to GDS (`make backend`), the ECOs of releases 1.1 and 1.3 (`make
