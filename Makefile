@@ -4,10 +4,13 @@
 
 PYTHON ?= python3
 
-# The engine that sign-off and hand-off judge: release 1.3, the
-# register port's reset change as an ECO on the routed release 1.2
-# engine, which is itself release 1.0 with the TILE_CYCLES ECO. make
-# signoff-release-1.2 and signoff-release-1.0 set these back.
+# make signoff, handoff, release and ci judge release 1.4, which is
+# built in a copy of its own (mk/release14.mk). In this folder, with
+# CURRENT empty, they build release 1.3: the register port's reset
+# change as an ECO on the routed release 1.2 engine, which is itself
+# release 1.0 with the TILE_CYCLES ECO. These settings are release
+# 1.3's; make signoff-release-1.2 and signoff-release-1.0 set them back.
+CURRENT        := 1.4
 ENGINE_DIR     := build/knn_engine_eco13
 ENGINE_CONFIG  := signoff/knn_engine_eco13.toml
 ENGINE_SOURCE  := build/knn_engine_eco13/src
@@ -22,7 +25,9 @@ include mk/checks.mk
 
 TECH_DIR := build/tech
 LEVELS   := knn_search knn_engine
-STAGES   := 1_floorplan 2_scan_swap 3_pdn 4_gplace 5_scan_stitch 6_dplace
+# Release 1.4 places its spares between the stitch and detailed placement
+SPARE_STAGE :=
+STAGES   := 1_floorplan 2_scan_swap 3_pdn 4_gplace 5_scan_stitch $(if $(SPARE_STAGE),5_spares) 6_dplace
 CORNERS  := SS TT FF
 MIN_RVT  := 30
 
@@ -31,7 +36,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 .PHONY: all setup synth layout abstract check check-vt check-vt-selftest \
         equiv equiv-synth equiv-place signoff-early ci ci-release clean FORCE \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest \
-        signoff-function model-test
+        signoff-function model-test equiv-final
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -123,7 +128,8 @@ PREVIOUS_2_scan_swap   := 1_floorplan.odb
 PREVIOUS_3_pdn         := 2_scan_swap.odb
 PREVIOUS_4_gplace      := 3_pdn.odb
 PREVIOUS_5_scan_stitch := 4_gplace.odb
-PREVIOUS_6_dplace      := 5_scan_stitch.odb
+PREVIOUS_5_spares      := 5_scan_stitch.odb
+PREVIOUS_6_dplace      := $(if $(SPARE_STAGE),5_spares.odb,5_scan_stitch.odb)
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
   $(eval $(call stage_rules,$(level),$(stage),$(PREVIOUS_$(stage))))))
@@ -183,6 +189,17 @@ build/%/eq_place/report.json: build/%/6_dplace.v build/%/place_ref.v
 	$(EQUIV_JOB) --top $* --reference build/$*/place_ref.v \
 	  --netlist build/$*/6_dplace.v --scan $(CLOCKS_$*) --out build/$*/eq_place
 	$(call equiv,build/$*/eq_place)
+
+# The routed netlists, with their chains and spares, against the RTL
+equiv-final: $(LEVELS:%=build/%/eq_final/report.json)
+
+build/%/final_proof.v: build/%/10_finish.odb
+	LEVEL=$* DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > build/$*/logs/write_final_netlist.log 2>&1
+
+build/%/eq_final/report.json: build/%/final_proof.v build/%/place_ref.v
+	$(EQUIV_JOB) --top $* --reference build/$*/place_ref.v \
+	  --netlist build/$*/final_proof.v --scan $(CLOCKS_$*) --out build/$*/eq_final
+	$(call equiv,build/$*/eq_final)
 
 # ---------------------------------------------------------------
 #  Checks
@@ -260,22 +277,18 @@ model-test:
 # ---------------------------------------------------------------
 #  Continuous integration
 # ---------------------------------------------------------------
-# Release 1.3, release 1.2 and the grade's release 2.1 side by side,
-# each with its own build folders; the patched copies are made first,
-# since releases 1.2 and 1.3 share the first. The logs of release 1.3
-# and the grade are printed at the end.
+# Release 1.4 and the grade's release 2.1 side by side, each in its own
+# copy; the grade's log is printed at the end. Releases 1.2 and 1.3 keep
+# their targets (ci-release, ci-eco13) out of it, since release 1.4's
+# checks run on the same sources with the lane fixes on top.
 ci:
 	@mkdir -p build
-	$(MAKE) setup eco-sources eco13-sources
 	@$(MAKE) grade-ci > build/grade_ci.log 2>&1 & grade=$$!; \
-	$(MAKE) ci-eco13 > build/eco13_ci.log 2>&1 & eco13=$$!; \
-	$(MAKE) ci-release $(RELEASE_1_2); release=$$?; \
-	wait $$eco13; checked=$$?; \
+	$(MAKE) r14-ci; current=$$?; \
 	wait $$grade; graded=$$?; \
-	tail -30 build/eco13_ci.log; \
 	tail -40 build/grade_ci.log; \
-	echo "ci: release 1.2 exit $$release, release 1.3 exit $$checked, release 2.1 exit $$graded"; \
-	[ $$release -eq 0 ] && [ $$checked -eq 0 ] && [ $$graded -eq 0 ]
+	echo "ci: release 1.4 exit $$current, release 2.1 exit $$graded"; \
+	[ $$current -eq 0 ] && [ $$graded -eq 0 ]
 
 ci-release: model-test check-vt-selftest check-floorplan-selftest check-reset check-reset-selftest \
     signoff-function synth equiv-synth build/knn_search/eq_place/report.json \
@@ -305,3 +318,4 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/strip_sim.mk
 include mk/grade.mk
+include mk/release14.mk

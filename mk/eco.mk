@@ -20,7 +20,8 @@ ECO_PATCHES := eco/tile_cycles.patch eco/bench_1_2.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_knn_engine))
 
 ECO_START_knn_engine_eco  := build/knn_engine/10_finish.odb
-ECO_FROZEN_knn_engine_eco := --start build/knn_engine/final.def --new-flops "u_csr.tile_cycles*"
+ECO_FROZEN_knn_engine_eco := --start build/knn_engine/final.def --new-flops "u_csr.tile_cycles*" \
+  --renew eco-frozen --checked-by signoff-release-1.2
 ECO_GROUPS_knn_engine_eco := --group '^u_csr\.tile_cycles' --group '^eco_' --rest
 ECO_AREA_knn_engine_eco   := 296 80 376 131.22
 ECO_WIDTH_knn_engine_eco  := 1200
@@ -34,6 +35,7 @@ ECO13_RTL     := $(addprefix $(ECO13_SRC)/,$(RTL_knn_engine))
 
 ECO_START_knn_engine_eco13  := $(ECO_DIR)/11_eco.odb
 ECO_FROZEN_knn_engine_eco13 := --start $(ECO_DIR)/final.def --name knn_engine_eco13_frozen.toml \
+  --renew eco13-frozen --checked-by signoff-release-1.3 \
   --reason "the removed cells are the gates and inverters of the release cones of the read data registers, the read data's clock gate and the three forced ports, which the new cones replace"
 ECO_GROUPS_knn_engine_eco13 := --group '^(eco13_|u_(core|reg)_reset\.u_(early_select|async_bypass))' --rest
 ECO_AREA_knn_engine_eco13   := 296 0 376 131.22 --frame 313 99 357 130.5 --frame 344 55 357 99 --frame 326 14 333 21
@@ -49,6 +51,7 @@ ECO21_RTL     := $(addprefix $(ECO21_SRC)/,$(RTL_knn_engine))
 
 ECO_START_knn_engine_eco21  := build/knn_engine/10_finish.odb
 ECO_FROZEN_knn_engine_eco21 := --start build/knn_engine/final.def --name knn_engine_eco21_frozen.toml \
+  --renew grade-eco21-frozen --checked-by grade-signoff \
   --reason "the removed cells are the gates and inverters of the release cones of the read data registers, the read data's clock gate and the three forced ports, which the new cones replace"
 ECO_GROUPS_knn_engine_eco21 := --group '^(eco21_|u_(core|reg)_reset\.u_(early_select|async_bypass))' --rest
 ECO_AREA_knn_engine_eco21   := 296 0 376 131.22 --frame 325 0 341 6 --frame 340 60 350 97 --frame 338 115 357 130.5
@@ -197,13 +200,28 @@ $(eval $(call eco_rules,knn_engine_eco13,$(ECO13_DIR),$(ECO13_PATCHES),$(ECO13_R
 $(eval $(call eco_rules,knn_engine_eco21,$(ECO21_DIR),$(ECO21_PATCHES),$(ECO21_RTL),eco21))
 
 # ---------------------------------------------------------------
+#  Release 1.3
+# ---------------------------------------------------------------
+# Builds and signs off release 1.3 with this folder's settings
+.PHONY: signoff-release-1.3 handoff-release-1.3 release-1.3-levels
+
+signoff-release-1.3:
+	$(MAKE) signoff CURRENT=
+
+handoff-release-1.3:
+	$(MAKE) handoff handoff-selftest CURRENT=
+
+release-1.3-levels:
+	$(MAKE) signoff-levels CURRENT=
+
+# ---------------------------------------------------------------
 #  Release 1.0
 # ---------------------------------------------------------------
 # Builds and signs off release 1.0 as released, with its own engine
 # layout, configuration and sources, into folders of its own
 .PHONY: signoff-release-1.0 handoff-release-1.0
 
-RELEASE_1_0 := ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
+RELEASE_1_0 := CURRENT= ENGINE_DIR=build/knn_engine ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. \
   ENGINE_PREPARE= ENGINE_CHECKS= ENGINE_SCRIPTS= SEARCH_DESIGN=knn_search CHECKS_DIR=build/release_1.0/checks \
   FLAT_DIR=build/release_1.0/flat_timing HANDOFF_DIR=build/release_1.0/handoff
 
@@ -220,7 +238,7 @@ handoff-release-1.0:
 # timed simulation included, into folders of its own
 .PHONY: signoff-release-1.2 handoff-release-1.2 release-1.2-levels
 
-RELEASE_1_2 := ENGINE_DIR=$(ECO_DIR) ENGINE_CONFIG=signoff/knn_engine_eco.toml ENGINE_SOURCE=$(ECO_SRC) \
+RELEASE_1_2 := CURRENT= ENGINE_DIR=$(ECO_DIR) ENGINE_CONFIG=signoff/knn_engine_eco.toml ENGINE_SOURCE=$(ECO_SRC) \
   ENGINE_PREPARE=eco-sources ENGINE_CHECKS=check-eco-frozen SEARCH_DESIGN=knn_search_eco \
   ENGINE_SCRIPTS="eco-equiv check-reset-netlist check-reset-netlist-selftest check-tile-cycles \
   check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf" \

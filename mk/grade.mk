@@ -36,7 +36,7 @@ GRADE_SELFTEST_INPUT_NS := 0.2
 GRADE_SCRIPTS   := equiv-synth equiv-place check-reset-netlist check-reset-netlist-selftest \
                    check-tile-cycles check-tile-cycles-selftest strip-sim strip-sim-selftest strip-sim-selftest-sdf \
                    strip-sim-power-on check-lane-bound check-lane-bound-selftest
-GRADE_COMMON = SEARCH_DESIGN=knn_search ECO_PATCHES= STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) \
+GRADE_COMMON = CURRENT= SEARCH_DESIGN=knn_search ECO_PATCHES= STRIP_PERIOD_NS=$(GRADE_PERIOD_NS) \
   STRIP_SELFTEST_NS=$(GRADE_SELFTEST_NS) STRIP_SELFTEST_INPUT_NS=$(GRADE_SELFTEST_INPUT_NS)
 
 # Release 2.1: release 1.3's change as an ECO on the grade's routed

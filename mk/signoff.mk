@@ -99,7 +99,9 @@ HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS_knn_search := $(ABSTRACT_VIEWS)
 HANDOFF_VIEWS_knn_engine := $(ENGINE_VIEWS)
 
+ifeq ($(CURRENT),)
 handoff: $(LEVELS:%=$(HANDOFF_DIR)/%/SHA256SUMS) $(HANDOFF_DIR)/tech/SHA256SUMS $(HANDOFF_DIR)/vt_report.txt
+endif
 
 LAYOUT_DIR_knn_search := build/knn_search
 LAYOUT_DIR_knn_engine := $(ENGINE_DIR)
@@ -183,5 +185,7 @@ signoff-levels: backend gds $(ENGINE_DIR)/final.gds check-bumps $(ENGINE_CHECKS)
 
 # Both levels are rebuilt first, the ECO is applied, and the own
 # scripts follow the sign-off command, one after the other
+ifeq ($(CURRENT),)
 signoff: backend gds signoff-levels check-reset check-scan check-vt flat-timing clock-report check-floorplan \
          handoff handoff-selftest $(ENGINE_SCRIPTS)
+endif

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--reason", default="the TILE_CYCLES flops are new sinks on existing clock leaf nets, and the "
                         "removed cells are the gates and tie cells of the release cones of u_csr.access_rdata that "
                         "the new cones replace", help="reason of the except list")
+    parser.add_argument("--renew", default="eco-frozen", help="make target that renews the table")
+    parser.add_argument("--checked-by", default="signoff", help="make target that compares it with the stage")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -51,7 +53,7 @@ def main():
         "# ==============================================================",
         "",
         "# Written by scripts/eco_frozen.py from the lists of the ECO stage",
-        "# (make eco-frozen). make signoff compares it with the stage.",
+        f"# (make {arguments.renew}). make {arguments.checked_by} compares it with the stage.",
         "[frozen]",
         f"start  = {quoted(arguments.start)}",
         'keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',

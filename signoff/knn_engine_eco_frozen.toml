@@ -3,7 +3,7 @@
 # ==============================================================
 
 # Written by scripts/eco_frozen.py from the lists of the ECO stage
-# (make eco-frozen). make signoff compares it with the stage.
+# (make eco-frozen). make signoff-release-1.2 compares it with the stage.
 [frozen]
 start  = "build/knn_engine/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
