@@ -1,0 +1,17 @@
+# ==============================================================
+#  spares.mk   spare group checks of release 1.4
+# ==============================================================
+
+.PHONY: check-spares check-spares-selftest
+
+SPARE_CHECK := $(PYTHON) scripts/spare_check.py --tech-dir $(TECH_DIR)
+
+# The engine's groups are judged by the engine's settings, whichever
+# build folder holds the engine
+check-spares: build/knn_search/final.def $(ENGINE_DIR)/final.def
+	$(SPARE_CHECK) --level knn_search --def build/knn_search/final.def
+	$(SPARE_CHECK) --level knn_engine --settings flow/knn_engine.tcl --def $(ENGINE_DIR)/final.def
+
+# A copy without one group and a copy with one gate swapped must fail
+check-spares-selftest: build/knn_search/6_dplace.odb
+	$(SPARE_CHECK) --level knn_search --def build/knn_search/6_dplace.def --selftest build/selftest/spares
