@@ -95,18 +95,19 @@ foreach inst [$block getInsts] {
   set x [expr {$x + [$master getWidth] / 2}]
   set y [expr {$y + [$master getHeight] / 2}]
   lappend function_cells [list $x $y]
-  if {[$master isSequential] && [$inst findITerm D] ne "NULL"} {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
     lappend function_flops [list $inst $x $y]
   }
 }
-puts "spares: [llength $function_cells] function cells, [llength $function_flops] of them flops"
+puts "spares: [llength $function_cells] function cells, [llength $function_flops] of them on chains"
 
 # ---------------------------------------------------------------
 #  Group targets
 # ---------------------------------------------------------------
-# One group for each tile at the middle of its cells, and two for a
-# tile that holds spare_dense times the mean count, each at the middle
-# of one half.
+# One group for each tile at the middle of its cells. A tile that holds
+# spare_dense times the mean count or more is cut into as many strips
+# as it holds that count, up to two, each with a group at its middle.
 lassign $area_box ax0 ay0 ax1 ay1
 set pitch_dbu [um $spare_pitch]
 set columns   [expr {max(1, round(double($ax1 - $ax0) / $pitch_dbu))}]
@@ -140,14 +141,16 @@ set targets {}
 set dense_tiles 0
 foreach key [lsort -dictionary [dict keys $tiles]] {
   set cells [dict get $tiles $key]
-  if {[llength $cells] > $spare_dense * $mean_count} {
-    set axis [expr {$tile_w >= $tile_h ? 0 : 1}]
-    set cells [lsort -integer -index $axis $cells]
-    set half [expr {[llength $cells] / 2}]
-    lappend targets [middle_of [lrange $cells 0 [expr {$half - 1}]]] [middle_of [lrange $cells $half end]]
+  set strips [expr {min(2, 1 + int([llength $cells] / ($spare_dense * $mean_count)))}]
+  set axis [expr {$tile_w >= $tile_h ? 0 : 1}]
+  set cells [lsort -integer -index $axis $cells]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * [llength $cells] / $strips}]
+    set last  [expr {($strip + 1) * [llength $cells] / $strips - 1}]
+    lappend targets [middle_of [lrange $cells $first $last]]
+  }
+  if {$strips > 1} {
     incr dense_tiles
-  } else {
-    lappend targets [middle_of $cells]
   }
 }
 puts [format "spares: %d x %d tiles of %.1f x %.1f um, %d with cells, %d dense, mean %.0f cells" \
@@ -249,11 +252,13 @@ proc place_row {cells spot} {
 }
 
 # ---------------------------------------------------------------
-#  Clock of a spare flop
+#  Clock and chain of a spare flop
 # ---------------------------------------------------------------
-# The nearest register's clock, followed back through clock gates to
-# the root net, so that the tree builder balances the spare with the
-# free-running registers of its clock
+# A spare flop takes the clock of the nearest chain flop, followed back
+# through clock gates to the root net, so that the tree builder
+# balances it with the free-running registers of that clock. It goes
+# into the chain just ahead of that flop, on its scan enable net, as
+# release 1.1's new flops did. The chain's end stays where it was.
 proc clock_root {net} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set gate ""
@@ -270,20 +275,32 @@ proc clock_root {net} {
   return $net
 }
 
-proc neighbour_clock {x y} {
+proc nearest_chain_flop {x y} {
   global function_flops
-  set best_net NULL
+  set best ""
   set best_distance inf
   foreach flop $function_flops {
     lassign $flop inst fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    set net [[$inst findITerm CLK] getNet]
-    if {$distance < $best_distance && $net ne "NULL"} {
+    if {$distance < $best_distance} {
       set best_distance $distance
-      set best_net $net
+      set best $inst
     }
   }
-  clock_root $best_net
+  return $best
+}
+
+proc join_chain {spare next} {
+  global block
+  set scan_in [$next findITerm SI]
+  set net [$scan_in getNet]
+  $scan_in disconnect
+  [$spare findITerm SI] connect $net
+  set link [odb::dbNet_create $block [$spare getName]_scan]
+  [$spare findITerm QN] connect $link
+  $scan_in connect $link
+  [$spare findITerm SE] connect [[$next findITerm SE] getNet]
+  [$spare findITerm CLK] connect [clock_root [[$next findITerm CLK] getNet]]
 }
 
 # ---------------------------------------------------------------
@@ -298,18 +315,38 @@ foreach {kind master_name count} $spare_cells {
   incr group_width [expr {$count * [$master getWidth]}]
 }
 
-# Distance from every function cell to its nearest group, kept up to
-# date as groups are placed
+# Reach is kept for every function cell and for free sites sampled
+# every few rows and microns, because repair and hold buffers later
+# fill rows that hold few cells at this stage (the SRAM pin channels).
+# Distances to the nearest group are kept up to date as groups are
+# placed.
 set reach_dbu [um $spare_reach]
-set nearest [lrepeat [llength $function_cells] inf]
+set sample_dbu [um 4.0]
+set reach_points $function_cells
+foreach index [dict keys $row_pieces] {
+  if {$index % 4 != 0} {
+    continue
+  }
+  foreach piece [dict get $row_pieces $index] {
+    set y [expr {[lindex $piece 2] + $row_dbu / 2}]
+    foreach stretch [free_stretches $index $piece] {
+      lassign $stretch from to
+      for {set x [expr {$from + $sample_dbu / 2}]} {$x < $to} {incr x $sample_dbu} {
+        lappend reach_points [list $x $y]
+      }
+    }
+  }
+}
+set nearest [lrepeat [llength $reach_points] inf]
+puts "spares: reach kept for [llength $reach_points] cells and free sites"
 
 proc mark_group {spot} {
-  global function_cells nearest group_width row_dbu
+  global reach_points nearest group_width row_dbu
   lassign $spot gx gy
   set gx1 [expr {$gx + $group_width}]
   set gy1 [expr {$gy + $row_dbu}]
   set index 0
-  foreach cell $function_cells {
+  foreach cell $reach_points {
     lassign $cell x y
     set distance [expr {max($gx - $x, 0, $x - $gx1) + max($gy - $y, 0, $y - $gy1)}]
     if {$distance < [lindex $nearest $index]} {
@@ -334,10 +371,10 @@ proc farthest_cell {} {
   list $worst $found
 }
 
-# A cell still out of reach gets a group of its own. Global placement
-# leaves some cells over macros and in fences, where the nearest free
-# row can be farther than the reach, so a cell that its own group does
-# not bring within reach is left to detailed placement.
+# A cell or site still out of reach gets a group of its own. Global
+# placement leaves some cells over macros and in fences, where the
+# nearest free row can be farther than the reach, so a cell that its
+# own group does not bring within reach is left to detailed placement.
 set groups 0
 set gap_groups 0
 set left_out 0
@@ -355,7 +392,7 @@ while {1} {
     if {$worst <= $reach_dbu} {
       break
     }
-    set queue [list [lindex $function_cells $gap_cell]]
+    set queue [list [lindex $reach_points $gap_cell]]
     incr gap_groups
   }
   set queue [lassign $queue target]
@@ -391,16 +428,14 @@ while {1} {
   }
   foreach inst $cells {
     set master [$inst getMaster]
-    set flop [expr {[$master isSequential] && [$inst findITerm D] ne "NULL"}]
+    set flop [expr {[$master isSequential] && [$inst findITerm SI] ne "NULL"}]
+    if {$flop} {
+      set next [nearest_chain_flop {*}[lrange $spot 0 1]]
+      join_chain $inst $next
+      dict incr clocks [[[$inst findITerm CLK] getNet] getName]
+    }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {$flop && [[$iterm getMTerm] getName] eq "CLK"} {
-        set clock [neighbour_clock {*}[lrange $spot 0 1]]
-        $iterm connect $clock
-        dict incr clocks [$clock getName]
-      } else {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
         $iterm connect $tie_net
       }
     }
@@ -414,10 +449,10 @@ while {1} {
   mark_group $spot
   incr groups
 }
-puts [format "spares: %d groups of %d cells, %.2f um wide, %d of them for cells out of reach, %d cells left to legalization" \
+puts [format "spares: %d groups of %d cells, %.2f um wide, %d of them for cells out of reach, %d left to legalization" \
   $groups [llength $cells] [dbu $group_width] $gap_groups $left_out]
 dict for {net count} $clocks {
-  puts [format "spares: %4d spare flops on %s" $count $net]
+  puts [format "spares: %4d spare flops on %s and its chains" $count $net]
 }
 
 # ---------------------------------------------------------------
