@@ -146,7 +146,7 @@ def check(level, settings, masters, physical, rows, components, nets):
     if len(groups) < settings["min_groups"]:
         faults.append(f"{len(groups)} groups, plan asks for at least {settings['min_groups']}")
 
-    # Tied inputs and clocked flops
+    # Tied inputs, flops clocked and on chains
     tie_faults = 0
     for number, cells in groups.items():
         tie = [name for name, kind, master, *_ in cells if master.startswith("TIELO")]
@@ -154,10 +154,10 @@ def check(level, settings, masters, physical, rows, components, nets):
         for name, kind, master, *_ in cells:
             for pin in masters[master][2]:
                 net = nets.get((name, pin))
-                if pin == "CLK":
-                    if net is None:
+                if pin in ("CLK", "SI", "SE"):
+                    if net is None or net == tie_net:
                         tie_faults += 1
-                        faults.append(f"{name}/CLK has no clock")
+                        faults.append(f"{name}/{pin} is not on a clock or chain")
                 elif net is None or net != tie_net:
                     tie_faults += 1
                     if tie_faults <= 10:
