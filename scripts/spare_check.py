@@ -18,6 +18,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Spare kinds that can stand in for a cell of another change, in
 # order of preference; a tuple is built from several spares
 STAND_INS = [
+    (r"^SDF|^DFF", [("flop",)]),
     (r"^INV", [("inv",), ("nand2",), ("nor2",)]),
     (r"^BUF|^HB", [("buf",), ("inv", "inv"), ("and2",), ("or2",)]),
     (r"^NAND2", [("nand2",), ("and2", "inv"), ("ao22", "inv")]),
