@@ -196,10 +196,8 @@ proc find_spot {tx ty width} {
   set best {}
   set best_cost inf
   set home [expr {int(($ty - $rows_y0) / $row_dbu)}]
-  set indices [lsort -integer [dict keys $row_pieces]]
-  set reach [llength $indices]
-  for {set step 0} {$step < $reach} {incr step} {
-    set found_row 0
+  set steps [expr {[tcl::mathfunc::max {*}[dict keys $row_pieces]] + 1}]
+  for {set step 0} {$step < $steps} {incr step} {
     foreach index [list [expr {$home - $step}] [expr {$home + $step}]] {
       if {$step == 0 && $index != $home} {
         continue
@@ -207,7 +205,6 @@ proc find_spot {tx ty width} {
       if {![dict exists $row_pieces $index]} {
         continue
       }
-      set found_row 1
       foreach piece [dict get $row_pieces $index] {
         lassign $piece x0 x1 y orient
         set dy [expr {abs($y + $row_dbu / 2 - $ty)}]
@@ -547,7 +544,7 @@ foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     foreach inst [$block getInsts] {
       set cell [$inst getBBox]
-      if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [$region getName] ne "" &&
+      if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] &&
           [$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
         puts "spares: [$inst getName] stands in fence [$region getName]"
         incr faults
