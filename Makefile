@@ -319,3 +319,4 @@ include mk/eco.mk
 include mk/strip_sim.mk
 include mk/grade.mk
 include mk/release14.mk
+include mk/spares.mk
