@@ -147,3 +147,15 @@ check-lef-selftest: $(ENGINE_VIEWS_DIR)/knn_engine.lef
 	@mkdir -p $(LEF_SELFTEST)
 	sed -e "s/\<clk_reg\>/clk_regx/" $(ENGINE_VIEWS_DIR)/knn_engine.lef > $(LEF_SELFTEST)/knn_engine.lef
 	$(PYTHON) scripts/compare_lef.py --expect-fail $(LEF_SELFTEST)/knn_engine.lef $(ENGINE_VIEWS_DIR)/knn_engine.lef
+
+# ---------------------------------------------------------------
+#  Spare pictures
+# ---------------------------------------------------------------
+# Spare groups in a colour of their own, over each level's layout
+.PHONY: spare-pictures
+
+spare-pictures: $(LEVELS:%=build/%/spares.png)
+
+build/%/spares.png: build/%/10_finish.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py build/$*/final.def $@ --group '^spare_' --rest --indexed \
+	  > build/$*/logs/picture_spares.log 2>&1 || { tail -20 build/$*/logs/picture_spares.log; exit 1; }

@@ -15,3 +15,9 @@ check-spares: build/knn_search/final.def $(ENGINE_DIR)/final.def
 # A copy without one group and a copy with one gate swapped must fail
 check-spares-selftest: build/knn_search/6_dplace.odb
 	$(SPARE_CHECK) --level knn_search --def build/knn_search/6_dplace.def --selftest build/selftest/spares
+
+# The placed partition, for CI
+.PHONY: check-spares-placed
+
+check-spares-placed: build/knn_search/6_dplace.odb
+	$(SPARE_CHECK) --level knn_search --def build/knn_search/6_dplace.def
