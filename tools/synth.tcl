@@ -57,6 +57,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Instantiated tie cells stay too. A spare TIEHI has no load and would
+# otherwise be removed, and a kept TIELO keeps the read logic on its net.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # ---------------------------------------------------------------
 #  Synthesis
 # ---------------------------------------------------------------
