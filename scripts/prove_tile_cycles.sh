@@ -61,13 +61,21 @@ done
 mkdir -p "$build" || exit 1
 build=$(cd "$build" && pwd)
 
+# From release 1.4 csr instantiates the metal revision wrapper of the
+# file beside it. Earlier releases read an empty file in its place.
+metal_tie=$(dirname "$csr")/metal_tie.sv
+if [ ! -f "$metal_tie" ]; then
+  metal_tie=$build/no_metal_tie.sv
+  : > "$metal_tie"
+fi
+
 # prove CSR_FILE WORK_NAME: prints the verdict and returns 0 for PASS,
 # 1 for a counterexample (FAIL) and 2 for anything else
 prove() {
   local file=$1 name=$2 work=$build/$2 verdict=PASS status task
   rm -rf "$work"
   mkdir -p "$work"
-  sed -e "s#@CSR@#$file#" -e "s#@COMMON@#$common#" -e "s#@PROOF@#$repo/eco/proof#" \
+  sed -e "s#@CSR@#$file#" -e "s#@COMMON@#$common#" -e "s#@METAL_TIE@#$metal_tie#" -e "s#@PROOF@#$repo/eco/proof#" \
       "$repo/eco/proof/tile_cycles.sby" > "$work/tile_cycles.sby"
   (cd "$work" && timeout "$limit_s" sby -f tile_cycles.sby > sby.log 2>&1)
   local rc=$?

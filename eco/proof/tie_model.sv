@@ -1,0 +1,19 @@
+// ==============================================================
+//  tie_model.sv   models of the kit tie cells for the proof
+// ==============================================================
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
+
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
