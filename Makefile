@@ -305,3 +305,4 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/strip_sim.mk
 include mk/grade.mk
+include mk/revision.mk
