@@ -320,3 +320,4 @@ include mk/strip_sim.mk
 include mk/grade.mk
 include mk/release14.mk
 include mk/spares.mk
+include mk/revision.mk
