@@ -590,6 +590,42 @@ puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
 
+# ---------------------------------------------------------------
+#  Chains with the spares
+# ---------------------------------------------------------------
+# Each chain of this level is walked from its scan_in port, flop to
+# flop, and its new length is logged as the stitch logs it, since the
+# scan shift check compares the chains with the latest such log
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set first ""
+  set last ""
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {$first eq ""} {
+      set first $next
+    }
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$length > 0} {
+    puts [format "scan: chain %2d %5d flops, %s to %s" $index $length [$first getName] [$last getName]]
+  }
+}
+
 # New cells join the supply nets
 global_connect
 

@@ -582,8 +582,12 @@ def compare(chains, patterns, outputs, cycles):
 #  Flow chain report
 # ---------------------------------------------------------------
 def flow_report(design):
-    """Chain lengths from the stitch stage's log, where there is one."""
-    log = os.path.join(os.path.dirname(design.path), "logs", "5_scan_stitch.log")
+    """Chain lengths from the stitch stage's log, or from the spare
+    stage's, which links spare flops into the chains after it."""
+    logs = os.path.join(os.path.dirname(design.path), "logs")
+    log = os.path.join(logs, "5_spares.log")
+    if not os.path.exists(log):
+        log = os.path.join(logs, "5_scan_stitch.log")
     lengths = {}
     if os.path.exists(log):
         for line in open(log):
