@@ -474,9 +474,21 @@ foreach inst [$block getInsts] {
     error "no free row for metal revision cell $name"
   }
   place_row [list $inst $high] $spot
+
+  # Repair would split a bit's net between the TIELO and a new tie cell
+  # when the net has several loads, and a metal change that moves the
+  # net to the TIEHI would then leave one load behind
+  foreach tie [list $inst $high] {
+    $tie setDoNotTouch 1
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
   incr revision_bits
 }
-puts "spares: $revision_bits metal revision bits placed in pairs"
+puts "spares: $revision_bits metal revision bits placed in pairs, their cells and nets kept from repair"
 
 # ---------------------------------------------------------------
 #  Check
