@@ -37,7 +37,7 @@ R14_SCRIPTS := equiv-synth equiv-place equiv-final check-reset-netlist check-res
   check-tile-cycles check-tile-cycles-selftest check-lane-bound check-lane-bound-selftest \
   strip-sim strip-sim-selftest strip-sim-selftest-sdf strip-sim-power-on port-reset-sim \
   reset-windows reset-windows-selftest check-revision check-revision-selftest check-revision-netlist \
-  check-revision-netlist-selftest \
+  check-revision-netlist-selftest check-revision-flips \
   check-spares check-spares-selftest check-lef check-lef-selftest
 
 R14_VARS = CURRENT= SPARE_STAGE=1 SEARCH_DESIGN=knn_search ECO_PATCHES= ENGINE_DIR=build/knn_engine \

@@ -37,3 +37,19 @@ check-revision-netlist: $(REVISION_NETLIST) $(REVISION_PARTITION)
 check-revision-netlist-selftest: $(REVISION_NETLIST) $(REVISION_PARTITION)
 	$(REVISION_SIM) --selftest --netlist $(REVISION_NETLIST) --partition-netlist $(REVISION_PARTITION) \
 	  --build $(CHECKS_DIR)/revision_netlist_selftest
+
+# Each metal bit moved alone to its TIEHI, as the next release's metal
+# change would move it, must read as set and leave the other bits clear
+.PHONY: check-revision-flips
+
+check-revision-flips: $(REVISION_NETLIST) $(REVISION_PARTITION)
+	@mkdir -p $(CHECKS_DIR)/revision_flips
+	@status=0; \
+	for bit in 0 1 2 3; do \
+	  $(PYTHON) scripts/metal_bits.py move $(REVISION_NETLIST) $$bit $(CHECKS_DIR)/revision_flips/bit$$bit.v \
+	    > $(CHECKS_DIR)/revision_flips/move_$$bit.txt 2>&1 || { cat $(CHECKS_DIR)/revision_flips/move_$$bit.txt; status=1; continue; }; \
+	  $(REVISION_SIM) --netlist $(CHECKS_DIR)/revision_flips/bit$$bit.v --partition-netlist $(REVISION_PARTITION) \
+	    --skip-trace --metal $$((1 << bit)) --build $(CHECKS_DIR)/revision_flips/bit$$bit \
+	    > $(CHECKS_DIR)/revision_flips/bit$$bit.txt 2>&1 || status=1; \
+	  echo "check-revision-flips: bit $$bit moved: $$(grep -h '^check_revision:' $(CHECKS_DIR)/revision_flips/bit$$bit.txt | tail -1)"; \
+	done; exit $$status
