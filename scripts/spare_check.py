@@ -222,48 +222,212 @@ def run(level, def_path, settings, masters, physical, quiet=False):
 # ---------------------------------------------------------------
 #  Cover of a change
 # ---------------------------------------------------------------
-# The cells that one release added over another, with their places,
-# are laid onto the nearest free spares within reach
-def cover(start_def, change_def, settings, components):
+# Registers, ports and cells that the RTL instantiates keep their names
+# from one layout to the next. Synthesis and repair names (_123_,
+# rebuffer45, u_stage1_1984) do not, so they anchor nothing.
+def kept_name(name):
+    return name.startswith("PIN:") or ("." in name and not re.search(r"_\d{4,}$", name))
+
+
+def plain_name(name):
+    return re.sub(r"\$_\w+$", "", name)
+
+
+def read_pins(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                             def_section(text, "PINS"), re.M | re.S):
+        pins["PIN:" + match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return pins
+
+
+def net_members(path):
+    text = def_section(open(path).read(), "NETS")
+    members = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s+\( \S+ \S+ \))*)", text, re.M):
+        members[match.group(1)] = [("PIN:" + pin if inst == "PIN" else inst, pin)
+                                   for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+    return members
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# Cells against spares of one kind, one spare each. The largest distance
+# is made as small as the spares allow, then cells are matched nearest
+# first within it. Cells left over go to the substitutes.
+def assign(cells, spares, reach):
+    def match(limit):
+        owner = {}
+        for cell in sorted(cells, key=lambda cell: min((distance(cell[1], s[1]) for s in spares), default=0)):
+            def augment(cell, seen):
+                for index in sorted(range(len(spares)), key=lambda i: distance(cell[1], spares[i][1])):
+                    if index in seen or distance(cell[1], spares[index][1]) > limit:
+                        continue
+                    seen.add(index)
+                    if index not in owner or augment(owner[index], seen):
+                        owner[index] = cell
+                        return True
+                return False
+            augment(cell, set())
+        return owner
+
+    best = match(reach)
+    limits = sorted({distance(cell[1], spare[1]) for cell in cells for spare in spares
+                     if distance(cell[1], spare[1]) <= reach})
+    low, high = 0, len(limits) - 1
+    while low < high:
+        middle = (low + high) // 2
+        if len(match(limits[middle])) >= len(best):
+            high = middle
+        else:
+            low = middle + 1
+    if limits:
+        best = match(limits[low])
+    return {cell[0]: spares[index] for index, cell in best.items()}
+
+
+def cover(start_def, change_def, settings, masters, def_path, components):
     _, start, _ = read_def(start_def)
     _, changed, _ = read_def(change_def)
     physical = re.compile(r"FILLER|DECAP|TAPCELL")
-    added = [(name, master, x, y) for name, (master, x, y) in changed.items()
-             if name not in start and not physical.search(master)]
+    added = {name: master for name, (master, x, y) in changed.items()
+             if name not in start and not physical.search(master)}
+
+    # Places on the layout under test, by name
+    places = {plain_name(name): (x + masters[master][0] / 2, y + masters[master][1] / 2)
+              for name, (master, x, y) in components.items() if master in masters and kept_name(name)}
+    places.update(read_pins(def_path))
+
+    # Drivers and loads of each added cell, from the change's netlist
+    links = collections.defaultdict(list)
+    for net, members in net_members(change_def).items():
+        for inst, pin in members:
+            if inst in added:
+                links[inst].append((pin, net, [other for other, _ in members if other != inst]))
+
+    # Anchors at the mean place of the kept neighbours, then of added
+    # neighbours already anchored, until no anchor moves. A hold or
+    # repair buffer between two synthesis cells has neither, so it is
+    # anchored at the kept cells one synthesis cell away.
+    neighbours = collections.defaultdict(set)
+    for members in net_members(change_def).values():
+        insts = {inst for inst, _ in members}
+        for inst in insts:
+            neighbours[inst] |= insts - {inst}
+
+    def kept_points(names):
+        return [places[plain_name(other)] for other in names
+                if kept_name(other) and plain_name(other) in places]
+
+    anchors = {}
+    for _ in range(20):
+        moved = False
+        for name in added:
+            points = kept_points(neighbours[name])
+            if not points:
+                points = [anchors[other] for other in neighbours[name] if other in anchors]
+            if not points:
+                points = kept_points(set().union(*(neighbours[other] for other in neighbours[name]
+                                                   if not kept_name(other))))
+            if points:
+                anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                if anchors.get(name) != anchor:
+                    anchors[name], moved = anchor, True
+        if not moved:
+            break
+
     pattern = re.compile(rf"^{re.escape(settings['prefix'])}g(\d+)_([a-z0-9]+)_(\d+)$")
     free = collections.defaultdict(list)
     for name, (master, x, y) in components.items():
         found = pattern.match(name)
         if found:
-            free[found.group(2)].append([name, x, y])
-    used = collections.Counter()
+            free[found.group(2)].append((name, (x + masters[master][0] / 2, y + masters[master][1] / 2)))
+    reach = settings["reach"]
 
-    # Cells take spares of their own kind first, and the rest then
-    # builds them from others
-    def lay(x, y, option):
+    # Own kind first, by assignment
+    options = {name: next((choice for key, choice in STAND_INS if re.search(key, master)), [])
+               for name, master in added.items()}
+    laid = {}
+    by_kind = collections.defaultdict(list)
+    for name in added:
+        if name in anchors and options[name] and len(options[name][0]) == 1:
+            by_kind[options[name][0][0]].append((name, anchors[name]))
+    for kind, cells in by_kind.items():
+        for name, spare in assign(cells, free[kind], reach).items():
+            laid[name] = [spare]
+            free[kind].remove(spare)
+
+    # Substitutes, nearest spares within reach, the most constrained cell first
+    def lay(name, option):
         picks = []
         for kind in option:
             spares = [spare for spare in free[kind] if spare not in picks
-                      and abs(spare[1] - x) + abs(spare[2] - y) <= settings["reach"]]
+                      and distance(spare[1], anchors[name]) <= reach]
             if not spares:
                 return False
-            picks.append(min(spares, key=lambda spare: abs(spare[1] - x) + abs(spare[2] - y)))
+            picks.append(min(spares, key=lambda spare: distance(spare[1], anchors[name])))
         for kind, spare in zip(option, picks):
             free[kind].remove(spare)
-            used[kind] += 1
+        laid[name] = picks
         return True
 
-    waiting = []
-    for name, master, x, y in sorted(added, key=lambda cell: cell[1]):
-        options = next((choice for key, choice in STAND_INS if re.search(key, master)), [])
-        if not options or not lay(x, y, options[0]):
-            waiting.append((name, master, x, y, options[1:]))
-    missed = [(name, master) for name, master, x, y, options in waiting
-              if not any(lay(x, y, option) for option in options)]
-    print(f"spare_check: change of {len(added)} cells, {len(added) - len(missed)} laid on spares within "
-          f"{settings['reach']:.1f} um, using {dict(sorted(used.items()))}")
-    for name, master in missed:
-        print(f"spare_check: FAIL {name} ({master}) finds no spare within reach")
+    waiting = sorted((name for name in added if name in anchors and name not in laid),
+                     key=lambda name: (len(options[name]), name))
+    for name in waiting:
+        any(lay(name, option) for option in options[name])
+
+    # Wires of each laid cell: its output to the farthest load, each
+    # input from the nearest placed cell of its net
+    def place_of(other):
+        if other in laid:
+            return laid[other][0][1]
+        if kept_name(other):
+            return places.get(plain_name(other))
+        return None
+
+    rows = []
+    used = collections.Counter()
+    groups = set()
+    for name, spares in sorted(laid.items()):
+        inputs = masters[added[name]][2]
+        output_wire = 0.0
+        input_wires = []
+        for pin, net, others in links[name]:
+            points = [point for point in map(place_of, others) if point]
+            if not points:
+                continue
+            if pin in inputs:
+                input_wires.append(min(distance(spare[1], point) for point in points for spare in spares))
+            else:
+                output_wire = max(output_wire, max(distance(spares[-1][1], point) for point in points))
+        judged = max(distance(spare[1], anchors[name]) for spare in spares)
+        rows.append((name, added[name], [spare[0] for spare in spares], judged, output_wire, input_wires))
+        for spare in spares:
+            used[pattern.match(spare[0]).group(2)] += 1
+            groups.add(int(pattern.match(spare[0]).group(1)))
+
+    print(f"  {'cell':30s} {'master':22s} {'spares':44s} {'anchor':>7s} {'output':>7s} {'inputs (um)'}")
+    for name, master, spares, judged, output_wire, input_wires in rows:
+        print(f"  {name:30s} {master:22s} {' '.join(spares):44s} {judged:7.1f} {output_wire:7.1f} "
+              f"{' '.join(f'{wire:.1f}' for wire in input_wires)}")
+    missed = [name for name in anchors if name not in laid]
+    all_inputs = sorted(wire for row in rows for wire in row[5])
+    median = all_inputs[len(all_inputs) // 2] if all_inputs else 0.0
+    print(f"spare_check: change of {len(added)} cells, {len(anchors)} anchored, {len(rows)} laid within "
+          f"{reach:.1f} um of their anchors in {len(groups)} groups, using {dict(sorted(used.items()))}")
+    print(f"spare_check: largest anchor distance {max((r[3] for r in rows), default=0):.1f} um, "
+          f"output wire {max((r[4] for r in rows), default=0):.1f} um, input wire "
+          f"{max(all_inputs, default=0):.1f} um (median {median:.1f} um)")
+    # A cell with no kept cell near it, such as a hold buffer before an
+    # SRAM pin, has no place on this layout and is listed, not judged
+    for name in sorted(set(added) - set(anchors)):
+        print(f"spare_check: {name} ({added[name]}) has no kept cell near it, not judged")
+    for name in missed:
+        print(f"spare_check: FAIL {name} ({added[name]}) finds no spare within reach")
     return not missed
 
 
@@ -320,7 +484,7 @@ def main():
     if args.selftest:
         sys.exit(0 if selftest(args.level, args.def_path, settings, masters, physical, args.selftest) else 1)
     _, faults, components = run(args.level, args.def_path, settings, masters, physical)
-    if args.cover and not cover(*args.cover, settings, components):
+    if args.cover and not cover(*args.cover, settings, masters, args.def_path, components):
         faults.append("change not covered")
     sys.exit(1 if faults else 0)
 
