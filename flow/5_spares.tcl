@@ -157,6 +157,44 @@ puts [format "spares: %d x %d tiles of %.1f x %.1f um, %d with cells, %d dense, 
   $columns $bands [dbu [expr {round($tile_w)}]] [dbu [expr {round($tile_h)}]] [dict size $tiles] $dense_tiles $mean_count]
 
 # ---------------------------------------------------------------
+#  Read data banks
+# ---------------------------------------------------------------
+# A change that clears or selects a read data word takes one gate per
+# bit beside the bank, more than the tile groups hold there. Each bank
+# gets a group for every spare_bank_bits of its registers, at the
+# middles of as many strips along its longer side, placed before the
+# tile groups so that they sit closest.
+set banks [dict create]
+if {[info exists spare_bank_pattern]} {
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![[$inst getMaster] isSequential] || ![regexp $spare_bank_pattern $name bank]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend banks $bank [list [expr {$x + [[$inst getMaster] getWidth] / 2}] \
+                                   [expr {$y + [[$inst getMaster] getHeight] / 2}]]
+  }
+}
+set bank_targets {}
+dict for {bank cells} $banks {
+  set strips [expr {max(1, int(round(double([llength $cells]) / $spare_bank_bits)))}]
+  set xs [lmap cell $cells {lindex $cell 0}]
+  set ys [lmap cell $cells {lindex $cell 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set cells [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $cells]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * [llength $cells] / $strips}]
+    set last  [expr {($strip + 1) * [llength $cells] / $strips - 1}]
+    lappend bank_targets [middle_of [lrange $cells $first $last]]
+  }
+  puts [format "spares: bank %s, %d registers over %.1f x %.1f um, %d groups" \
+    $bank [llength $cells] [dbu $span_x] [dbu $span_y] $strips]
+}
+set targets [concat $bank_targets $targets]
+
+# ---------------------------------------------------------------
 #  Legal free sites
 # ---------------------------------------------------------------
 # Free stretches of a row piece, in site-aligned database units
