@@ -21,3 +21,13 @@ check-spares-selftest: build/knn_search/6_dplace.odb
 
 check-spares-placed: build/knn_search/6_dplace.odb
 	$(SPARE_CHECK) --level knn_search --def build/knn_search/6_dplace.def
+
+# Release 1.3's change laid onto the engine's spares
+.PHONY: check-spares-cover
+
+COVER_START := $(R14_BEFORE)/knn_engine_eco/final.def
+COVER_END   := $(R14_BEFORE)/knn_engine_eco13/final.def
+
+check-spares-cover: $(ENGINE_DIR)/final.def
+	$(SPARE_CHECK) --level knn_engine --settings flow/knn_engine.tcl --def $(ENGINE_DIR)/final.def \
+	  --cover $(COVER_START) $(COVER_END)
