@@ -23,7 +23,7 @@ check-spares-placed: build/knn_search/6_dplace.odb
 	$(SPARE_CHECK) --level knn_search --def build/knn_search/6_dplace.def
 
 # Release 1.3's change laid onto the engine's spares
-.PHONY: check-spares-cover
+.PHONY: check-spares-cover check-spares-cover-selftest
 
 COVER_START := $(R14_BEFORE)/knn_engine_eco/final.def
 COVER_END   := $(R14_BEFORE)/knn_engine_eco13/final.def
@@ -31,3 +31,10 @@ COVER_END   := $(R14_BEFORE)/knn_engine_eco13/final.def
 check-spares-cover: $(ENGINE_DIR)/final.def
 	$(SPARE_CHECK) --level knn_engine --settings flow/knn_engine.tcl --def $(ENGINE_DIR)/final.def \
 	  --cover $(COVER_START) $(COVER_END)
+
+# Half the reach must leave cells of the same change without a spare
+check-spares-cover-selftest: $(ENGINE_DIR)/final.def
+	@mkdir -p build/selftest
+	! $(SPARE_CHECK) --level knn_engine --settings flow/knn_engine.tcl --def $(ENGINE_DIR)/final.def \
+	  --cover $(COVER_START) $(COVER_END) --reach 8 > build/selftest/spares_cover.log
+	grep -q "FAIL .* finds no spare within reach" build/selftest/spares_cover.log

@@ -476,10 +476,13 @@ def main():
     parser.add_argument("--tech-dir", default=os.path.join(REPO, "build/tech"))
     parser.add_argument("--cover", nargs=2, metavar=("START_DEF", "CHANGE_DEF"),
                         help="lay the cells that CHANGE_DEF adds to START_DEF onto the spares")
+    parser.add_argument("--reach", type=float, help="cover within this reach (um) instead of the plan's")
     parser.add_argument("--selftest", metavar="FOLDER", help="bad copies go here and must fail")
     args = parser.parse_args()
 
     settings = read_settings(args.settings or os.path.join(REPO, "flow", f"{args.level}.tcl"))
+    if args.reach:
+        settings["reach"] = args.reach
     masters, physical = read_lefs(args.tech_dir)
     if args.selftest:
         sys.exit(0 if selftest(args.level, args.def_path, settings, masters, physical, args.selftest) else 1)
