@@ -38,7 +38,7 @@ R14_SCRIPTS := equiv-synth equiv-place equiv-final check-reset-netlist check-res
   strip-sim strip-sim-selftest strip-sim-selftest-sdf strip-sim-power-on port-reset-sim \
   reset-windows reset-windows-selftest check-revision check-revision-selftest check-revision-netlist \
   check-revision-netlist-selftest \
-  check-spares check-spares-selftest check-lef check-lef-selftest
+  check-spares check-spares-selftest check-spares-cover check-spares-cover-selftest check-lef check-lef-selftest
 
 R14_VARS = CURRENT= SPARE_STAGE=1 SEARCH_DESIGN=knn_search ECO_PATCHES= ENGINE_DIR=build/knn_engine \
   ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. ENGINE_PREPARE= ENGINE_CHECKS= \
