@@ -31,14 +31,14 @@ R14_BEFORE := ../..
 # Every script of release 1.3's target, with the lane and reset checks
 # that the grade runs, the proofs of the routed netlists, the revision
 # register's tests, the spare check and the comparison of the views.
-# The port reset test's self-test runs apart, once release 1.2's engine
-# is built.
+# The scripts that compare with the releases before run apart, once
+# those are built (R14_AFTER).
 R14_SCRIPTS := equiv-synth equiv-place equiv-final check-reset-netlist check-reset-netlist-selftest \
   check-tile-cycles check-tile-cycles-selftest check-lane-bound check-lane-bound-selftest \
   strip-sim strip-sim-selftest strip-sim-selftest-sdf strip-sim-power-on port-reset-sim \
   reset-windows reset-windows-selftest check-revision check-revision-selftest check-revision-netlist \
   check-revision-netlist-selftest check-revision-flips \
-  check-spares check-spares-selftest check-lef check-lef-selftest
+  check-spares check-spares-selftest check-spares-cover check-spares-cover-selftest check-lef check-lef-selftest
 
 R14_VARS = CURRENT= SPARE_STAGE=1 SEARCH_DESIGN=knn_search ECO_PATCHES= ENGINE_DIR=build/knn_engine \
   ENGINE_CONFIG=signoff/knn_engine.toml ENGINE_SOURCE=. ENGINE_PREPARE= ENGINE_CHECKS= \
@@ -48,9 +48,11 @@ R14_VARS = CURRENT= SPARE_STAGE=1 SEARCH_DESIGN=knn_search ECO_PATCHES= ENGINE_D
 # $(1) targets of the copy's make
 r14_make = $(MAKE) -C $(R14_SRC) $(R14_VARS) $(1)
 
-# What the copy compares with: release 1.3's views and release 1.2's
-# engine, built here from the same checkout
+# What the copy compares with: release 1.3's views and layout and
+# release 1.2's engine, built here from the same checkout, and the
+# scripts that read them
 R14_REFERENCES := $(ABSTRACT_DIR)/knn_search.lef $(ECO13_DIR)/abstract/knn_engine.lef $(ECO_DIR)/final.v eco-sources
+R14_AFTER      := check-lef check-spares-cover check-spares-cover-selftest port-reset-sim-selftest
 
 # ---------------------------------------------------------------
 #  The copy
@@ -88,9 +90,9 @@ ifeq ($(CURRENT),1.4)
 signoff: $(R14_SRC)/applied
 	signoff lock
 	@$(MAKE) CURRENT= $(R14_REFERENCES) > $(R14_DIR)/references.log 2>&1 & references=$$!; \
-	$(call r14_make,signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ENGINE_SCRIPTS="$(filter-out check-lef,$(R14_SCRIPTS))"); \
+	$(call r14_make,signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ENGINE_SCRIPTS="$(filter-out $(R14_AFTER),$(R14_SCRIPTS))"); \
 	built=$$?; wait $$references; referenced=$$?; tail -5 $(R14_DIR)/references.log; \
-	if [ $$referenced -eq 0 ]; then $(call r14_make,check-lef port-reset-sim-selftest); compared=$$?; \
+	if [ $$referenced -eq 0 ]; then $(call r14_make,$(R14_AFTER)); compared=$$?; \
 	else compared=1; fi; \
 	echo "signoff: release 1.4 exit $$built, release 1.3 and 1.2 references exit $$referenced, views and port self-test exit $$compared"; \
 	[ $$built -eq 0 ] && [ $$referenced -eq 0 ] && [ $$compared -eq 0 ]
