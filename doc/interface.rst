@@ -270,10 +270,12 @@ Address   Name          Access  Reset     Fields
 0x014     START         W       0         [0] write 1 to start a tile
 0x018     STATUS        R/W1C   0         section 6.3
 0x01C     TILE_CYCLES   R       0         section 6.4
+0x024     REVISION      R       0x14      section 6.5
 ========  ============  ======  ========  ==============================================
 
 TILE_CYCLES is added in release 1.1. In release 1.0, address 0x01C is
-unused and reads 0.
+unused and reads 0. REVISION is added in release 1.4. In releases 1.0
+to 1.3, 2.0 and 2.1, address 0x024 is unused and reads 0.
 
 6.2 Writes and reads
 --------------------
@@ -361,6 +363,31 @@ after it and returns 0. A read performed before the reset takes effect
 returns the count before the reset or 0, as for the other registers
 (section 9.4). A reset of clk_reg alone does not change TILE_CYCLES,
 which goes on counting if a tile is running.
+
+6.5 REVISION
+------------
+
+REVISION identifies the silicon. It holds the release of the base layers
+and the revision of the metal layers, so that software can tell a
+metal-only change of a release from the release itself. Its fields are
+listed below.
+
+=======  ======  ======  ==========  =========================================================
+Bits     Name    Access  In 1.4      Function
+=======  ======  ======  ==========  =========================================================
+7:0      BASE    R       0x14        base-layer release, its two digits in hexadecimal (0x14
+                                     for release 1.4)
+11:8     METAL   R       0x0         metal revision of the base layers, 0 for the first
+                                     tape-out, counted up by each metal-only change
+31:12    none    R       0           read 0
+=======  ======  ======  ==========  =========================================================
+
+The value is fixed by the layers. No reset changes it, so the reset
+value is the value that the register always holds, 0x00000014 in
+release 1.4. A metal-only change that gives metal revision 1 makes it
+read 0x00000114. A read that overlaps either reset returns the same
+value (section 9.4). Writes to 0x024 are ignored and do not set
+STATUS.ERROR, as for TILE_CYCLES and the unmapped addresses.
 
 7 Tile sequence
 ===============

@@ -263,10 +263,11 @@ master may start the next access once ``reg_ack`` is low.
 Registers are 32 bits wide at word-aligned byte addresses. Unused bits
 read 0 and are ignored on write. An address that is not listed, or not
 word-aligned, reads 0, and a write to it has no effect and does not set
-STATUS.ERROR. START reads 0. A write to TILE_CYCLES has no effect either
-and does not set STATUS.ERROR. The registers are listed below.
-TILE_CYCLES is added in release 1.1 (section 12), and read 0 as an
-unused address in release 1.0.
+STATUS.ERROR. START reads 0. A write to TILE_CYCLES or REVISION has no
+effect either and does not set STATUS.ERROR. The registers are listed
+below. TILE_CYCLES is added in release 1.1 (section 12), and read 0 as an
+unused address in release 1.0. REVISION is added in release 1.4 (section
+17.3), and reads 0 as an unused address before it.
 
 ========  ============  ======  ========  ==============================================
 Address   Name          Access  Reset     Fields
@@ -279,6 +280,7 @@ Address   Name          Access  Reset     Fields
 0x014     START         W       0         [0] write 1 to start a tile
 0x018     STATUS        R/W1C   0         section 5.1
 0x01C     TILE_CYCLES   R       0         [31:0] clk_core cycles of the last or current tile
+0x024     REVISION      R       0x14      [7:0] base-layer release, [11:8] metal revision
 ========  ============  ======  ========  ==============================================
 
 A write of a value outside 1 to 16 to K (the whole 32-bit word is taken as
