@@ -103,6 +103,9 @@ ABSTRACT_VIEWS := $(ABSTRACT_DIR)/knn_search.lef $(CORNERS:%=$(ABSTRACT_DIR)/knn
 
 STAGE_INPUTS_knn_search := constraints/knn_search.sdc constraints/knn_search_func.sdc constraints/knn_search_shift.sdc $(TECH_DIR)/manifest.json
 STAGE_INPUTS_knn_engine := constraints/knn_engine.sdc constraints/knn_engine_func.sdc constraints/knn_engine_shift.sdc $(TECH_DIR)/manifest.json $(ABSTRACT_VIEWS)
+# A respin places the pins from a file of the released layout
+STAGE_INPUTS_knn_search += $(wildcard flow/knn_search_pins.tcl)
+STAGE_INPUTS_knn_engine += $(wildcard flow/knn_engine_pins.tcl)
 
 layout: $(LEVELS:%=build/%/6_dplace.odb)
 

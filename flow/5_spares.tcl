@@ -369,6 +369,8 @@ foreach index [dict keys $row_pieces] {
       for {set x [expr {$from + $sample_dbu / 2}]} {$x < $to} {incr x $sample_dbu} {
         lappend reach_points [list $x $y]
       }
+      # Port buffers and repair cells also land at the ends of a row
+      lappend reach_points [list [expr {$to - $site_dbu}] $y]
     }
   }
 }

@@ -12,12 +12,13 @@
 # signoff, handoff, release and ci judge release 1.4 there. Release 1.3
 # keeps its targets in this folder (signoff-release-1.3 and the rest).
 
-.PHONY: r14-sources r14-ci r14-record r14-pictures r14-rtl-diff release check-lef check-lef-selftest
+.PHONY: r14-sources r14-ci r14-record r14-pictures r14-rtl-diff r14-pins release check-lef check-lef-selftest
 
 R14_DIR     := build/release_1.4
 R14_SRC     := $(R14_DIR)/src
 R14_PATCHES := $(ECO13_PATCHES) $(wildcard release_1.4/rtl.patch release_1.4/layout.patch release_1.4/spares.patch)
 R14_CONFIGS := $(sort $(wildcard release_1.4/*.toml))
+R14_PINS    := release_1.4/search_pins.tcl release_1.4/engine_pins.tcl
 R14_RECORD  := release_1.4/signoff.csv
 R14_PENDING := release_1.4/pending
 R14_COPIED  := Makefile mk flow scripts constraints signoff designs setup tools tests rtl tb model sim eco doc runs
@@ -61,7 +62,7 @@ r14-sources: $(R14_SRC)/applied
 
 $(R14_DIR)/src.sha: FORCE
 	@mkdir -p $(R14_DIR)
-	@$(STAMP) $@ $(R14_INPUTS) $(R14_PATCHES) $(R14_CONFIGS) $(R14_RECORD) $(R14_PENDING)
+	@$(STAMP) $@ $(R14_INPUTS) $(R14_PATCHES) $(R14_CONFIGS) $(R14_PINS) $(R14_RECORD) $(R14_PENDING)
 
 $(R14_SRC)/applied: $(R14_DIR)/src.sha
 	rm -rf $(R14_SRC) && mkdir -p $(R14_SRC) $(R14_DIR)/build
@@ -69,10 +70,23 @@ $(R14_SRC)/applied: $(R14_DIR)/src.sha
 	for patch in $(R14_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --quiet -d $(R14_SRC) < $$patch || exit 1; done
 	cp $(R14_CONFIGS) $(R14_SRC)/signoff/
+	cp release_1.4/search_pins.tcl $(R14_SRC)/flow/knn_search_pins.tcl
+	cp release_1.4/engine_pins.tcl $(R14_SRC)/flow/knn_engine_pins.tcl
 	cp $(R14_RECORD) $(R14_SRC)/runs/signoff.csv
 	cp $(R14_PENDING) $(R14_SRC)/signoff/pending
 	ln -s ../build $(R14_SRC)/build
 	touch $@
+
+# The pins of both levels are placed where release 1.3 has them, since
+# the pin placer's choice follows the netlist. The files are generated
+# from release 1.3's routed layouts and committed, so that the
+# floorplan does not wait for release 1.3's build; check-lef compares
+# the outcome.
+r14-pins: build/knn_search/final.def $(ECO13_DIR)/final.def scripts/pin_places.py
+	$(PYTHON) scripts/pin_places.py build/knn_search/final.def release_1.4/search_pins.tcl \
+	  --source "release 1.3's routed partition, build/knn_search/final.def (make r14-pins)"
+	$(PYTHON) scripts/pin_places.py $(ECO13_DIR)/final.def release_1.4/engine_pins.tcl \
+	  --source "release 1.3's routed engine, build/knn_engine_eco13/final.def (make r14-pins)"
 
 # Release 1.4's RTL against release 1.3's patched copy
 r14-rtl-diff: $(R14_SRC)/applied eco13-sources

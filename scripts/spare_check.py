@@ -36,8 +36,12 @@ STAND_INS = [
 #  Inputs
 # ---------------------------------------------------------------
 def read_settings(path):
+    # The settings may name files beside them through flow_dir, and a
+    # settings file that does not source fails the check
+    folder = os.path.dirname(os.path.abspath(path))
     script = (
-        f"source {{{path}}}\n"
+        f"set flow_dir {{{folder}}}\n"
+        f"if {{[catch {{source {{{path}}}}} message]}} {{ puts stderr $message; exit 1 }}\n"
         "foreach name [info globals spare_*] { puts \"$name\\t[string map {\\n { }} [set ::$name]]\" }\n"
     )
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
