@@ -717,3 +717,213 @@ R6-04       Closed for the grade. Case d performs each write at most once at all
 
 Release 2.0 keeps all three, and its own sign-off target still fails on
 the timed ``reset_min`` at SS.
+
+8 Release 1.4 review
+====================
+
+Release 1.4 (Spec 17) was reviewed by a reviewer who had no part in it,
+with the requirements, the specification, the three drafts of section
+17 and the interface row, the release's patches and scripts, and the
+development build of its current sources (run 72, both levels routed,
+spare stage on). The review worked a change of release 1.3's size laid onto
+the routed engine's spares, a spare flop used as a register, a flip of
+each metal revision bit, the spares in the partition's SRAM pin
+channels, the four-state reset simulation and the equivalence proof
+with spares present, and the R4-01 and R4-02 fixes at 800 MHz. Figures
+are at SS on the routed layouts with their extracted parasitics unless
+stated otherwise. The sign-off command passes both levels of this build
+(engine +76.5 ps of setup at SS and +9.6 ps of hold at FF, line and
+branch coverage 99.58% and 99.41%, release 1.3's three mutant
+survivors), and none of the faults below fails it. They are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R8-01
+     - METAL[2] (read bit 10) cannot be set by a metal-only change.
+       Synthesis ties both B2 and B3 of the read term ``_10255_``
+       (AO332x1) to the net of ``u_csr.u_metal_rev_2.u_tie_lo``. The tie repair of
+       ``6_dplace`` ("added 86" tie cells) then moved B2 to a new TIELO
+       ``_10255__1968``, so the term is B1 & 0 & bit. A copy of the
+       routed engine with that bit's net moved to its TIEHI, as Spec
+       17.3 describes, reads REVISION as 0x00000014 instead of
+       0x00000414 at every read of the revision test. Bit 3 moved the
+       same way reads 0x00000814 as expected. The TIELO trace and the
+       equivalence proof both pass, and the netlist self-test moves
+       bit 1 only, so nothing catches it. Metal revisions 4 to 7 would
+       read as 0 to 3.
+     - Major
+     - The spare stage marks each revision TIELO, its TIEHI and the
+       TIELO's net dont_touch, so repair leaves every load of the bit on
+       the one net. A new check moves each of the four bits alone to its
+       TIEHI in the routed netlist and expects 0x114, 0x214, 0x414 and
+       0x814. On the build above it failed bit 2 and passed bit 3.
+     - ``make check-revision-flips`` on the routed engine (run RUN_F)
+   * - R8-02
+     - Cover of a release 1.3 change. The cover check lays each cell at
+       the place that release 1.3's own layout gave it, but release
+       1.4 is placed anew, so these places say nothing about the 1.4
+       layout. Measured from the 1.4 places of the cells that each one
+       connects to, the change draws on 22 groups, mostly g043 to g046,
+       g057 to g059, g069, g071 and g073 in the north band. The 32
+       ``reg_rdata`` registers lie in a 7.9 x 4.1 um block at the top
+       edge, and only 20 of them have a NOR2 spare of their own within
+       16 um. Giving all 32 a NOR2 of their own needs 21.2 um, and the
+       greedy pick reaches 28.2 um, which costs 25 to 34 ps on the
+       output wire alone by Spec 17.1.2's formula. The input wires of
+       the laid cells add a median of 22 um. The five AND3 have no
+       spare of their kind and take the single AND2 of two groups up
+       to 31.4 um apart. The 18.8 ps bound counts one wire per cell,
+       where a cell inserted into a net adds a wire on each side and
+       its own delay. These paths end on the crossing bound with at
+       least 1,077 ps of slack, so this change would still time, but
+       the rule and the check do not show it.
+     - Medium
+     - The cover check now anchors each added cell at the places, on
+       the layout under test, of the registers, ports and RTL-named
+       cells it connects to, picks spares by a one-to-one assignment
+       (kind first, then the substitutes of Spec 17.4.5), and reports
+       the output and input wires of every laid cell. It judges the
+       distance from spare to anchor against the reach, and the wires
+       are given as figures. The stage adds one group per 16 registers
+       beside each wide register bank (``reg_rdata``, ``access_rdata``),
+       so the engine has four groups more. On the placed engine the old
+       plan failed the new check (59 of 65 anchored cells laid), and the
+       new one lays all 65 within 13.6 um. The delay of a laid cell is
+       not added to its path's slack.
+     - ``make check-spares-cover`` and its self-test at half the reach
+       (run RUN_F)
+   * - R8-03
+     - The figures of Spec 17.1.4, 17.1.5, 17.1.6, 17.2.2 and 17.2.3
+       come from layouts rebuilt from release 1.0's stage databases,
+       while release 1.4 is synthesized and placed anew. On the
+       release's own build the partition has 71 groups and 1,136 spare
+       cells (76 and 1,216 stated), 2.61% at placement and 2.46% at the
+       end (2.79%). The engine has 75 groups and 6.38% (76 and
+       6.19%). Its setup slack is +63 ps
+       after placement (+101 ps stated) and -5.3 ps after the tree, on
+       ``u_search3`` to ``scan_out[32]`` (+51 ps stated), where the text
+       claims more than 20 ps of routing margin on both levels. Engine
+       chain 0 holds 429 flops with 25 spares (402 to 421 stated). The
+       cover check on the routed engine uses and2 10, inv 15, buf 15,
+       nand2 1, nor2 32, or2 1 and ao22 2 (the table gives 8, 14, 16,
+       2, 33, 1 and 2), and release 1.1's change finds 170 of 379 cells
+       and 11 of 32 flops (194 and 15 stated). The table's "and2 8, one
+       AND2 and four AND3" cannot hold, since an AND3 of two AND2 needs
+       nine.
+     - Minor
+     - The tables of Spec 17.4 to 17.7 are taken from the release's own
+       stage reports, spare check and scan trace, and the claim of
+       routing margin after the tree is replaced by the measured figures.
+       The engine ends with positive slack after routing, so no design
+       change is needed.
+     - Spec 17; spare check and sign-off of run RUN_F
+   * - R8-04
+     - The two drafts of section 17 clash. Both number their parts
+       17.1 to 17.3 with different content. The spare draft names a
+       copy patch ``release_1.4/flow.patch``, where the release holds
+       ``spares.patch`` and ``layout.patch``, and says that the RTL has
+       no metal revision bit and the stage reports 0, where the RTL
+       draft adds four and the build places four pairs. The RTL draft
+       says synthesis keeping the ties is enough, which R8-01 shows is
+       not.
+     - Minor
+     - The drafts are merged into one section 17 with one numbering,
+       the patch names of the build and the four bits, and the text
+       states that the layout keeps the tie nets whole (R8-01).
+     - Spec 17
+
+The cases below were worked without a fault. Each is listed with what
+was checked and the figure found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Checked
+   * - Layers of a change
+     - A spare is reached by V1 and M2 up, since the 75 engine tie nets
+       hold 2,100 VIA12 at spare pins and wires on M2, M3 and M4 only,
+       and every one of those VIA12 has its M1 enclosure inside the pin
+       shape, so removing it leaves the merged M1 unchanged.
+   * - Spare flop as a register
+     - The 75 engine spare flops (74 on ``clk_core``, ``spare_g069`` on
+       ``clk_reg``) hang on leaf nets of 3 to 23 registers with no
+       buffer loads, arrive within +10.6 and -24.3 ps of every flop
+       within 16 um at SS (+7.6 and -18.5 ps at FF), and the tightest
+       hold into one, ``u_core_reset.hold2_n`` to
+       ``spare_g053_flop_1/SI`` with 0.2 ps of wire, has +11.6 ps at FF.
+       A used flop keeps its SI, SE and QN, so its chain, ``scan_en``
+       and the load length stay as they are and the register becomes
+       testable, and a reset register is built as a synchronous reset
+       from the group's AND2 (or NOR2 and INV) on the level's
+       synchronized reset net, as every other register is.
+   * - Metal bit pairs
+     - Each of the four TIEHI stands 0.162 um east of its TIELO, each
+       TIELO reaches its ``access_rdata`` bit through one or two cells,
+       and all eight tie cells survive synthesis and layout (the
+       failing case of bit 2 is R8-01).
+   * - SRAM pin channels
+     - The partition places 3, 3, 3 and 8 of its 71 groups in the four
+       pin channels of 17.2 um, taking at most 12.2 um2 (1.7%) of a
+       channel, and the channels stay 15 to 48% used with up to 45 hold
+       buffers each, while the router ends with 0 violations after 7
+       passes (9 for release 1.0), 0 overflow and 176,787 um of wire
+       against 175,167 um, its tightest area lying below the point
+       SRAM row rather than in a channel, and the partition's sign-off
+       passes with 0 DRC violations, +54.9 ps of setup at SS and
+       +10.1 ps of hold at FF.
+   * - X and proof
+     - The four-state reset simulation from power-on passes on the
+       routed strip with spares (4 of 4), since the scan flop model
+       masks SI while SE is low, and the proof of the routed engine
+       against the RTL is EQUIVALENT with registers paired by function,
+       while a copy in which ``spare_g000_nand2_1`` drives the read
+       term of REVISION bit 8 is NOT-EQUIVALENT, so spares are not
+       excluded.
+   * - R4-01 and R4-02
+     - The lane and walker changes equal the grade's apart from
+       comments, the registers that the new term feeds (``bound_ready``,
+       ``bound_state``) keep at least 259.9 ps of slack,
+       ``check_exit`` 156.8 ps (83.3 ps on release 1.0) and
+       ``accept_valid`` 95.6 ps (86.7 ps), no register is added to the
+       nine-cycle path, an active lane's bound still takes at most the
+       23 cycles of Spec 11.7, and the assertions now skip only windows
+       that hold a reset cycle, in which no score is due, so no fault
+       that they could see is hidden.
+
+Some things were not run. No metal-only change was made and routed, so
+the delays of spare wires rest on placement distances and the formula
+of Spec 17.1.2, and the base-layer comparison of Spec 17.3 was checked
+only for the M1 enclosures of the tie vias in the DEF, not by an XOR
+of GDS. The hold of a used spare flop is estimated from clock arrivals
+and the existing scan path into it. No test pattern generation ran, so
+the coverage loss of the tied spares is not measured. The timed
+simulation of the strip (``make strip-sim-power-on``) was not run on
+this build.
+
+The rows of section 4 that release 1.4 settles for the 800 MHz line are
+given their outcome below.
+
+==========  ===========================================================================
+Row         Outcome in release 1.4
+==========  ===========================================================================
+R4-01       Closed. An empty lane is ready in state BOUND_MIN at once (Spec 17.2).
+            ``reset_core`` from unknown registers passes on the synthesized netlists
+            (run 71) and in the timed simulation of the routed strip at SS and FF
+            (``make strip-sim-power-on``, run RUN_F), and the lane's exit bound test
+            passes with its self-test caught (run RUN_F).
+R4-02       Closed. The walker's two look-back assertions hold only across cycles
+            after reset. The locked bench's ``reset_core`` under the team's simulator
+            fails none of them (run 71), where release 1.3 failed three.
+==========  ===========================================================================
+
+Release 1.3 keeps both rows, as released.

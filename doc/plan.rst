@@ -2015,3 +2015,722 @@ The port reset test runs at SS and FF on the grade's strip, and its
 self-test on release 2.0's routed engine, which must fail. The test
 sweeps case d at eight clk_core phases and reads STATUS and TILE_CYCLES
 besides ORIGIN_X in case b, on releases 1.3 and 2.1 alike.
+
+17 Release 1.4
+==============
+
+Release 1.4 is a respin of the 800 MHz strip in all layers and the base
+of the line's next releases. Its function is that of release 1.3 with
+three changes. The faults of Design Review rows R4-01 and R4-02 are
+fixed at their cause, as the grade fixed them in its RTL (section
+14.3), a read-only register, REVISION, gives chip software the release
+of the base layers and the revision of the metal layers, and both
+levels carry groups of spare cells, so that the next change can be
+made in the metal layers alone. Both levels are laid out anew from
+synthesis on release 1.3's floorplan, so the release has no ECO. Every
+requirement of sections 1 to 11 is unchanged.
+
+17.1 Build
+----------
+
+Release 1.4 is built in a copy of the project, in the way of section
+14.1. The released files are copied, and the patches below are applied
+in order. The first three give release 1.3's sources and the last
+three are release 1.4's own.
+
+=====  ================================  =========================================================
+Order  Patch                             Change
+=====  ================================  =========================================================
+1      ``eco/tile_cycles.patch``         TILE_CYCLES, release 1.1 (section 12)
+2      ``eco/bench_1_2.patch``           testbench cases of release 1.2 (section 13)
+3      ``eco/reset_port.patch``          register port under resets, release 1.3 (section 15)
+4      ``release_1.4/rtl.patch``         lane and walker fixes, REVISION (sections 17.2, 17.3)
+5      ``release_1.4/layout.patch``      release 1.3's outline kept (section 17.7)
+6      ``release_1.4/spares.patch``      the spare stage in the flow and the plan's settings
+                                         (sections 17.4, 17.5)
+=====  ================================  =========================================================
+
+The RTL patch changes the files below. ``make r14-rtl-diff`` compares
+the copy's RTL with release 1.3's patched copy, and the run record
+keeps its output, which holds these changes only.
+
+===========================  ===========  ==============================================
+File                         Lines        Change
+===========================  ===========  ==============================================
+``rtl/search/lane.sv``       +4, -1       an empty lane is ready in state BOUND_MIN
+``rtl/search/walker.sv``     +9, -3       two assertions look back only after reset
+``rtl/engine/csr.sv``        +17          REVISION decode, read term, four tie wrappers
+``rtl/engine/metal_tie.sv``  +18, new     one metal bit from a TIELO, with a spare TIEHI
+===========================  ===========  ==============================================
+
+The new module lies in ``rtl/engine``, so neither design file changes.
+Synthesis keeps every instantiated tie cell, as it keeps the
+instantiated clock gates, because the spare TIEHI has no load.
+
+The copy's sign-off configurations ``release_1.4/knn_search.toml`` and
+``release_1.4/knn_engine.toml`` replace its own. They include the locked
+limits unchanged, name the levels ``knn_search`` and ``knn_engine``, judge
+the partition on the copy's own bench (``search_design`` is
+``knn_search``), and keep release 1.3's crossing entry for the gated
+register request. The copy's record rows and pending list are
+``release_1.4/signoff.csv`` and ``release_1.4/pending``. ``make signoff``,
+``make handoff``, ``make release`` and ``make ci`` judge release 1.4,
+while release 1.3 keeps its layouts and scripts in the project's own
+folder under ``make signoff-release-1.3``, ``handoff-release-1.3`` and
+``release-1.3-levels``. Releases 1.0, 1.2, 2.0 and 2.1 keep their
+targets.
+
+17.2 Lane and walker fixes
+--------------------------
+
+The grade's patch changes ``lane`` and ``walker`` for its 900 MHz
+pipeline and for the two review rows. Release 1.4 takes the fixes of
+the rows and leaves the pipeline as it is, as listed below.
+
+===============  ==================================================  ==========  =========================
+File             Change in the grade's patch                         1.4         Purpose
+===============  ==================================================  ==========  =========================
+``lane.sv``      cross product as two 8x4 products (``high_mid``,    left out    900 MHz timing of the
+                 ``high_low``), a third term in the cycle 7 sum                  square (section 14.3)
+``lane.sv``      nearest face by a tree of three compares            left out    900 MHz timing of the
+                                                                                 exit bound (section 14.3)
+``lane.sv``      ``!active`` ends state BOUND_MIN                    taken       R4-01
+``walker.sv``    ``$past(rst_n, 1)`` to ``$past(rst_n, 7)`` in the   taken       R4-02
+                 two assertions that look back seven cycles
+===============  ==================================================  ==========  =========================
+
+The two left-out changes compute the same values in the same cycles as
+release 1.3's square and chain of compares, so they change timing only.
+The comments of the two fixes are written anew.
+
+R4-01 lies in the exit bound of a lane without a query. After a core
+reset such a lane's query register holds whatever the query bus
+carried during the reset, and the lane computed a bound from it, which
+took up to 16 cycles of squaring. The walker waits for the bounds of all
+four lanes, so a stale value moved the walk by up to 17 cycles, and at
+gate level from unknown registers it left ``out_valid`` unknown. In
+release 1.4 state BOUND_MIN ends at once when ``active`` is low and
+raises ``bound_ready`` one cycle after the start, whatever the query
+register holds. ``exit_ok`` already ignored the bound of such a lane,
+so no record changes, and a walk can only end earlier. The exit bound
+of an active lane still takes at most the 23 cycles of section 11.7.
+
+R4-02 lies in two walker assertions. They look back seven cycles with
+``$past``, and ``disable iff (!rst_n)`` covers only the cycles in reset,
+so after a core reset in the search phase the window reached across the
+reset, and the team's simulator failed them while the bench passed. In
+release 1.4 each of the seven cycles that the assertions look back must
+also have ``rst_n`` high. Assertions are not synthesized, so this fix
+changes no netlist.
+
+Besides the sign-off checks of section 17.1, the fixes are verified as
+listed below. The gate-level run takes the synthesized netlists of both
+levels, with the partition's in every instance, at zero delay with a
+clock-to-output delay on every flop and every register unknown at the
+start.
+
+==================================================  ===========================  ===========================
+Check                                               Release 1.3                  Release 1.4
+==================================================  ===========================  ===========================
+Locked testbench under the team's simulator,        BENCH PASS, three walker     BENCH PASS, no assertion
+``test=reset_core``                                 assertions fail (R4-02)      fails
+The other eleven runs under the team's simulator    pass                         pass
+Length of each of the 120 tiles of the twelve runs  reference                    the same
+``test=reset_core`` on the synthesized netlists     ``out_valid`` unknown from   no error
+from unknown registers                              cycle 3,488, BENCH FAIL
+                                                    (R4-01)
+Lane exit bound test (``make check-lane-bound``)    4,036 cases pass             4,036 cases pass
+Its self-test, bit 7 of a high face held at 1       642 of 4,036 cases fail      642 of 4,036 cases fail
+Four-state reset simulation and its self-test       pass                         pass
+==================================================  ===========================  ===========================
+
+The lane's test passes on both releases because it judges only
+``exit_ok`` in a lane without a query. The tiles of the twelve runs end
+in the same cycle on both releases. The fix of R4-01 shortens a walk
+only where an empty lane's stale query keeps its bound busy longer than
+the bounds of the active lanes, and none of these tiles met that case.
+
+The core reset test of the timed simulation from unknown registers
+(``make strip-sim-power-on``) verifies R4-01 on the routed strip and is
+run once release 1.4's layouts exist.
+
+17.3 Revision register
+----------------------
+
+REVISION is read at address 0x024 (Interface Specification, section
+6.5). Bits 7 to 0 hold the base-layer release, 0x14 for release 1.4,
+and bits 11 to 8 the metal revision, 0 in release 1.4. The other bits
+read 0. Writes are ignored and do not set STATUS.ERROR, as for
+TILE_CYCLES, and no reset changes the value.
+
+Address 0x020, the next word after TILE_CYCLES, is not used, because
+the testbench reads it as an unlisted address and expects 0. Address
+0x024 is neither among the testbench's unlisted addresses (0x020,
+0x100, 0x7FC, 0xFFC, 0x001 and 0x012) nor one bit away from 0x01C.
+
+The base field is a constant of ``csr``. Each metal bit is the output of
+one ``metal_tie`` wrapper, which holds a TIELOx1_ASAP7_75t_R that drives
+the bit and a TIEHIx1_ASAP7_75t_R without a load. The instances are
+named below, and the layout places each TIEHI beside its TIELO by these
+names.
+
+==========  ==================================  ==================================  ========
+Bit         TIELO, drives the bit               TIEHI, spare                        Read bit
+==========  ==================================  ==================================  ========
+METAL[0]    ``u_csr.u_metal_rev_0.u_tie_lo``    ``u_csr.u_metal_rev_0.u_tie_hi``    8
+METAL[1]    ``u_csr.u_metal_rev_1.u_tie_lo``    ``u_csr.u_metal_rev_1.u_tie_hi``    9
+METAL[2]    ``u_csr.u_metal_rev_2.u_tie_lo``    ``u_csr.u_metal_rev_2.u_tie_hi``    10
+METAL[3]    ``u_csr.u_metal_rev_3.u_tie_lo``    ``u_csr.u_metal_rev_3.u_tie_hi``    11
+==========  ==================================  ==================================  ========
+
+A metal-only change sets a bit by moving its net from the TIELO's pin L
+to the pin H of the TIEHI beside it, and clears it by moving it back.
+The base layers and the read logic stay as they are. The bit enters the
+read multiplexer of ``access_rdata``, which is loaded only when an
+access is performed (section 15.2), so a changed bit reads like every
+other register bit. In the synthesized engine each TIELO's net reaches
+its own ``access_rdata`` bit through one or two gates, and all four
+TIEHI cells stand. The engine grows from 8,492 to 8,526 cells against
+release 1.3, with the same 2,913 registers.
+
+The register is verified outside the locked testbench, which never
+reads 0x024. The revision test (``make check-revision``) powers the
+engine up with both pins low, reads REVISION at reset, after four
+writes, with the configuration written, while BUSY is high, after a
+tile, and after a reset of each clock alone. Each time it checks the
+adjacent words, the unaligned bytes of the word and every address one
+bit away from 0x024, and that no write changes the configuration or
+sets ERROR. The same test runs on the engine's netlist with the
+partition's netlist in every instance (``make check-revision-netlist``).
+It first traces each TIELO's net through the read logic to its
+``access_rdata`` register and finds each TIEHI in place without a load.
+Until release 1.4 is routed, the netlist form runs on the synthesized
+netlists of both levels. The self-tests are listed below, and each
+gives the outcome named.
+
+===================================  ===============================================  =======================================
+Self-test                            Bad input                                        Outcome
+===================================  ===============================================  =======================================
+``check-revision-selftest``          every metal bit taken from its TIEHI in the RTL  fails, reads 0x00000F14
+``check-revision-selftest``          base field 0x13 in the RTL                       fails, reads 0x00000013
+``check-revision-netlist-selftest``  metal bit 1 moved to its TIEHI in the netlist    fails against 0x00000014, passes
+                                                                                      against 0x00000214
+===================================  ===============================================  =======================================
+
+Both forms pass on release 1.4, and the RTL form fails on release 1.3,
+where 0x024 reads 0.
+
+17.4 Spare plan
+---------------
+
+17.4.1 Cells of the functional ECOs
+'''''''''''''''''''''''''''''''''''
+
+The group content is taken from the cells that the ECOs of releases 1.1
+and 1.3 added to the routed engine, counted from their final DEF files
+against those of their start layouts. Release 1.1 added 379 cells (275
+gates and 32 flops of the patch, 72 repair buffers) and removed 63.
+Release 1.3 added 69 cells (53 of the patch, 16 repair buffers) and
+removed 35. The added cells are listed below by function, with every
+drive strength and Vt counted together.
+
+=====================================  ===========  ===========
+Function                               Release 1.1  Release 1.3
+=====================================  ===========  ===========
+INV                                    104          12
+BUF (repair and hold)                  72           16
+NOR2                                   2            32
+NAND2                                  2            0
+AND2 to AND5                           38           6
+OR2 to OR5                             21           1
+AO21, AO22, AO32, AO221, AO331, AO332  70           2
+OA21, OA211, OA33, OA331, OA332        37           0
+XNOR2                                  1            0
+Scan flop (SDFH)                       32           0
+Total                                  379          69
+=====================================  ===========  ===========
+
+Both changes stand in the control logic of the engine region. Of
+release 1.1's cells 352 lie in the north band (ingest and register
+port), 25 in the middle band and 2 in the south band. Of release 1.3's
+cells 51 lie in the north band and 18 in the middle band, and half of
+them lie in the top 5 um of the core, along the ``reg_rdata`` registers
+of ``reg_bridge``. Counted by the unit of the nearest register, release
+1.3's cells stand at ``csr`` (25), ``ingest`` (15), ``reg_bridge`` (15)
+and seven other units (14). Its 32 NOR2 clear the read data registers
+and stand in three clusters along them, 14 of them within 6 um of each
+other.
+
+17.4.2 Wire delay and reach
+'''''''''''''''''''''''''''
+
+A spare joined by metal alone drives its load over a wire whose length
+is set by the distance to its group. The flow's RC settings (the kit's
+``setRC.tcl``) give the values below, and the flow estimates signal
+wires with the average row.
+
+==============  ============  ==============
+Layer           R (ohm/um)    C (fF/um)
+==============  ============  ==============
+M2              46.2          0.185
+M3              36.3          0.154
+M4              20.3          0.189
+M5              19.3          0.172
+M6              11.9          0.176
+M7              12.5          0.147
+signal average  32.3          0.173
+==============  ============  ==============
+
+The x1 spares (INVx1, NAND2x1, NOR2x1, RVT) rise with 6.4 ps/fF and fall
+with 4.4 to 4.9 ps/fF at SS for a 10 ps input slew, read from the slope
+of their delay tables. The added delay of a wire of length L driving a
+NAND2x1 input (0.92 fF) is taken as Rd c L + 0.38 r c L^2 + r L Cin. The
+driver's term dominates, so the layer matters little. The rising edge
+gives the figures below.
+
+==========  =========  ==========
+Length      Rise (ps)  Fall (ps)
+==========  =========  ==========
+8 um        9.3        6.4
+12 um       14.0       9.8
+14 um       16.4       11.5
+16 um       18.8       13.2
+18 um       21.2       14.9
+20 um       23.7       16.6
+==========  =========  ==========
+
+A wire of 13 to 17 um therefore costs 15 to 20 ps. The reach of the plan
+is 16 um (Manhattan). No function cell may be farther than the reach
+from the nearest cell of a group, and a spare that stands in for a cell
+of a change must lie within the reach of that cell's anchor, the mean
+place of the registers, ports and RTL cells that it connects to. A spare
+inserted into a net adds a wire on each side and its own delay. Its
+output wire runs to the farthest load and each input wire from the
+nearest cell of the input's net, so these wires can exceed the reach
+when the cells of a net lie far apart (a reset net, for example). They
+are reported as figures and judged by the timing of the changed layout,
+not by the reach.
+
+17.4.3 Group content
+''''''''''''''''''''
+
+Every group holds the cells below in one row, abutted, with its TIELO at
+the west end. The flop is the master that the scan swap gives the
+design's flops (SDFHx1, RVT). The gates are those that both ECOs used
+most. The complex AO and OA cells of release 1.1 have to be built from
+several of them, AO22 and OA21 with an input tied high among them. The engine
+holds a fourth NOR2 in every group, and each read data bank of the
+engine (``u_reg_bridge.reg_rdata`` and ``u_csr.access_rdata``, 32
+registers each) gets one extra group for every 16 of its registers,
+because a change that clears or selects a read data word takes one NOR2
+per bit beside a bank of about 8 x 4 um.
+
+=======  ====================  =========  ======  ===========
+Kind     Master                Partition  Engine  Sites each
+=======  ====================  =========  ======  ===========
+tielo    TIELOx1_ASAP7_75t_R   1          1       3
+inv      INVx1_ASAP7_75t_R     2          2       3
+nand2    NAND2x1_ASAP7_75t_R   2          2       6
+nor2     NOR2x1_ASAP7_75t_R    3          4       6
+and2     AND2x2_ASAP7_75t_R    1          1       6
+or2      OR2x2_ASAP7_75t_R     1          1       6
+ao22     AO22x1_ASAP7_75t_R    1          1       9
+oa21     OA21x2_ASAP7_75t_R    1          1       7
+buf      BUFx2_ASAP7_75t_R     2          2       5
+flop     SDFHx1_ASAP7_75t_R    1          1       25
+tiehi    TIEHIx1_ASAP7_75t_R   1          1       3
+=======  ====================  =========  ======  ===========
+
+A partition group is 16 cells and 105 sites (5.67 x 0.27 um,
+1.531 um2), an engine group 17 cells and 111 sites (1.618 um2). Cells
+are named ``spare_g<group>_<kind>_<copy>``, for example
+``spare_g012_nand2_1``.
+
+17.4.4 Count and spacing
+''''''''''''''''''''''''
+
+The rows are cut into tiles of about 14 um, slightly less than the
+reach, so that a group at the middle of its tile's cells reaches the
+tile. Each tile that holds function cells gets one group at the mean
+place of its cells. A tile with at least twice the mean cell count
+(1.5 times at the engine, whose control logic is concentrated in the
+north band) is cut into two strips with a group each. A register bank
+named in the settings (``spare_bank_pattern``) is cut along its longer
+side into strips of 16 registers (``spare_bank_bits``), and each strip
+gets a group at its middle, placed before the tile groups so that it
+stands closest. Any function cell or free site that is still farther
+than the reach then gets a group of its own. The free sites count as
+well, because repair and hold buffers later fill rows that hold few
+cells at this stage, such as the SRAM pin channels. The counts on
+release 1.4's own layouts are listed below.
+
+============================  ===========  ===========
+Figure                        Partition    Engine
+============================  ===========  ===========
+Tiles with cells              64           53
+Tiles cut in two              2            17
+Groups for the read data      0            4
+Groups for the reach          5            5
+Groups                        71           79
+Spare cells                   1,136        1,343
+Spare area                    108.7 um2    127.9 um2
+Function cells' area, placed  4,061 um2    1,780 um2
+Spare share at 5_spares       2.61%        6.70%
+Spare share after 7_cts       2.47%        5.75%
+Reach after 6_dplace          13.4 um      13.9 um
+Reach after 7_cts             14.7 um      13.4 um
+============================  ===========  ===========
+
+The settings hold the plan's figures once, and the check reads them
+from there: content, reach 16 um, tile 14 um, at least 60 groups per
+level, and a share of at most 4% (partition) and 7% (engine) of the
+standard cell area, spares included. The engine's share is higher
+because its own logic is sparse over the region. Its spares take 1.01%
+of the engine region's 12,691 um2. The four read data groups raise the
+engine's share from 6.38% to 6.70% at ``5_spares``. One group for each bank
+also covers release 1.3's change (largest distance 14.0 um), but the
+engine was then placed with +50 ps of setup slack against +63 ps, so
+the plan takes one group for every 16 registers.
+
+The partition's starting utilization stays 54%, counted for the
+function's cells, taps and macros in the unchanged outline, because the
+spares are added after the floorplan. They add 0.73 points, so the
+placed partition is 55.4% used against release 1.0's 54.7%.
+
+17.4.5 Cover of a change
+''''''''''''''''''''''''
+
+A change the size of release 1.3's must find its cells among the spares
+within the reach. The check takes the cells that a change added (its
+end DEF against its start DEF) and the nets of each cell from the end
+DEF. Registers, ports and cells that the RTL instantiates keep their
+names from one layout to the next, while synthesis and repair names do
+not. Each added cell is therefore anchored at the mean place, on the
+layout under test, of the kept cells that it drives or loads. A cell
+without one is anchored at its anchored added neighbours, and a cell
+that has neither at the kept cells one synthesis cell away. A cell with
+no kept cell near it (the hold buffers before SRAM pins) is listed and
+not judged.
+
+The cells then take spares of their own kind by a one-to-one
+assignment, which lays as many cells as possible within the reach of
+their anchors and, among those assignments, makes the largest distance
+as small as it can be. The rest are built from other kinds, nearest
+spares first, in the order below.
+
+=================  ===========================================
+Cell               Spares, in order of preference
+=================  ===========================================
+INV                inv, nand2, nor2
+BUF                buf, two inv, and2, or2
+NAND2              nand2, and2 and inv, ao22 and inv
+NOR2               nor2, or2 and inv, oa21 and inv, ao22 and inv
+AND2               and2, nand2 and inv, ao22
+OR2                or2, nor2 and inv
+AND3               two and2, nand2 nor2 and inv, nand2 inv and and2
+OR3                two or2
+AO21, AO22         ao22, two and2 and or2
+OA21               oa21, or2 and and2
+Scan flop          flop
+=================  ===========================================
+
+The check fails when an anchored cell finds no spare within the reach.
+For every laid cell it reports the spares, the distance to the anchor,
+which is judged, the output wire and the input wires. The figures of
+release 1.3's change on the placed engine (``6_dplace``) are listed
+below, without and with the read data groups.
+
+==================================  ==============  ==============
+Figure                              75 groups       79 groups
+==================================  ==============  ==============
+Cells added, anchored               69, 65          69, 65
+Cells laid within 16 um             59              65
+Groups used                         16              19
+Largest distance to anchor          15.9 um         13.6 um
+NOR2, largest distance to anchor    15.9 um         6.3 um
+NOR2, largest output wire           29.3 um         15.6 um
+NOR2, largest input wire            15.1 um         12.3 um
+Largest output wire                 51.5 um         51.5 um
+Largest input wire                  51.2 um         51.3 um
+Median input wire                   6.7 um          2.5 um
+Result                              FAIL            PASS
+==================================  ==============  ==============
+
+Without the read data groups five NOR2 at ``reg_rdata`` and one AND3
+found no spare within the reach. The largest wires belong to the two
+reset selectors (``u_core_reset.u_early_select``,
+``u_reg_reset.u_early_select``) and the inverter that feeds one of
+them, because the selectors' reset nets span the north band on any
+spare. The spares used with the read
+data groups are listed below.
+
+=======  =====
+Kind     Used
+=======  =====
+nor2     33
+inv      13
+buf      12
+and2     9
+ao22     2
+nand2    1
+or2      1
+=======  =====
+
+Release 1.1's change is too large for a metal-only ECO on this plan. Of
+its 379 cells, 362 are anchored and 211 find spares within reach (159
+without the read data groups), with 15 of its 32 new flops, because the
+``tile_cycles`` counter puts 32 flops and about 150 AO and OA cells into
+a few tiles. A change of that size needs new placement.
+
+17.4.6 Clock and scan of the spare flops
+''''''''''''''''''''''''''''''''''''''''
+
+Each spare flop takes the clock of its nearest chain flop, followed back
+through clock gates to the root net before the tree (``clk_core``, or
+``clk_reg`` next to the register bridge), so that the tree builder
+balances it with the free-running registers of that clock. A spare on a
+gated net would only be clocked when that gate is enabled, and a spare
+off the tree would be an unclocked register, which the placement gate
+fails. The spare flops are not dont_touch, because the tree builder
+stops at a dont_touch sink when it moves the clock pin (ODB-0370). With
+71 spare flops on the partition's tree and 79 on the engine's (three of
+them on ``clk_reg``) the builder ran clean. The spread of clock arrival at the registers at SS was
+27.1 ps in the partition and 33.4 ps in the engine (14.4 ps without the
+read data groups), within the tree's bound of 40 ps.
+
+D is tied low by the group's TIELO and QN drives the chain only. The
+spare flops are on the scan chains, unlike the first proposal, which
+tied SI and SE low and left them off the chains. The scan shift check
+traces every scan flop of a DEF and failed that proposal ("71 scan
+flops on no chain, for example spare_g000_flop_1"). A spare used later
+would also need a chain edit in the metal-only ECO to be tested. The
+stage therefore links each spare flop into its chain just ahead of the
+nearest chain flop, on that flop's scan enable net, as the new flops of
+release 1.1 were linked (section 12.3). No chain's end moves, so no
+chain ends on a synchronizer's first stage. The chains of release 1.4
+grow as listed below, and the longest load grows from 580 to 599 shifts
+(6.0 us).
+
+=========  ============  ============
+Chains     Stitched      With spares
+=========  ============  ============
+0 to 6     400 to 404    404 to 429
+7          83            86
+8 to 39    579 to 580    584 to 599
+=========  ============  ============
+
+Spare gates and tie cells are dont_touch, with inputs tied low and
+outputs open, so that repair neither sizes nor removes them. The tie
+nets are dont_touch as well.
+
+17.5 Spare placement and check
+------------------------------
+
+17.5.1 Stage
+''''''''''''
+
+``flow/5_spares.tcl`` opens ``5_scan_stitch`` after global placement and
+stitching. It reads the rows, the macros with their halo (1.08 um), the
+fixed cells (taps), the placement blockages and the fences of the
+engine's broadcast stages from the database, and keeps every group off
+them. Group places are found as section 17.4.4 describes. Each group is
+placed on the nearest free stretch of a row that holds it whole, on
+the site grid and in the row's orientation, and is marked FIRM, so that
+the incremental placement, repair and legalization of ``6_dplace``
+keep it. The stage then checks that every FIRM cell lies on a row and
+the site grid and overlaps no macro, halo, tap, fence or other FIRM
+cell, because the function's cells are only legalized in ``6_dplace``.
+It writes ``5_spares.rpt`` with the groups, areas and share.
+
+At the engine the stage also places the TIEHI of each metal revision bit
+(``u_csr.u_metal_rev_<n>``, cells ``u_tie_lo`` and ``u_tie_hi``)
+directly beside its TIELO, both FIRM, so that the bit flips by a change
+of metal between the two. Both cells and the TIELO's net are kept from
+repair, so every load of a bit stays on that one net. The engine's four
+bits are placed as four pairs, each TIEHI 0.162 um (one TIELO width)
+east of its TIELO.
+
+17.5.2 Layouts
+''''''''''''''
+
+Both levels were synthesized and placed anew for release 1.4 and run
+through ``5_spares``, the patched ``6_dplace`` and ``7_cts`` (with the
+tree bound of 40 ps). The engine was run again from the same
+``5_scan_stitch`` database with and without the read data groups, so
+that the cost of these groups is seen apart. The figures of the stage
+reports are listed below.
+
+=================================  ==============  ==============
+Figure                             75 groups       79 groups
+=================================  ==============  ==============
+Engine, 6_dplace                   89.3%, +63 ps   89.3%, +63 ps
+Engine, 7_cts                      89.6%, +5 ps    89.6%, -8 ps
+Engine hold after the tree         +10 ps          +9 ps
+=================================  ==============  ==============
+
+Each entry gives the utilization and the setup slack at SS. The
+partition has no read data bank, so its 71 groups are the same in both
+plans. It is placed at 55.4% with +42 ps and ends the tree at 56.8%
+with +33 ps of setup and +10 ps of hold. Routability was clean at both
+levels.
+
+The read data groups leave the placed engine's setup slack as it was.
+After the tree the worst engine path in both runs is ``u_search0`` to
+``scan_out[8]``, a partition's scan output with no spare on it, whose
+slack follows the latency that the tree gives the partition's clock
+pin. It ended at +5.3 ps and -8.2 ps in the two runs and at -5.3 ps
+(on ``u_search3`` to ``scan_out[32]``) in the development build, and
+the engine ended the tree at +10 ps with one group for each bank, so
+the slack after the tree moves by about 15 ps from one tree to the
+next. The engine therefore does not keep 20 ps of setup
+margin after the tree. The routed engine of release 1.4 ends with
++40 ps, so the margin is judged after routing.
+
+17.5.3 Check
+''''''''''''
+
+``scripts/spare_check.py`` reads a placed or final DEF and the level's
+settings and fails when a group is missing from the numbering, a group
+differs from the plan's content, a gate input or a flop's D is not on
+its group's tie net, a flop's CLK, SI or SE is not connected, a
+function cell lies beyond the reach, the share exceeds the bar, or the
+level has fewer groups than the plan. It prints one summary line per
+level. ``make check-spares`` runs it on both levels' final DEF files
+and ``make check-spares-selftest`` on a placed partition, where a copy
+without one group and a copy with one gate of a group swapped must both
+fail. Its ``--cover`` option takes the start and end DEF of a change
+and lays that change's cells onto the spares (section 17.4.5).
+``make check-spares-cover`` does so with release 1.3's change on the
+routed engine, and ``make check-spares-cover-selftest`` expects the same
+change to fail with a reach of 8 um.
+
+The checks on the layouts of section 17.5.2 gave the results below.
+
+=============================================  ===================================================
+Check                                          Result
+=============================================  ===================================================
+Spare check, placed partition                  PASS, 71 groups, reach 13.4 um, 2.61%
+Spare check, placed engine                     PASS, 79 groups, reach 13.9 um, 6.37%
+Spare check after the tree, both levels        PASS, reach 14.7 um and 13.4 um
+Cover of release 1.3 on the placed engine      PASS, 65 of 65 anchored cells within 13.6 um
+Cover of release 1.3 after the tree            PASS, 65 of 65 anchored cells within 13.6 um
+Cover self-test, reach of 8 um                 FAIL as expected, 3 cells without a spare
+Cover of release 1.1 on the placed engine      FAIL, 211 of 362 anchored cells within 16 um
+Metal revision bits on the placed engine       4 pairs, each TIEHI 0.162 um east of its TIELO
+=============================================  ===================================================
+
+No spare pin is left untimed, so the constraints need no exception for
+the spares.
+
+17.6 Metal-only change
+----------------------
+
+The next release may change only the layers that connect cells. The
+layers of the kit's cell GDS, named by the KLayout layer properties
+that the technology set-up uses (``asap7.lyt`` with ``asap7.lyp``), are
+listed below. Every layer up to and including M1 belongs to the cells
+or to the rails of the standard cell rows and must come out unchanged.
+The spares' pins are on M1, so the first layer that a spare connection
+needs is V1, and V1 and every layer above it may change. Note that 38
+cells of the kit (larger flops and clock gates) also draw V1 and M2
+inside. Those shapes come with the unchanged cells and their places.
+
+============  ==========  ================================
+Layer         GDS         Change
+============  ==========  ================================
+well          1/0         base, unchanged
+fin           2/0         base, unchanged
+gate          7/0         base, unchanged
+gate cut      10/0        base, unchanged
+active        11/0        base, unchanged
+N select      12/0        base, unchanged
+P select      13/0        base, unchanged
+LIG           16/0        base, unchanged
+LISD          17/0        base, unchanged
+V0            18/0        base, unchanged
+M1            19/0        base, unchanged
+SDT           88/0        base, unchanged
+LVT           98/0        base, unchanged
+boundary      100/0       base, unchanged
+V1 to V8      21/0, 25/0  may change
+              to 85/0
+M2 to M9      20/0, 30/0  may change, rails and
+              to 90/0     straps kept
+============  ==========  ================================
+
+The router keeps M1 for pin access only (signal layers from M2), so a
+metal-only stage must route from V1 up and keep M1 as it is. The check
+of that release will compare the release 1.4 layout with the ECO layout
+as below.
+
+* The GDS of every base layer, flattened, by XOR in KLayout, which must
+  leave no shape.
+* The DEF components, by name, master, place, orientation and
+  placement status, which must match exactly, so no cell is added,
+  removed, resized or moved (filler included).
+* The supply nets' special wiring up to M2, which must match, because
+  the M1 and M2 rails sit in the base of every row.
+
+The spares that a change uses keep their names, masters and places, and
+only their pin connections change.
+
+17.7 Layout and sign-off
+------------------------
+
+Both levels are laid out by the flow of sections 9 and 10 from the
+patched RTL, with the spare stage between the stitch and detailed
+placement. The outline, the macro places and orientations, the pin
+places and the power grid are release 1.3's, which are release 1.0's.
+The partition's netlist is slightly larger than release 1.3's, and at
+the starting utilization of 54% the floorplan would have given a core of
+127.602 x 125.28 um, so ``layout.patch`` holds the core at release 1.3's
+127.926 x 124.74 um, as the grade does (section 14.1). The function's
+cells, taps and macros fill it to 54.1% at the floorplan, against 54.0%
+in release 1.3. The engine's outline follows from the partition's and
+is unchanged. ``make check-lef`` compares the partition's and the
+strip's abstracts with release 1.3's, which the same checkout builds,
+and lists any difference in size, pins, pin shapes and obstructions. It
+found none (TBD run), and its self-test, an abstract with one pin
+renamed, must differ.
+
+The results are compared with release 1.3 below. Release 1.3's figures
+come from run 52, release 1.4's from run TBD.
+
+TBD_TABLE
+
+17.8 Verification
+-----------------
+
+The sign-off command judges both levels with the locked limits, and
+``make signoff`` runs every script that release 1.3's target runs: flat
+timing at every corner and mode, the clock report, scan shift through
+all 40 chains, the four-state reset simulation of the RTL and of the
+routed netlists with their self-tests, the equivalence proofs, the
+TILE_CYCLES proof, the Vt report, the floorplan check, the hand-off with
+its self-test, the timed simulation of the strip (12 of 12 at SS and FF)
+with both self-tests, the port reset test with its self-test, and the
+reset windows with the 150 ps resolution floor. Release 1.4 adds the
+checks below.
+
+===============================  ================================================================
+Target                           Check
+===============================  ================================================================
+``equiv-final``                  routed netlists of both levels, with chains and spares, against
+                                 the RTL (the synthesized and placed netlists are proved too)
+``check-lane-bound``             the lane's exit bound test and its self-test (R4-01)
+``strip-sim-power-on``           timed ``reset_core`` from unknown registers at SS and FF (R4-01,
+                                 R4-02)
+``check-revision``               REVISION on the RTL, with its self-test (section 17.3)
+``check-revision-netlist``       REVISION on the routed strip, with its self-test
+``check-revision-flips``         each metal bit moved alone to its TIEHI in the routed netlist
+                                 reads as set
+``check-spares``                 the spare plan's figures on both levels' final layouts, with
+                                 its self-test (section 17.5)
+``check-lef``                    the abstracts against release 1.3's, with its self-test
+===============================  ================================================================
+
+The port reset test's self-test runs on release 1.2's routed engine,
+which holds the faults of section 15.1 and which ``make signoff``
+builds in the project's own folder, with release 1.4's partition in
+each instance. The testbench with all twelve tests, its coverage and
+the sign-off draw of mutants run on the copy's sources at both levels.

@@ -966,6 +966,24 @@ clean clones of commits 5377814 and 3088025 with an empty HOME, in about
 19 minutes. ``signoff/pending`` is empty. The runs are described in run
 record *Release 1.3, the register port under resets*.
 
+Release 1.3 was built and signed off again by its own target on later
+scripts. Run 56 (``make -k signoff`` from a clean checkout of commit
+bf33451, with an empty build link) and run 64 (commit 2b46e88, after
+release 2.1 had widened the port reset test and added the proof in test
+mode and the resolution floor of the reset windows) each gave SIGNOFF
+PASS at ``knn_search`` (29 passed) and ``knn_engine_eco13`` (31 passed,
+the record check against run 51's rows included), and every script
+passed. Their DEF files and netlists are those of run 52 byte for byte
+(digests in section 5.4). In run 64 the widened port reset test passed
+2,217 steps at SS and 2,151 at FF, and a metastable first plain flop of
+``u_core_reset`` had 222.7 ps to resolve before ``out_valid`` is due and
+278.1 ps before ``in_ready`` at SS, against the floor of 150 ps. From
+release 1.4 on, release 1.3 is built and judged by ``make
+signoff-release-1.3`` (and ``handoff-release-1.3``,
+``release-1.3-levels``), and its figures in the README moved to this
+section. The later runs of that target are listed in the run record of
+release 1.4.
+
 5.4 Layouts
 -----------
 
@@ -1094,8 +1112,9 @@ The known limits and misses of release 1.3 are these:
 5.7 Hand-off
 ------------
 
-``make handoff`` collects the views of release 1.3 under
-``build/handoff/``, in the set of section 1.7. The engine's views are
+``make handoff-release-1.3`` (``make handoff`` before release 1.4)
+collects the views of release 1.3 under ``build/handoff/``, in the set
+of section 1.7. The engine's views are
 those of release 1.3, and the partition's are unchanged. The target
 fails where a view is missing, empty or of another design. The files
 that chip integration uses are listed in Integration Notes, section 2.
