@@ -18,45 +18,50 @@ by VDD and VSS at 0.7 V. Its ports, registers and behaviour are defined
 in the Interface Specification. Each measured figure below names the
 run of the Run Table that made it.
 
-This is release 1.3. Against release 1.2 it changes what the register
-port and the stream handshakes do in the first edges of a reset, and it
-removes three faults of the register port under resets (Interface
-Specification, section 9; specification, section 15). The change was
-made as an ECO on the routed engine of release 1.2, so most of the block
-is unchanged, as listed below.
+This is release 1.4, which replaces release 1.3. It is the same block
+laid out anew in all layers on release 1.3's floorplan, with the
+changes listed below (specification, section 17).
 
 ===============================  ==================================================
-Item                             Release 1.3 against release 1.2
+Item                             Release 1.4 against release 1.3
 ===============================  ==================================================
-Ports, pins, outline, bumps      unchanged (checked by the ECO's frozen check)
-Register map                     unchanged
-``in_ready``, ``out_valid``,     forced low one clock edge ahead of the
-``reg_ack``                      synchronized reset, launched on the edge
-Read across a clk_core reset     exactly the old or the reset value, never a mix
-Write cut by a clk_reg reset     never performed a second time unless repeated
-Partitions                       unchanged, the same GDS, LEF and Liberty
-Engine GDS, netlist, SPEF        new: cells copied into the register port and
-                                 the reset synchronizers, release cones removed
-Engine Liberty and LEF           rewritten from the ECO layout, pins unchanged
-Scan, clock tree                 unchanged
+Outline, pins, bumps             unchanged; both abstracts equal release 1.3's in
+                                 size, pins and obstructions (run 75)
+Register map                     REVISION added at 0x024, read-only, reads
+                                 0x00000014 (Interface Specification, section 6.5)
+Register port and streams        unchanged, release 1.3's behaviour under resets
+Search function                  unchanged at the ports; an empty lane's exit
+                                 bound no longer waits on a stale query (R4-01)
+Partitions and engine            new GDS, netlists, SPEF, Liberty and LEF, with
+                                 spare cell groups in every level
+Scan                             40 chains as before, the spare flops linked into
+                                 them (section 7)
+Clock tree                       new, engine registers 44.1 ps after the
+                                 partitions' at SS (section 4)
 Constraints                      unchanged
 ===============================  ==================================================
 
-Release 1.2 added no change to the block. Against release 1.0, release
-1.1 added the read-only register TILE_CYCLES at 0x01C, which counts the
-clk_core cycles of the last or current tile (Interface Specification,
-section 6.4), also as an ECO on the routed engine.
+The spares are cells placed for a later metal-only change: 75 groups
+of 16 cells in each partition and 76 groups of 17 in the engine region,
+with their inputs tied low and outputs open. They hold no function, and
+the software interface does not see them. REVISION tells the layers
+apart: its base field reads 0x14 for release 1.4, and its metal field
+reads 0 until a metal-only change sets it.
+
+Release 1.3 changed what the register port and the stream handshakes do
+in the first edges of a reset and removed three faults of the register
+port under resets (Interface Specification, section 9). Release 1.1
+added the read-only register TILE_CYCLES at 0x01C.
 
 2 Hand-off views
 ================
 
-``make handoff`` copies the views of each level into
-``build/handoff/<level>/``, checks the copies and lists their checksums in
-``SHA256SUMS``. The check fails the target on a view that is missing,
+``make handoff`` copies the views of each level of release 1.4 into
+``build/release_1.4/build/handoff/<level>/``, checks the copies and lists
+their checksums in ``SHA256SUMS``. The check fails the target on a view that is missing,
 empty or of another design, and on an abstract whose pins differ from
-the final layout. The partition's views in ``build/handoff/knn_search/``
-serve the engine only. Chip integration uses
-``build/handoff/knn_engine/``, which holds the files below.
+the final layout. The partition's views serve the engine only. Chip integration uses the
+engine's folder, which holds the files below.
 
 ============================  ==================================================================
 File                          Content
@@ -79,12 +84,14 @@ Each release's views have a target and a folder of their own, listed
 below. The files in each folder have the same names, so a set is known
 by its folder only, and sets must not be mixed. The partition's views
 are the same in releases 1.0 to 1.3, and again in releases 2.0 and 2.1,
-while the engine's belong to their own release.
+while the engine's belong to their own release. Release 1.4 has views of
+its own at both levels.
 
 =============  ============================  ==============================================
 Release        Target                        Folder
 =============  ============================  ==============================================
-1.3            ``make handoff``              ``build/handoff/``
+1.4            ``make handoff``              ``build/release_1.4/build/handoff/``
+1.3            ``make handoff-release-1.3``  ``build/handoff/``
 1.2 (and 1.1)  ``make handoff-release-1.2``  ``build/release_1.2/handoff/``
 1.0            ``make handoff-release-1.0``  ``build/release_1.0/handoff/``
 2.1, 900 MHz   ``make grade-handoff``        ``build/grade_900/build/handoff/``
@@ -94,19 +101,19 @@ Release        Target                        Folder
 The timing views are written from the routed layout with the hand-off
 parasitics, one corner at a time, and carry the clock insertion delay as
 clock tree paths. Two further parts of the hand-off describe the views
-as a whole. ``build/handoff/tech/`` holds the technology set-up script
-and its listing of the Liberty, LEF and GDS files of the kit that were
-used, with the cell lists and checksums. The listing names no SLVT view
-or cell. ``build/handoff/vt_report.txt`` counts the threshold voltages of
-the delivered netlists and GDS, summarized below for the GDS of
-release 1.3 (run 52).
+as a whole. The folder ``tech/`` beside the levels' folders holds the
+technology set-up script and its listing of the Liberty, LEF and GDS
+files of the kit that were used, with the cell lists and checksums. The
+listing names no SLVT view or cell. ``vt_report.txt`` counts the
+threshold voltages of the delivered netlists and GDS, summarized below
+for the GDS of release 1.4 (run 75), spares included.
 
 =============================  ========  =======  =======  ========
 Level                          Cells     RVT      LVT      SLVT
 =============================  ========  =======  =======  ========
-``knn_search``, each           28,174    77.0%    23.0%    0
-``knn_engine`` alone           12,931    87.9%    12.1%    0
-whole strip                    125,627   78.1%    21.9%    0
+``knn_search``, each           29,516    81.4%    18.6%    0
+``knn_engine`` alone           14,400    89.8%    10.2%    0
+whole strip                    132,464   82.3%    17.7%    0
 =============================  ========  =======  =======  ========
 
 3 Outline and pins
@@ -135,35 +142,38 @@ south    ``out_``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  149   
 
 The two clocks are asynchronous to each other, and the crossings are
 synchronized inside the strip. Each clock drives a tree of its own from
-the pin. The mean arrival of each clock at the registers of the engine is
-listed below (run 13).
+the pin. The mean arrival of ``clk_core`` at the registers of the engine
+is listed below for release 1.4 (flat timing of run 75, without
+derates), beside release 1.3's figures, which the constraints' mean
+arrival gave for the layout of run 13. Release 1.4's ``clk_reg`` arrival
+was not measured apart. The timing views carry each clock's insertion
+delay at each corner, and integration takes it from them.
 
-============  ==========  ==========  ==========  ==========
-Clock         Frequency   SS          TT          FF
-============  ==========  ==========  ==========  ==========
-``clk_core``  800 MHz     370.0 ps    261.0 ps    199.3 ps
-``clk_reg``   100 MHz     107.0 ps    75.4 ps     57.6 ps
-============  ==========  ==========  ==========  ==========
+======================  ==========  ==========  ==========  ==========
+Clock, release          Frequency   SS          TT          FF
+======================  ==========  ==========  ==========  ==========
+``clk_core``, 1.4       800 MHz     417.6 ps    291.0 ps    219.3 ps
+``clk_core``, 1.3       800 MHz     370.0 ps    261.0 ps    199.3 ps
+``clk_reg``, 1.3        100 MHz     107.0 ps    75.4 ps     57.6 ps
+======================  ==========  ==========  ==========  ==========
 
 Port budgets (section 5) are counted from this mean arrival, which the
 constraints obtain with ``at_mean_arrival``, and not from the clock pin.
 The insertion delay is therefore not charged to a port. The chip must
 balance its clock tree so that its registers on the block's ports are
 clocked at the block's mean register arrival, which means that the
-block's clock pins count as sinks with the insertion delays above at
-each corner. A tree balanced to the clock pins instead takes the
-insertion delay from the output budgets and adds it to the input
-budgets. Each register on a port path lies within 3.2 ps of the mean for
-``clk_core`` and 1.8 ps for ``clk_reg`` at SS (run 13).
+block's clock pins count as sinks with the insertion delays of the
+views at each corner. A tree balanced to the clock pins instead takes
+the insertion delay from the output budgets and adds it to the input
+budgets.
 
-Over all registers and SRAMs of the strip the ``clk_core`` arrival
-spreads from 353.3 to 387.3 ps at SS, that is 33.9 ps of skew, and the
-skew is 27.3 ps at TT and 28.4 ps at FF. The latest arrival at SS and TT is at
-an SRAM clock pin, so these spreads rest on the typical SRAM views and
-are estimates. The engine's registers lie
-within 11 ps of the partitions' mean at every corner. These figures come
-from flat timing over the layouts of runs 12 and 13, which reads the
-engine's mean arrival at SS as 361.4 ps without derates.
+Over all registers and SRAMs of release 1.4's strip the ``clk_core``
+arrival spreads from 357.6 to 424.0 ps at SS, that is 66.4 ps of skew,
+and the skew is 39.2 ps at TT and 27.6 ps at FF (run 75, against 34.0,
+27.0 and 28.1 ps on release 1.3). The engine's registers are clocked
+44.1 ps after the partitions' mean at SS (4.8 ps on release 1.3), within
+the limit of 50 ps. The latest arrivals rest on the typical SRAM views
+and are estimates.
 
 5 Port timing
 =============
@@ -266,17 +276,17 @@ crossings see no hold race in test. The chains are listed below.
 =========  ===============  ==========  ===========================  ======
 Chains     Level            Clock       Length (flops)               Run
 =========  ===============  ==========  ===========================  ======
-0 to 6     engine           clk_core    399, 431 in chain 4 and      26
-                                        398 in chain 6
-7          engine           clk_reg     83                           26
-8 to 15    ``u_search0``    clk_core    580, 579 in chain 15         12
-16 to 23   ``u_search1``    clk_core    580, 579 in chain 23         12
-24 to 31   ``u_search2``    clk_core    580, 579 in chain 31         12
-32 to 39   ``u_search3``    clk_core    580, 579 in chain 39         12
+0 to 6     engine           clk_core    405 to 427, 427 in chain 0   75
+7          engine           clk_reg     85                           75
+8 to 15    ``u_search0``    clk_core    583 to 595                   75
+16 to 23   ``u_search1``    clk_core    583 to 595                   75
+24 to 31   ``u_search2``    clk_core    583 to 595                   75
+32 to 39   ``u_search3``    clk_core    583 to 595                   75
 =========  ===============  ==========  ===========================  ======
 
-A load of the longest chains takes 580 shift cycles, that is 5.8 us at
-100 MHz.
+The lengths include the spare flops, which are linked into the chains
+with their D tied low. A load of the longest chains takes 595 shift
+cycles, that is 5.95 us at 100 MHz (580 cycles in release 1.3).
 
 8 Supplies and bumps
 ====================
@@ -287,13 +297,14 @@ every 6.25 um, a quarter of the bump step, with each VSS strap 2.92 um
 west of a VDD strap, 101 VDD and 102 VSS straps in all (run 13).
 
 The static IR limit is 3% of 0.7 V for each rail, shared between the
-levels as below. The drops are estimates (est., section 9).
+levels as below, for release 1.4. The drops are estimates (est.,
+section 9).
 
 ==================  ======  ========  ======================  ======================
 Level               Share   Limit     VDD drop                VSS drop
 ==================  ======  ========  ======================  ======================
-partition           0.5%    3.5 mV    0.289% (run 54), est.   0.269% (run 54), est.
-engine grid         2.5%    17.5 mV   2.320% (run 52), est.   2.226% (run 52), est.
+partition           0.5%    3.5 mV    0.284% (run 75), est.   0.313% (run 75), est.
+engine grid         2.5%    17.5 mV   2.329% (run 75), est.   2.235% (run 75), est.
 ==================  ======  ========  ======================  ======================
 
 The IR analysis of the engine feeds each rail through the bump pads
@@ -317,9 +328,10 @@ VDD pads                   39
 VSS pads                   39
 =========================  ==================================
 
-The strip draws 237.4 mW on the bench workload at TT in the functional
-mode, 48.9 mW of it in each partition (runs 12 and 13). This figure is an
-estimate (section 9).
+The strip of release 1.4 draws 237.7 mW on the bench workload at TT in
+the functional mode, 48.9 mW of it in each partition (run 75), against
+236.6 mW in release 1.3 (run 52). These figures are estimates (section
+9).
 
 9 Estimates and limitations
 ===========================

@@ -2690,13 +2690,46 @@ in release 1.3. The engine's outline follows from the partition's and
 is unchanged. ``make check-lef`` compares the partition's and the
 strip's abstracts with release 1.3's, which the same checkout builds,
 and lists any difference in size, pins, pin shapes and obstructions. It
-found none (TBD run), and its self-test, an abstract with one pin
+found none (run 75), and its self-test, an abstract with one pin
 renamed, must differ.
 
 The results are compared with release 1.3 below. Release 1.3's figures
-come from run 52, release 1.4's from run TBD.
+come from run 52 (the layouts that run 76 rebuilt byte for byte), release
+1.4's from run 75.
 
-TBD_TABLE
+==========================================  ========================  ========================
+Figure                                      Release 1.3 (run 52)      Release 1.4 (run 75)
+==========================================  ========================  ========================
+Setup slack at SS, sign-off                 +65.5 ps partition,       +50.8 ps partition,
+                                            +108.5 ps engine          +84.1 ps engine
+Setup slack at SS, flat                     +53.6 ps                  +19.3 ps
+Hold slack, sign-off, worst corner          +10.3 ps, +9.1 ps         +9.5 ps, +9.2 ps
+Hold slack, flat                            +9.3 ps                   +9.5 ps
+Clock insertion at SS, latest pin           387.3 ps                  424.0 ps
+Skew over the strip at SS, TT, FF           34.0, 27.0, 28.1 ps       66.4, 39.2, 27.6 ps
+Skew inside a partition at SS               20.0 ps                   20.6 ps
+Engine registers against the partitions     4.8 ps                    44.1 ps
+Static IR drop, partition (VDD, VSS)        0.289%, 0.269%            0.284%, 0.313%
+Static IR drop, engine grid (VDD, VSS)      2.320%, 2.226%            2.329%, 2.235%
+RVT share, partition, engine, strip         77.0%, 87.9%, 78.1%       81.4%, 89.8%, 82.3%
+Logic cells synthesized, partition, engine  25,223, 8,471             25,356, 8,497
+Placed cells, partition, engine's own       28,174, 12,931            29,516, 14,400
+Spare cells, partition, engine              0, 0                      1,200, 1,292
+Placed instances of the strip               125,627                   132,464, 126,372 without
+                                                                      spares
+Partition utilization, floorplan, placed,   54.0%, 54.7%, 55.9%       54.1%, 55.5%, 56.8%
+routed
+Power on the workload                       48.7 mW per partition,    48.9 mW per partition,
+                                            236.6 mW engine           237.7 mW engine
+==========================================  ========================  ========================
+
+The engine's registers arrive later against the partitions than in
+release 1.3 (417.6 ps mean at SS against 361.9 ps, while the partitions'
+registers stay near 366 to 381 ps), which raises the strip's skew and
+the offset of the engine's registers and costs flat setup slack. Both
+stay within their limits (100 ps and 50 ps). The spare flops arrive with
+the function's registers of the engine (417.3 ps mean). The cause in the
+engine's tree was not established.
 
 17.8 Verification
 -----------------

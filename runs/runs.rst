@@ -15,7 +15,8 @@ both levels of the 900 MHz grade (release 2.0), whose slacks are at
 1.111 ns. Level "eco13" is the release 1.3 engine, the ECO on the routed
 release 1.1 engine, "port" the register port reset test on the
 strip, "eco21" the release 2.1 engine, the ECO on the grade's routed
-engine (slacks at 1.111 ns), and "ci" the test command of a clean clone.
+engine (slacks at 1.111 ns), "ci" the test command of a clean clone,
+and "1.4" marks the levels of release 1.4, laid out anew in its copy.
 
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
 Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  DRC    Area, utilization  Record
@@ -89,4 +90,14 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 67   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                014
 68   both, eco    sign-off 1.2    +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  014
 69   both         sign-off 1.0    +65, +108 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  014
+70   both 1.4     sign-off        +65, +124 s  0         +10, +10 s  0         0      55.9%, 84,594 um2  015
+71   both 1.4     function        n/a          n/a       n/a         n/a       n/a    n/a                015
+72   both 1.4     sign-off        +55, +76 s   0         +10, +10 s  0         0      57.0%, 84,594 um2  015
+73   knn_engine   7_cts           -8           n/a       +9          0         n/a    89.6%              015
+74   both 1.4     sign-off        +55, +59 s   0         +10, +10 s  0         0      57.0%, 84,594 um2  015
+75   both 1.4     sign-off        +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
+76   both, eco13  sign-off 1.3    +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  015
+77   grade 2.1    sign-off        +50, +62 s   0         +11, +10 s  0         0      56.7%, 84,594 um2  015
+78   both 1.4     release         RUN78_SLACK  0         RUN78_HOLD  0         0      56.8%, 84,594 um2  015
+79   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
