@@ -765,7 +765,7 @@ below.
        the one net. A new check moves each of the four bits alone to its
        TIEHI in the routed netlist and expects 0x114, 0x214, 0x414 and
        0x814. On the build above it failed bit 2 and passed bit 3.
-     - ``make check-revision-flips`` on the routed engine (run RUN_F)
+     - ``make check-revision-flips`` on the routed engine (run 78)
    * - R8-02
      - Cover of a release 1.3 change. The cover check lays each cell at
        the place that release 1.3's own layout gave it, but release
@@ -799,7 +799,7 @@ below.
        new one lays all 65 within 13.6 um. The delay of a laid cell is
        not added to its path's slack.
      - ``make check-spares-cover`` and its self-test at half the reach
-       (run RUN_F)
+       (run 78)
    * - R8-03
      - The figures of Spec 17.1.4, 17.1.5, 17.1.6, 17.2.2 and 17.2.3
        come from layouts rebuilt from release 1.0's stage databases,
@@ -824,7 +824,7 @@ below.
        routing margin after the tree is replaced by the measured figures.
        The engine ends with positive slack after routing, so no design
        change is needed.
-     - Spec 17; spare check and sign-off of run RUN_F
+     - Spec 17; spare check and sign-off of run 78
    * - R8-04
      - The two drafts of section 17 clash. Both number their parts
        17.1 to 17.3 with different content. The spare draft names a
@@ -919,8 +919,8 @@ Row         Outcome in release 1.4
 R4-01       Closed. An empty lane is ready in state BOUND_MIN at once (Spec 17.2).
             ``reset_core`` from unknown registers passes on the synthesized netlists
             (run 71) and in the timed simulation of the routed strip at SS and FF
-            (``make strip-sim-power-on``, run RUN_F), and the lane's exit bound test
-            passes with its self-test caught (run RUN_F).
+            (``make strip-sim-power-on``, run 78), and the lane's exit bound test
+            passes with its self-test caught (run 78).
 R4-02       Closed. The walker's two look-back assertions hold only across cycles
             after reset. The locked bench's ``reset_core`` under the team's simulator
             fails none of them (run 71), where release 1.3 failed three.

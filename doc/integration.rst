@@ -26,7 +26,7 @@ changes listed below (specification, section 17).
 Item                             Release 1.4 against release 1.3
 ===============================  ==================================================
 Outline, pins, bumps             unchanged; both abstracts equal release 1.3's in
-                                 size, pins and obstructions (run 75)
+                                 size, pins and obstructions (run 78)
 Register map                     REVISION added at 0x024, read-only, reads
                                  0x00000014 (Interface Specification, section 6.5)
 Register port and streams        unchanged, release 1.3's behaviour under resets
@@ -106,7 +106,7 @@ technology set-up script and its listing of the Liberty, LEF and GDS
 files of the kit that were used, with the cell lists and checksums. The
 listing names no SLVT view or cell. ``vt_report.txt`` counts the
 threshold voltages of the delivered netlists and GDS, summarized below
-for the GDS of release 1.4 (run 75), spares included.
+for the GDS of release 1.4 (run 78), spares included.
 
 =============================  ========  =======  =======  ========
 Level                          Cells     RVT      LVT      SLVT
@@ -143,7 +143,7 @@ south    ``out_``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  149   
 The two clocks are asynchronous to each other, and the crossings are
 synchronized inside the strip. Each clock drives a tree of its own from
 the pin. The mean arrival of ``clk_core`` at the registers of the engine
-is listed below for release 1.4 (flat timing of run 75, without
+is listed below for release 1.4 (flat timing of run 78, without
 derates), beside release 1.3's figures, which the constraints' mean
 arrival gave for the layout of run 13. Release 1.4's ``clk_reg`` arrival
 was not measured apart. The timing views carry each clock's insertion
@@ -169,7 +169,7 @@ budgets.
 
 Over all registers and SRAMs of release 1.4's strip the ``clk_core``
 arrival spreads from 357.6 to 424.0 ps at SS, that is 66.4 ps of skew,
-and the skew is 39.2 ps at TT and 27.6 ps at FF (run 75, against 34.0,
+and the skew is 39.2 ps at TT and 27.6 ps at FF (run 78, against 34.0,
 27.0 and 28.1 ps on release 1.3). The engine's registers are clocked
 44.1 ps after the partitions' mean at SS (4.8 ps on release 1.3), within
 the limit of 50 ps. The latest arrivals rest on the typical SRAM views
@@ -276,12 +276,12 @@ crossings see no hold race in test. The chains are listed below.
 =========  ===============  ==========  ===========================  ======
 Chains     Level            Clock       Length (flops)               Run
 =========  ===============  ==========  ===========================  ======
-0 to 6     engine           clk_core    405 to 427, 427 in chain 0   75
-7          engine           clk_reg     85                           75
-8 to 15    ``u_search0``    clk_core    583 to 595                   75
-16 to 23   ``u_search1``    clk_core    583 to 595                   75
-24 to 31   ``u_search2``    clk_core    583 to 595                   75
-32 to 39   ``u_search3``    clk_core    583 to 595                   75
+0 to 6     engine           clk_core    405 to 427, 427 in chain 0   78
+7          engine           clk_reg     85                           78
+8 to 15    ``u_search0``    clk_core    583 to 595                   78
+16 to 23   ``u_search1``    clk_core    583 to 595                   78
+24 to 31   ``u_search2``    clk_core    583 to 595                   78
+32 to 39   ``u_search3``    clk_core    583 to 595                   78
 =========  ===============  ==========  ===========================  ======
 
 The lengths include the spare flops, which are linked into the chains
@@ -303,8 +303,8 @@ section 9).
 ==================  ======  ========  ======================  ======================
 Level               Share   Limit     VDD drop                VSS drop
 ==================  ======  ========  ======================  ======================
-partition           0.5%    3.5 mV    0.284% (run 75), est.   0.313% (run 75), est.
-engine grid         2.5%    17.5 mV   2.329% (run 75), est.   2.235% (run 75), est.
+partition           0.5%    3.5 mV    0.284% (run 78), est.   0.313% (run 78), est.
+engine grid         2.5%    17.5 mV   2.329% (run 78), est.   2.235% (run 78), est.
 ==================  ======  ========  ======================  ======================
 
 The IR analysis of the engine feeds each rail through the bump pads
@@ -329,7 +329,7 @@ VSS pads                   39
 =========================  ==================================
 
 The strip of release 1.4 draws 237.7 mW on the bench workload at TT in
-the functional mode, 48.9 mW of it in each partition (run 75), against
+the functional mode, 48.9 mW of it in each partition (run 78), against
 236.6 mW in release 1.3 (run 52). These figures are estimates (section
 9).
 

@@ -2151,8 +2151,8 @@ only where an empty lane's stale query keeps its bound busy longer than
 the bounds of the active lanes, and none of these tiles met that case.
 
 The core reset test of the timed simulation from unknown registers
-(``make strip-sim-power-on``) verifies R4-01 on the routed strip and is
-run once release 1.4's layouts exist.
+(``make strip-sim-power-on``) verifies R4-01 on the routed strip at SS
+and FF, in every sign-off run of release 1.4 (section 17.8).
 
 17.3 Revision register
 ----------------------
@@ -2204,9 +2204,13 @@ sets ERROR. The same test runs on the engine's netlist with the
 partition's netlist in every instance (``make check-revision-netlist``).
 It first traces each TIELO's net through the read logic to its
 ``access_rdata`` register and finds each TIEHI in place without a load.
-Until release 1.4 is routed, the netlist form runs on the synthesized
-netlists of both levels. The self-tests are listed below, and each
-gives the outcome named.
+The netlist form runs on the routed netlists of both levels, and ``make
+check-revision-flips`` moves each metal bit alone to its TIEHI there, as
+a metal-only change would, and expects the bit to read as set. That
+check failed bit 2 on a layout whose repair had split the bit's net
+(Design Review, R8-01), so the layout now keeps the tie cells and their
+nets from repair (section 17.5.1). The self-tests are listed below, and
+each gives the outcome named.
 
 ===================================  ===============================================  =======================================
 Self-test                            Bad input                                        Outcome
@@ -2361,41 +2365,44 @@ gets a group at its middle, placed before the tile groups so that it
 stands closest. Any function cell or free site that is still farther
 than the reach then gets a group of its own. The free sites count as
 well, because repair and hold buffers later fill rows that hold few
-cells at this stage, such as the SRAM pin channels. The counts on
-release 1.4's own layouts are listed below.
+cells at this stage, such as the SRAM pin channels. A stretch's end is
+sampled as well, because port buffers stand at the ends of rows. The
+counts of release 1.4's layouts (run 78, ``5_spares.rpt`` and the spare
+check on the final DEF files) are listed below.
 
 ============================  ===========  ===========
 Figure                        Partition    Engine
 ============================  ===========  ===========
-Tiles with cells              64           53
-Tiles cut in two              2            17
+Tiles with cells              65           50
+Tiles cut in two              5            15
 Groups for the read data      0            4
-Groups for the reach          5            5
-Groups                        71           79
-Spare cells                   1,136        1,343
-Spare area                    108.7 um2    127.9 um2
-Function cells' area, placed  4,061 um2    1,780 um2
-Spare share at 5_spares       2.61%        6.70%
-Spare share after 7_cts       2.47%        5.75%
-Reach after 6_dplace          13.4 um      13.9 um
-Reach after 7_cts             14.7 um      13.4 um
+Groups for the reach          5            7
+Groups                        75           76
+Spare cells                   1,200        1,292
+Spare area                    114.8 um2    123.0 um2
+Function cells' area, placed  4,064 um2    1,782 um2
+Spare share at 5_spares       2.75%        6.46%
+Spare share, final            2.62%        5.51%
+Reach, final                  14.6 um      13.2 um
 ============================  ===========  ===========
 
 The settings hold the plan's figures once, and the check reads them
 from there: content, reach 16 um, tile 14 um, at least 60 groups per
 level, and a share of at most 4% (partition) and 7% (engine) of the
 standard cell area, spares included. The engine's share is higher
-because its own logic is sparse over the region. Its spares take 1.01%
-of the engine region's 12,691 um2. The four read data groups raise the
-engine's share from 6.38% to 6.70% at ``5_spares``. One group for each bank
-also covers release 1.3's change (largest distance 14.0 um), but the
-engine was then placed with +50 ps of setup slack against +63 ps, so
-the plan takes one group for every 16 registers.
+because its own logic is sparse over the region. Its spares take 0.97%
+of the engine region's 12,691 um2. In the trial of section 17.5.2 (run
+73) the four read data groups raised the engine's share from 6.38% to
+6.70% at ``5_spares``, and one group for each bank also covered release
+1.3's change (largest distance 14.0 um) but left the engine placed with
++50 ps of setup slack against +63 ps, so the plan takes one group for
+every 16 registers.
 
 The partition's starting utilization stays 54%, counted for the
 function's cells, taps and macros in the unchanged outline, because the
-spares are added after the floorplan. They add 0.73 points, so the
-placed partition is 55.4% used against release 1.0's 54.7%.
+spares are added after the floorplan, and it is 54.1% in release 1.4.
+The spares add 0.7 points, so the placed partition is 55.5% used
+against release 1.3's 54.7% (run 78, floorplan check).
 
 17.4.5 Cover of a change
 ''''''''''''''''''''''''
@@ -2437,8 +2444,9 @@ Scan flop          flop
 The check fails when an anchored cell finds no spare within the reach.
 For every laid cell it reports the spares, the distance to the anchor,
 which is judged, the output wire and the input wires. The figures of
-release 1.3's change on the placed engine (``6_dplace``) are listed
-below, without and with the read data groups.
+release 1.3's change on the placed engine (``6_dplace``) of the trial
+of section 17.5.2 (run 73) are listed below, without and with the read
+data groups.
 
 ==================================  ==============  ==============
 Figure                              75 groups       79 groups
@@ -2461,24 +2469,31 @@ found no spare within the reach. The largest wires belong to the two
 reset selectors (``u_core_reset.u_early_select``,
 ``u_reg_reset.u_early_select``) and the inverter that feeds one of
 them, because the selectors' reset nets span the north band on any
-spare. The spares used with the read
-data groups are listed below.
+spare. Four hold buffers at SRAM pins connect to no kept cell and are
+reported as not judged.
+
+On release 1.4's routed engine (run 78, ``make check-spares-cover``) the
+change's 65 anchored cells are laid within 12.5 um of their anchors in
+18 groups, with a largest output wire of 55.1 um, a largest input wire
+of 56.8 um and a median input wire of 2.5 um. The spares used are listed
+below.
 
 =======  =====
 Kind     Used
 =======  =====
-nor2     33
-inv      13
-buf      12
-and2     9
+nor2     34
+inv      16
+buf      11
+and2     7
+nand2    2
 ao22     2
-nand2    1
 or2      1
 =======  =====
 
 Release 1.1's change is too large for a metal-only ECO on this plan. Of
-its 379 cells, 362 are anchored and 211 find spares within reach (159
-without the read data groups), with 15 of its 32 new flops, because the
+its 379 cells, 362 are anchored and 211 find spares within reach on the
+trial's placed engine (159 without the read data groups), with 15 of
+its 32 new flops, because the
 ``tile_cycles`` counter puts 32 flops and about 150 AO and OA cells into
 a few tiles. A change of that size needs new placement.
 
@@ -2493,10 +2508,9 @@ gated net would only be clocked when that gate is enabled, and a spare
 off the tree would be an unclocked register, which the placement gate
 fails. The spare flops are not dont_touch, because the tree builder
 stops at a dont_touch sink when it moves the clock pin (ODB-0370). With
-71 spare flops on the partition's tree and 79 on the engine's (three of
-them on ``clk_reg``) the builder ran clean. The spread of clock arrival at the registers at SS was
-27.1 ps in the partition and 33.4 ps in the engine (14.4 ps without the
-read data groups), within the tree's bound of 40 ps.
+75 spare flops on the partition's tree and 76 on the engine's (two of
+them on ``clk_reg``) the builder ran clean (run 78). The spare flops
+arrive with the engine's other registers (section 17.7).
 
 D is tied low by the group's TIELO and QN drives the chain only. The
 spare flops are on the scan chains, unlike the first proposal, which
@@ -2508,15 +2522,15 @@ stage therefore links each spare flop into its chain just ahead of the
 nearest chain flop, on that flop's scan enable net, as the new flops of
 release 1.1 were linked (section 12.3). No chain's end moves, so no
 chain ends on a synchronizer's first stage. The chains of release 1.4
-grow as listed below, and the longest load grows from 580 to 599 shifts
-(6.0 us).
+grow as listed below (run 78, scan shift check), and the longest load
+grows from 580 to 595 shifts (5.95 us).
 
 =========  ============  ============
-Chains     Stitched      With spares
+Chains     Release 1.3   Release 1.4
 =========  ============  ============
-0 to 6     400 to 404    404 to 429
-7          83            86
-8 to 39    579 to 580    584 to 599
+0 to 6     398 to 431    405 to 427
+7          83            85
+8 to 39    579 to 580    583 to 595
 =========  ============  ============
 
 Spare gates and tie cells are dont_touch, with inputs tied low and
@@ -2550,15 +2564,14 @@ repair, so every load of a bit stays on that one net. The engine's four
 bits are placed as four pairs, each TIEHI 0.162 um (one TIELO width)
 east of its TIELO.
 
-17.5.2 Layouts
-''''''''''''''
+17.5.2 Trial of the plan
 
-Both levels were synthesized and placed anew for release 1.4 and run
-through ``5_spares``, the patched ``6_dplace`` and ``7_cts`` (with the
-tree bound of 40 ps). The engine was run again from the same
-``5_scan_stitch`` database with and without the read data groups, so
-that the cost of these groups is seen apart. The figures of the stage
-reports are listed below.
+
+Before the pins were kept (section 17.7), the engine was run from one
+``5_scan_stitch`` database through ``5_spares``, the patched ``6_dplace``
+and ``7_cts`` with and without the read data groups, so that the cost
+of these groups is seen apart (run 73). The figures of the stage reports
+are listed below.
 
 =================================  ==============  ==============
 Figure                             75 groups       79 groups
@@ -2568,23 +2581,15 @@ Engine, 7_cts                      89.6%, +5 ps    89.6%, -8 ps
 Engine hold after the tree         +10 ps          +9 ps
 =================================  ==============  ==============
 
-Each entry gives the utilization and the setup slack at SS. The
-partition has no read data bank, so its 71 groups are the same in both
-plans. It is placed at 55.4% with +42 ps and ends the tree at 56.8%
-with +33 ps of setup and +10 ps of hold. Routability was clean at both
-levels.
-
-The read data groups leave the placed engine's setup slack as it was.
-After the tree the worst engine path in both runs is ``u_search0`` to
+Each entry gives the utilization and the setup slack at SS. The read
+data groups leave the placed engine's setup slack as it was. After the
+tree the worst engine path in both runs is ``u_search0`` to
 ``scan_out[8]``, a partition's scan output with no spare on it, whose
-slack follows the latency that the tree gives the partition's clock
-pin. It ended at +5.3 ps and -8.2 ps in the two runs and at -5.3 ps
-(on ``u_search3`` to ``scan_out[32]``) in the development build, and
-the engine ended the tree at +10 ps with one group for each bank, so
-the slack after the tree moves by about 15 ps from one tree to the
-next. The engine therefore does not keep 20 ps of setup
-margin after the tree. The routed engine of release 1.4 ends with
-+40 ps, so the margin is judged after routing.
+slack follows the latency that the tree gives the partition's clock pin
+and moves by about 15 ps from one tree to the next. The engine therefore
+does not keep 20 ps of setup margin after the tree, and the margin is
+judged after routing. Release 1.4's routed engine ends with +54 ps in
+the flow's report and +84.1 ps at sign-off (run 78).
 
 17.5.3 Check
 ''''''''''''
@@ -2604,19 +2609,19 @@ and lays that change's cells onto the spares (section 17.4.5).
 routed engine, and ``make check-spares-cover-selftest`` expects the same
 change to fail with a reach of 8 um.
 
-The checks on the layouts of section 17.5.2 gave the results below.
+The checks on release 1.4's final layouts (run 78) gave the results
+below.
 
 =============================================  ===================================================
 Check                                          Result
 =============================================  ===================================================
-Spare check, placed partition                  PASS, 71 groups, reach 13.4 um, 2.61%
-Spare check, placed engine                     PASS, 79 groups, reach 13.9 um, 6.37%
-Spare check after the tree, both levels        PASS, reach 14.7 um and 13.4 um
-Cover of release 1.3 on the placed engine      PASS, 65 of 65 anchored cells within 13.6 um
-Cover of release 1.3 after the tree            PASS, 65 of 65 anchored cells within 13.6 um
-Cover self-test, reach of 8 um                 FAIL as expected, 3 cells without a spare
-Cover of release 1.1 on the placed engine      FAIL, 211 of 362 anchored cells within 16 um
-Metal revision bits on the placed engine       4 pairs, each TIEHI 0.162 um east of its TIELO
+Spare check, partition                         PASS, 75 groups, reach 14.6 um, 2.62%
+Spare check, engine                            PASS, 76 groups, reach 13.2 um, 5.51%
+Spare check self-test                          both bad copies caught
+Cover of release 1.3 on the routed engine      PASS, 65 of 65 anchored cells within 12.5 um
+Cover self-test, reach of 8 um                 fails as it must, cells without a spare
+Metal revision bits                            4 pairs, each TIEHI beside its TIELO, every bit
+                                               settable (``make check-revision-flips``)
 =============================================  ===================================================
 
 No spare pin is left untimed, so the constraints need no exception for
@@ -2690,15 +2695,15 @@ in release 1.3. The engine's outline follows from the partition's and
 is unchanged. ``make check-lef`` compares the partition's and the
 strip's abstracts with release 1.3's, which the same checkout builds,
 and lists any difference in size, pins, pin shapes and obstructions. It
-found none (run 75), and its self-test, an abstract with one pin
+found none (run 78), and its self-test, an abstract with one pin
 renamed, must differ.
 
 The results are compared with release 1.3 below. Release 1.3's figures
 come from run 52 (the layouts that run 76 rebuilt byte for byte), release
-1.4's from run 75.
+1.4's from run 78.
 
 ==========================================  ========================  ========================
-Figure                                      Release 1.3 (run 52)      Release 1.4 (run 75)
+Figure                                      Release 1.3 (run 52)      Release 1.4 (run 78)
 ==========================================  ========================  ========================
 Setup slack at SS, sign-off                 +65.5 ps partition,       +50.8 ps partition,
                                             +108.5 ps engine          +84.1 ps engine

@@ -8,7 +8,7 @@ Release Notes
 
 ``knn_engine`` is built on ASAP7 from RVT and LVT cells as one hardened
 partition, ``knn_search``, placed four times beside the engine region in
-a 5:1 strip with 43 SRAM macros. Releases 1.0 to 1.3 run ``clk_core`` at
+a 5:1 strip with 43 SRAM macros. Releases 1.0 to 1.4 run ``clk_core`` at
 800 MHz (1.25 ns at SS), and releases 2.0 and 2.1 are a grade of the
 same strip at 900 MHz (1.111 ns at SS). Release 1.0 is built from the committed
 sources. Every later release applies its patches to a copy of them, so
@@ -35,6 +35,8 @@ Release  clk_core  Levels                          Commit   Runs    State
 2.1      900 MHz   ``knn_search``,                 e644788  63, 65  signed off
                    ``knn_engine_eco21``,
                    in the grade's copy
+1.4      800 MHz   ``knn_search``, ``knn_engine``  222d20e  78, 79  signed off
+                   in release 1.4's copy
 =======  ========  ==============================  =======  ======  ============================
 
 1 Release 1.0
@@ -1150,3 +1152,35 @@ release 2.1 holds the runs, the digests and the comparison with release
 ``build/grade_900/build/handoff/``, and release 2.0's own target and
 views are now ``make grade-signoff-2.0`` and ``make grade-handoff-2.0``.
 
+7 Release 1.4
+=============
+
+7.1 Change
+----------
+
+Release 1.4 is the 800 MHz strip laid out anew in all layers on release
+1.3's floorplan (specification, section 17). Its function is release
+1.3's with R4-01 and R4-02 fixed in the lane and walker RTL as the grade
+fixed them, and a read-only register REVISION at 0x024 that reads
+0x00000014 (Interface Specification, section 6.5). Each of its four
+metal revision bits is driven by a TIELO with a TIEHI beside it, so a
+metal-only change can set it. Both levels carry groups of spare cells
+for the next, metal-only release: 75 in each partition and 76 in the
+engine region (run 78), about 2.6% and 5.5% of each level's cell
+area. The partition's and the strip's abstracts equal release 1.3's in
+outline, pins and obstructions, so release 1.4 replaces release 1.3
+without a change at the chip level beyond the register.
+
+7.2 Build, runs and layouts
+---------------------------
+
+``make signoff`` builds release 1.4 from a clean checkout in its copy
+under ``build/release_1.4/``, and builds release 1.3's layouts and
+release 1.2's engine in the project's own folder for the scripts that
+compare with them. Run 78 did so at commit 222d20e and wrote the
+record rows, and run 79 applied the release bars on the same build.
+The README lists its status, its figures against the targets and its
+limits, and the run record *Release 1.4, the strip laid out anew with
+spares* holds the runs, the digests and the comparison with release 1.3.
+``make handoff`` collects its views under
+``build/release_1.4/build/handoff/``.
