@@ -298,7 +298,9 @@ def mutate(args, folder):
     copy = os.path.join(folder, "source")
     if os.path.exists(copy):
         shutil.rmtree(copy)
-    shutil.copytree(args.source, copy)
+    # A source root that holds its own build folder, as a release's copy
+    # does, is copied without it
+    shutil.copytree(args.source, copy, ignore=shutil.ignore_patterns("build"))
     patch = os.path.abspath(args.mutate)
     result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-i", patch], cwd=copy,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, universal_newlines=True)
