@@ -2045,14 +2045,14 @@ Order  Patch                             Change
 2      ``eco/bench_1_2.patch``           testbench cases of release 1.2 (section 13)
 3      ``eco/reset_port.patch``          register port under resets, release 1.3 (section 15)
 4      ``release_1.4/rtl.patch``         lane and walker fixes, REVISION (sections 17.2, 17.3)
-5      ``release_1.4/layout.patch``      release 1.3's outline kept (section 17.7)
+5      ``release_1.4/layout.patch``      release 1.3's outline and pins kept (section 17.7)
 6      ``release_1.4/spares.patch``      the spare stage in the flow and the plan's settings
                                          (sections 17.4, 17.5)
 =====  ================================  =========================================================
 
 The RTL patch changes the files below. ``make r14-rtl-diff`` compares
 the copy's RTL with release 1.3's patched copy, and the run record
-keeps its output, which holds these changes only.
+keeps its output (run 78's checkout), which holds these changes only.
 
 ===========================  ===========  ==============================================
 File                         Lines        Change
@@ -2692,11 +2692,17 @@ the starting utilization of 54% the floorplan would have given a core of
 127.926 x 124.74 um, as the grade does (section 14.1). The function's
 cells, taps and macros fill it to 54.1% at the floorplan, against 54.0%
 in release 1.3. The engine's outline follows from the partition's and
-is unchanged. ``make check-lef`` compares the partition's and the
-strip's abstracts with release 1.3's, which the same checkout builds,
-and lists any difference in size, pins, pin shapes and obstructions. It
-found none (run 78), and its self-test, an abstract with one pin
-renamed, must differ.
+is unchanged. The pin placer chooses each pin's slot from the netlist,
+so the new netlists moved 402 pin shapes of the partition's abstract and
+454 of the strip's within their bands (run 74). Both levels therefore
+place their signal pins from files generated from release 1.3's routed
+DEF files (``release_1.4/search_pins.tcl`` and ``engine_pins.tcl``,
+written by ``make r14-pins``), which ``layout.patch`` sources in the
+floorplan instead of the pin placer. ``make check-lef`` compares the
+partition's and the strip's abstracts with release 1.3's, which the
+same checkout builds, and lists any difference in size, pins, pin shapes
+and obstructions. It found none (run 78), and its self-test, an
+abstract with one pin renamed, must differ.
 
 The results are compared with release 1.3 below. Release 1.3's figures
 come from run 52 (the layouts that run 76 rebuilt byte for byte), release

@@ -90,7 +90,7 @@ r14-pins: build/knn_search/final.def $(ECO13_DIR)/final.def scripts/pin_places.p
 
 # Release 1.4's RTL against release 1.3's patched copy
 r14-rtl-diff: $(R14_SRC)/applied eco13-sources
-	diff -ru $(ECO13_SRC)/rtl $(R14_SRC)/rtl > $(R14_DIR)/rtl.diff; test $$? -eq 1
+	diff -ruN $(ECO13_SRC)/rtl $(R14_SRC)/rtl > $(R14_DIR)/rtl.diff; test $$? -eq 1
 	@diffstat $(R14_DIR)/rtl.diff 2>/dev/null || grep -c "^[-+][^-+]" $(R14_DIR)/rtl.diff
 
 # ---------------------------------------------------------------
