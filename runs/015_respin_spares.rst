@@ -244,12 +244,42 @@ of five runs side by side, and the later scripts stopped on it::
 
 Older builds were removed, and run 78 repeated the run from a clean
 checkout of commit 222d20e, whose later commits changed documents only.
-RUN78_RESULT
+It gave SIGNOFF PASS at ``knn_search`` (27 passed) and ``knn_engine``
+(28 passed), with the lock, the frozen table and the ECO checks not
+applicable in the copy and the record rows written, and every script
+passed, each self-test caught::
+
+    scan_shift: 48 passed, 0 failed
+    flat_timing: func  SS setup WNS    19.3 ps TNS       0.0 ps, hold WNS    16.4 ps TNS       0.0 ps, PASS
+    flat_timing: func  FF setup WNS   279.3 ps TNS       0.0 ps, hold WNS     9.5 ps TNS       0.0 ps, PASS
+    clock-report: 19 passed, 0 failed
+    strip_sim: 12 of 12 runs passed
+    port_reset_sim: 2 passed, 0 failed
+    reset_windows: SS u_core_reset resolves in 276.5 ps before out_valid is due (at least 150), PASS
+    check-revision-flips: bit 2 moved: check_revision: PASS
+    spare_check: knn_search PASS 75 groups, 1200 cells, 114.8 um2 (2.62% of cell area, function 4264.3 um2), reach 14.6 um (plan 16.0), 0 faults
+    spare_check: knn_engine PASS 76 groups, 1292 cells, 123.0 um2 (5.51% of cell area, function 2110.1 um2), reach 13.2 um (plan 16.0), 0 faults
+    compare_lef: knn_search: 289 pins, 431 pin shapes, 9 obstructions, 0 differences: PASS
+    compare_lef: knn_engine: 302 pins, 503 pin shapes, 13 obstructions, 0 differences: PASS
+
+The proofs of the synthesized, placed and routed netlists of both levels
+were EQUIVALENT. The timed simulation ran ``reset_core`` from unknown
+registers at SS and FF, and the lane's exit bound test passed with its
+self-test caught. The port reset test passed 2,267 steps at SS and
+2,155 at FF, and failed on release 1.2's engine, as its self-test
+requires. The working build, made from the same inputs, has the same DEF
+digests, and run 75 read the same sign-off slacks (+50.8 ps and
++84.1 ps). The before-and-after table against release 1.3 stands in the
+specification, section 17.7.
 
 Its DEF files and netlists, on which the figures of the README and the
-specification rest, have the digests below.
+specification rest, have the digests below (under
+``build/release_1.4/build/``)::
 
-RUN78_DIGESTS
+    knn_search/final.def   de2c032e4671dc76776748b36e20eb2c2acb647c7b341ccf4682014eba8cc93d
+    knn_search/final.v     b9352212f5d1766721f9c33b586088ff469cd8a246312f6cd9c6657633b04418
+    knn_engine/final.def   57c0b9f1b7e051624b1238f0bd29e8e224309a0ce42540f58f76d1af6d3ba8ab
+    knn_engine/final.v     73b1857ec26a47923f4b44483ac3c8421d766f7b4ab71d3f81d522fd8b94f0a9
 
 RUN79_TEXT
 
@@ -287,7 +317,19 @@ commit 222d20e gave LOCK PASS, with none of the 8 locked files changed.
 CI
 --
 
-RUN80_TEXT
+Run 80 was the test command, ``.ci/run`` with an empty HOME, on a clean
+clone of commit b7f1cf4, beside run 78. It passed in 1,288 s::
+
+    ci: release 1.4 exit 0, release 2.1 exit 0
+
+The two earlier CI runs of this job are not counted. The first ran with
+an emptied environment, which left the kit's path unset, so the
+technology set-up stopped (``FLOW_HOME is not set``). The second, on a
+clean clone of commit 222d20e, failed release 1.4's port reset RTL
+self-test: the mutated copy of the sources took in the copy's own build
+link and copied the build into itself until the path grew too long. The
+test now leaves a build folder out of the copy (commit b7f1cf4), and
+release 2.1's part had passed.
 
 Not run
 -------

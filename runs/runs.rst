@@ -95,9 +95,10 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 72   both 1.4     sign-off        +55, +76 s   0         +10, +10 s  0         0      57.0%, 84,594 um2  015
 73   knn_engine   7_cts           -8           n/a       +9          0         n/a    89.6%              015
 74   both 1.4     sign-off        +55, +59 s   0         +10, +10 s  0         0      57.0%, 84,594 um2  015
-75   both 1.4     sign-off        +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
+75   both 1.4     stopped         +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
 76   both, eco13  sign-off 1.3    +65, +109 s  0         +10, +9 s   0         0      55.9%, 84,594 um2  015
 77   grade 2.1    sign-off        +50, +62 s   0         +11, +10 s  0         0      56.7%, 84,594 um2  015
-78   both 1.4     release         RUN78_SLACK  0         RUN78_HOLD  0         0      56.8%, 84,594 um2  015
-79   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
+78   both 1.4     sign-off        +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
+79   both 1.4     release         +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
+80   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======

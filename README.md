@@ -10,7 +10,7 @@ with RVT and LVT cells only (no SLVT), as one hardened partition placed
 four times and a top level, in a 5:1 strip with 43 SRAM macros. It comes
 in two grades of the same strip: 800 MHz, whose current release is 1.4,
 and 900 MHz, whose current release is 2.1. Both are built from patched
-copies of the sources.
+copies.
 
 ![Routed strip of release 1.4: u_search0 and u_search1, the engine region, u_search2 and u_search3 (mirrored)](doc/release_1.4_strip.png)
 
@@ -37,7 +37,7 @@ and every project script passed, among them the proofs of the routed
 netlists with their spares, the timed simulation, the port reset test,
 REVISION with each metal bit moved to its TIEHI, the spare check and
 cover, and the comparison of both abstracts with release 1.3's. The
-release runs (run 79, commit RUN79_COMMIT, which holds run 78's record
+release runs (run 79, commit 1775b3f, which holds run 78's record
 rows) gave SIGNOFF PASS with RUN79_COUNTS passed. The table's figures
 come from run 78. Release 1.3 is judged by `make signoff-release-1.3`:
 run 76 (commit 53f052d) rebuilt its layouts byte for byte (run 52's)
@@ -83,18 +83,18 @@ typical only.
 | RVT share per level | at least 30% | 81.4% partition, 89.8% engine's own cells, 82.3% whole strip | 77.7% partition, 86.7% engine's own cells, 78.6% whole strip |
 | SLVT instances | 0 | 0 in every netlist and GDS | 0 in every netlist and GDS |
 | Build and stream throughput | 0.98 points per cycle | 1.000 and 1.000 | 1.000 and 1.000 |
-| Engine own instances | about 18,000 | 8,497 logic cells synthesized, 14,400 placed (1,292 of them spares) | 8,468 logic cells synthesized, 12,897 placed |
+| Engine own instances | about 18,000 | 8,497 logic cells synthesized, 14,400 placed (1,292 spares) | 8,468 logic cells synthesized, 12,897 placed |
 | Whole strip | about 126,000 and 43 SRAMs | 132,464 placed instances (126,372 without the 6,092 spares) and 43 SRAM macros | 130,165 placed instances and 43 SRAM macros |
 | Coverage | 90% | 99.7% lines, 99.6% branches (partition); 99.6%, 99.4% (engine) | 99.7% lines, 99.6% branches at both levels |
 | Mutants caught, sign-off draw | 85%, 70% in control | 100%, 95% (partition); 96.7%, 90% (engine) | 96.7%, 95% (partition); 96.7%, 90% (engine) |
 | Timed netlist runs, SS and FF | BENCH PASS, no violation | 12 of 12, violations only at synchronizer first stages; `reset_core` from unknown registers passes | 12 of 12 at 1.111 ns, violations only at synchronizer first stages; `reset_core` from unknown registers passes |
-| Register port reset test, SS and FF | every step | RUN75_PORT; self-test on release 1.2 caught | 2,052 and 1,986 steps pass; self-test on release 2.0 caught |
-| Resolution time of a forced port at SS | 150 ps, own floor | RUN75_RESOLVE | 196.7 ps (`in_ready`), 207.4 ps (`out_valid`) |
+| Register port reset test, SS and FF | every step | 2,267 and 2,155 steps pass; self-test on release 1.2 caught | 2,052 and 1,986 steps pass; self-test on release 2.0 caught |
+| Resolution time of a forced port at SS | 150 ps, own floor | 276.5 ps (`out_valid`), 308.1 ps (`in_ready`) | 196.7 ps (`in_ready`), 207.4 ps (`out_valid`) |
 | ECO: start cells moved | 0 | n/a, laid out anew | 0 |
 | ECO: cells added | twice the patch | n/a, laid out anew | 60 (goal 104) |
 | ECO: cells removed | only the changed cones | n/a, laid out anew | 35, all in the release cones of the endpoints |
-| Spare groups (cells) | plan of the specification, section 17.4 | 75 per partition (1,200 cells, 2.6% of cell area), 76 in the engine (1,292, 5.5%); farthest cell 14.6 um (partition) and 13.2 um (engine) of the 16 um reach | none |
-| REVISION at 0x024 | 0x00000014, each metal bit settable in metal | 0x00000014 on the RTL and the routed strip; each of the four bits moved to its TIEHI reads as set | none |
+| Spare groups (cells) | plan of the specification, section 17.4 | 75 per partition (1,200 cells, 2.6% of cell area), 76 in the engine (1,292, 5.5%); farthest cell 14.6 and 13.2 um (reach 16 um) | none |
+| REVISION at 0x024 | 0x00000014, each metal bit settable in metal | 0x00000014 on RTL and routed strip; each metal bit moved to its TIEHI reads as set | none |
 | Power on the workload |  | 48.9 mW per partition, 237.7 mW engine | 52.2 mW per partition, 253.1 mW engine |
 
 ## Known limits
@@ -155,15 +155,15 @@ The test command, which CI runs, is
 
 It runs the checks of release 1.4 (`make r14-ci`) and release 2.1 (`make
 grade-ci`) side by side, each in its own copy, and passes only if both
-pass (CI_TIME). Each runs the lock, the sign-off command's design, bench,
+pass (21 minutes in run 80, on a clean clone, empty HOME). Each runs the lock, the sign-off command's design, bench,
 coverage and mutant checks at both levels, synthesis and its proofs, the
 partition's flow through detailed placement with the placement gate and
 the early sign-off, the reset simulation, the TILE_CYCLES proof, the
 lane's exit bound test and the port reset test on the RTL with its
 mutant self-tests; release 1.4's part adds the REVISION test and the
 spare check on the placed partition. Releases 1.2 and 1.3 keep their CI
-targets (`ci-release`, `ci-eco13`) out of it, since release 1.4's checks
-run on the same sources. Layouts and timed runs are not part of CI.
+targets (`ci-release`, `ci-eco13`) out of it. Layouts and timed runs are
+not part of CI.
 
 `make signoff` builds release 1.4 from a clean checkout in its copy
 under `build/release_1.4/`: both levels to GDS with the spare stage, the
