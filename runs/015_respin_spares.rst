@@ -281,7 +281,13 @@ specification rest, have the digests below (under
     knn_engine/final.def   57c0b9f1b7e051624b1238f0bd29e8e224309a0ce42540f58f76d1af6d3ba8ab
     knn_engine/final.v     73b1857ec26a47923f4b44483ac3c8421d766f7b4ab71d3f81d522fd8b94f0a9
 
-RUN79_TEXT
+Run 79 was ``make release`` on a copy of run 78's build, in a clean
+checkout of commit 1775b3f, which holds run 78's record rows. The copy
+of the project was made again from the new record, no stage ran again,
+and the sign-off command's release bars gave SIGNOFF PASS at
+``knn_search`` (28 passed) and ``knn_engine`` (29 passed), the record
+check included. The GDS merge and the pictures ran again, since their
+scripts were copied anew, and the record check found the same figures.
 
 Release 1.3 and release 2.1 on this job
 ---------------------------------------

@@ -38,7 +38,7 @@ netlists with their spares, the timed simulation, the port reset test,
 REVISION with each metal bit moved to its TIEHI, the spare check and
 cover, and the comparison of both abstracts with release 1.3's. The
 release runs (run 79, commit 1775b3f, which holds run 78's record
-rows) gave SIGNOFF PASS with RUN79_COUNTS passed. The table's figures
+rows) gave SIGNOFF PASS with 28 and 29 passed. The table's figures
 come from run 78. Release 1.3 is judged by `make signoff-release-1.3`:
 run 76 (commit 53f052d) rebuilt its layouts byte for byte (run 52's)
 and passed in full. Its figures, misses and limits are in the Release
