@@ -335,7 +335,9 @@ clean clone of commit 222d20e, failed release 1.4's port reset RTL
 self-test: the mutated copy of the sources took in the copy's own build
 link and copied the build into itself until the path grew too long. The
 test now leaves a build folder out of the copy (commit b7f1cf4), and
-release 2.1's part had passed.
+release 2.1's part had passed. Run 81 ran the test command again on a
+clean clone of commit 72855fa, after run 79's record and documents, and
+passed in 1,138 s with nothing else running.
 
 Not run
 -------

@@ -101,4 +101,5 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 78   both 1.4     sign-off        +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
 79   both 1.4     release         +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
 80   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
+81   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
