@@ -209,9 +209,9 @@ the pin, with hold not checked. In the shift mode ``rst_reg_n`` clears
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may fall at any time.
 Each is synchronized into the domain of its clock, which is reset from
-the second rising clock edge after the pin falls to the fourth rising
-edge after it rises, or from one edge later when the pin changes inside
-the synchronizer's window. ``in_ready``, ``out_valid`` and ``reg_ack``
+the second rising clock edge after the pin falls and released at the
+fourth rising edge after it rises, or one edge later when the pin
+changes inside the synchronizer's window. ``in_ready``, ``out_valid`` and ``reg_ack``
 are forced low one edge earlier, from the first edge, and are launched
 on that edge, so a neighbour samples them as it samples any output. The
 edges and windows, measured at the engine's pins, are given in the

@@ -73,9 +73,8 @@ Port               Dir    Width  Clock      Function
 =================  =====  =====  =========  ===============================================
 
 In functional operation no output depends combinationally on an input.
-The control outputs hold the values below while the synchronized reset of
-their domain is asserted. ``in_ready``, ``out_valid`` and ``reg_ack`` take
-them one clock edge earlier (section 9.1).
+During a reset the control outputs hold the values below, from the edges
+that section 9.1 gives.
 
 =============  =======
 Output         Value
@@ -86,8 +85,8 @@ Output         Value
 ``reg_ack``    0
 =============  =======
 
-``out_data`` and ``reg_rdata`` are free while ``out_valid`` or ``reg_ack``
-is low.
+``out_data`` and ``out_last`` are free while ``out_valid`` is low, and
+``reg_rdata`` while ``reg_ack`` is low.
 
 2.3 Port timing
 ---------------
@@ -117,9 +116,10 @@ The resets are asynchronous and carry no budget. ``scan_en`` and
 
 A beat transfers on a rising edge of clk_core at which ``in_valid`` and
 ``in_ready`` are both high. The source holds ``in_valid``, ``in_data``,
-``in_query`` and ``in_last`` until the transfer, and may leave
-``in_valid`` low between beats for any number of cycles. The source must
-not wait for ``in_ready`` before it raises ``in_valid``.
+``in_query`` and ``in_last`` until the transfer, except in a reset of
+clk_core (section 9.2), and may leave ``in_valid`` low between beats for
+any number of cycles. The source must not wait for ``in_ready`` before
+it raises ``in_valid``.
 
 ``in_ready`` is high in every cycle of the ingest phase, which runs from
 the end of the counts clear after START until the beat with ``in_last``
@@ -705,7 +705,7 @@ up with.
 A reset of clk_core alone has the effects below.
 
 * The tile in progress is abandoned. ``in_ready`` is low and beats are not
-  taken. An offered record is withdrawn, ``out_valid`` falls without a
+  taken. The source may withdraw an offered beat. An offered record is withdrawn, ``out_valid`` falls without a
   transfer, and the rest of the tile's records never appear.
 * The partitions are cleared.
 * ORIGIN_X, ORIGIN_Y, ORIGIN_Z, CELL_SHIFT and K return to their reset
@@ -742,7 +742,7 @@ performed always writes the whole word that the master drove.
    * - Case
      - Outcome
    * - Access not yet performed when a clk_core reset takes effect
-     - Held, and performed exactly once after the release, on the reset
+     - Held, and performed exactly once at E4' or later, on the reset
        values. ``reg_ack`` rises at most 6 clk_reg cycles after the
        release.
    * - Access performed before a clk_core reset takes effect
@@ -757,9 +757,9 @@ performed always writes the whole word that the master drove.
        the reset configuration. Every access is acknowledged exactly
        once.
    * - Write whose handshake is cut off by a clk_reg reset
-     - Performed once or not at all, at the latest about three clk_core
-       cycles after the pin falls, because the request that the clk_core
-       half sees falls with the pin. If
+     - Performed once or not at all, at the latest at E2 or E3 of the
+       clk_core handshake half (section 9.1), because the request that the
+       clk_core half sees falls with the pin. If
        the master keeps ``reg_req`` high through the reset or repeats the
        access, it is performed again after the release, so it can be
        performed twice.

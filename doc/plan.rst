@@ -403,8 +403,9 @@ also grows with the slew at its clock pin. After the tree, BUFx4 delay
 stages of about 30 ps at SS are therefore added ahead of the clock pins
 of the early partitions until every partition's registers lie within
 15 ps of the latest. Stages are then added at the roots of the engine's
-register trees until the engine's mean arrival lies within 15 ps of the
-partitions' mean. Both steps are taken on global routes (run 004, Engine
+register trees while the partitions' mean arrival lies more than 15 ps
+after the engine's. An engine later than the partitions is left as
+built, and the clock report holds the offset to 50 ps. Both steps are taken on global routes (run 004, Engine
 clock balance and routing).
 
 The clock report of flat timing (section 11.6) reads the insertion delay
@@ -995,8 +996,8 @@ cycle bound of section 11.7.
 -----------------------
 
 The workload run prints ``FIGURE build_points_per_cycle`` and
-``FIGURE stream_points_per_cycle``, and each must lie between 0.98 and
-1.0. Both are measured at the ports by difference, counted in clk_core
+``FIGURE stream_points_per_cycle``, and each must be at least 0.98.
+Both are measured at the ports by difference, counted in clk_core
 cycles from the ``in_last`` handshake, so that ingest time is left out.
 
 The figure tiles hold 16 queries, one batch for each partition, with
@@ -1010,7 +1011,9 @@ record between the base tile and the tile with M points in cell (7,7,7).
 The stream figure divides the added point visits, 4M by the testbench's
 walk, by four times the difference in cycles to the last record between
 the two tiles with M added points. A design that scatters and scores
-one point per cycle reads 1.0 on both, and none can read more.
+one point per cycle reads 1.0 on both. The latency of one tile can
+differ by one cycle between runs, so a figure can read up to 1.0014.
+The testbench also fails a figure above 1.0.
 
 With one batch on each partition the stream figure does not depend on
 how the batches fall on the partitions. The 64 points of cell (1,1,1)

@@ -65,8 +65,10 @@ global_route -start_incremental
 # out 30 to 85 ps behind the engine's, and 20 ps apart among themselves.
 # The earlier partitions' clock pins are therefore delayed to the
 # latest, and then the engine's register trees at their roots, where
-# they leave the branches to the partitions, one buffer a round, until
-# the means meet.
+# they leave the branches to the partitions, one buffer a round, while
+# the partitions' mean lies more than 15 ps after the engine's. An
+# engine later than the partitions is left as built, and the clock
+# report holds the offset to 50 ps.
 proc reaches_partition {net} {
   global partition_cell
   foreach iterm [$net getITerms] {
