@@ -49,7 +49,19 @@ set_load 5 [all_outputs]
 #  clk_core interfaces
 # ---------------------------------------------------------------
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk_core]
+
+# Port budgets count from the mean clock arrival at the engine's own
+# registers. At this level the partitions are macros, which
+# at_mean_arrival leaves out. Flat timing of the strip links the
+# partitions' registers in as well, and defines engine_port_edge to
+# take the reference from the engine's registers alone.
+proc port_edge {clock} {
+  if {[info commands ::engine_port_edge] ne ""} {
+    return [::engine_port_edge $clock]
+  }
+  at_mean_arrival $clock
+}
+set core_edge [port_edge clk_core]
 
 # Ingest and result streams
 set stream_inputs  [get_ports -filter "direction == input"  {in_* out_*}]
@@ -90,7 +102,7 @@ set_output_delay {*}$core_edge -min 0            $scan_outputs
 # ---------------------------------------------------------------
 #  clk_reg interface
 # ---------------------------------------------------------------
-set reg_edge [at_mean_arrival clk_reg]
+set reg_edge [port_edge clk_reg]
 
 # Register port
 set reg_inputs  [get_ports -filter "direction == input"  reg_*]

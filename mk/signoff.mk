@@ -23,7 +23,8 @@ flat_session = MODE=$(1) CORNER=$(2) OUT_DIR=$(3) TECH_DIR=$(TECH_DIR) ENGINE_DI
 #  Flat timing
 # ---------------------------------------------------------------
 # One session for each mode and corner. Every session runs and prints
-# its figures before the target fails on any negative slack.
+# its figures before the target fails on any negative slack or port
+# register outside the window.
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
@@ -31,18 +32,22 @@ flat-timing: $(FLAT_INPUTS)
 	  for corner in $(FLAT_CORNERS); do \
 	    $(call flat_session,$${mode},$${corner},$(FLAT_DIR),ARRIVALS=$$([ $$mode = func ] && echo 1 || echo 0)) \
 	      || status=1; \
-	    grep -h "^flat_timing: .* WNS" $(FLAT_DIR)/$${mode}_$$corner.log \
+	    grep -h "^flat_timing: .* \(WNS\|port registers\)" $(FLAT_DIR)/$${mode}_$$corner.log \
 	      || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
 
-# The tight constraints leave the layout a whole period of uncertainty
-flat-timing-selftest: $(FLAT_INPUTS)
-	@rm -rf $(FLAT_DIR)/selftest && mkdir -p $(FLAT_DIR)/selftest
+# The tight constraints leave the layout a whole period of uncertainty,
+# and the window case clocks one register behind in_valid 60 ps late
+flat-timing-selftest: $(FLAT_INPUTS) tests/cases/flat_tight.sdc tests/cases/flat_window_bad.sdc
+	@rm -rf $(FLAT_DIR)/selftest && mkdir -p $(FLAT_DIR)/selftest/window
 	! $(call flat_session,func,SS,$(FLAT_DIR)/selftest,SDC_FILE=tests/cases/flat_tight.sdc)
 	grep "^flat_timing: .*FAIL (setup, hold)" $(FLAT_DIR)/selftest/func_SS.log
-	@echo "flat-timing-selftest: 1 passed, 0 failed"
+	! $(call flat_session,func,SS,$(FLAT_DIR)/selftest/window,SDC_FILE=tests/cases/flat_window_bad.sdc)
+	grep "^flat_timing: func  SS .*FAIL (port window)$$" $(FLAT_DIR)/selftest/window/func_SS.log
+	grep "^flat_timing: func SS clk_core: .* [1-9][0-9]* outside, FAIL" $(FLAT_DIR)/selftest/window/func_SS.log
+	@echo "flat-timing-selftest: 2 passed, 0 failed"
 
 # ---------------------------------------------------------------
 #  Clock insertion and skew

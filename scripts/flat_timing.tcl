@@ -14,6 +14,7 @@ set top_dir   [setting ENGINE_DIR build/knn_engine]
 set block_dir [setting PARTITION_DIR build/knn_search]
 set sdc_file  [setting SDC_FILE constraints/knn_engine_$mode.sdc]
 set arrivals  [setting ARRIVALS 0]
+set window    [setting PORT_WINDOW_PS 30]
 
 set top        knn_engine
 set instances  {u_search0 u_search1 u_search2 u_search3}
@@ -55,10 +56,81 @@ foreach instance $instances {
 }
 
 # ---------------------------------------------------------------
+#  Clock arrivals
+# ---------------------------------------------------------------
+proc in_ps {seconds} {
+  expr {$seconds * 1e12}
+}
+
+# Arrival of a clock's rising edge at a pin, midway between early and
+# late, in ps; empty where the clock does not reach it
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# A clock gate or a cell that drives a clock is no sink of the tree
+proc clock_gate {cell} {
+  if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+    return 1
+  }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[get_property $output is_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ---------------------------------------------------------------
+#  Port reference
+# ---------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the engine's own
+# registers, as they do at the engine's level, where the partitions are
+# macros (Specification, section 8.1; Integration Notes, section 4).
+# Here the partitions' registers are linked in, so the constraints take
+# their reference from this procedure: the engine register whose
+# arrival lies nearest that mean. As in the sign-off command's
+# at_mean_arrival, the sinks are the rising-edge registers without
+# SRAMs and clock gates, each midway between early and late, and the
+# mean is taken before the derates are set.
+set port_means [dict create]
+
+proc engine_port_edge {clock} {
+  global port_means
+  set_propagated_clock [all_clocks]
+  set times [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^u_search\d+/} [get_full_name $pin]] || [get_property $cell is_macro] || [clock_gate $cell]} {
+      continue
+    }
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival ne ""} {
+      dict set times $pin $arrival
+    }
+  }
+  if {![dict size $times]} {
+    error "flat_timing: $clock reaches no register of the engine"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set nearest ""
+  dict for {pin arrival} $times {
+    if {$nearest eq "" || abs($arrival - $mean) < $offset} {
+      set nearest $pin
+      set offset [expr {abs($arrival - $mean)}]
+    }
+  }
+  dict set port_means $clock [list $mean [dict size $times] [get_full_name $nearest]]
+  list -clock $clock -reference_pin $nearest
+}
+
+# ---------------------------------------------------------------
 #  Constraints
 # ---------------------------------------------------------------
-# The port budgets count from the mean arrival over every register of
-# the strip, the partitions' included, and not from the engine's alone
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -100,10 +172,6 @@ foreach line [split $annotation "\n"] {
 # ---------------------------------------------------------------
 #  Setup and hold
 # ---------------------------------------------------------------
-proc in_ps {seconds} {
-  expr {$seconds * 1e12}
-}
-
 set setup_wns [in_ps [sta::worst_slack_cmd max]]
 set setup_tns [in_ps [sta::total_negative_slack_cmd max]]
 set hold_wns  [in_ps [sta::worst_slack_cmd min]]
@@ -127,13 +195,109 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 
 # ---------------------------------------------------------------
+#  Port registers
+# ---------------------------------------------------------------
+# A register is on a port path where a path from an input port or to an
+# output port starts and ends on one clock, so that the port's budget
+# counts from that clock's mean. The resets, which keep a bound without
+# the clock's latency, and the ports that the mode holds constant have
+# no such path. SRAMs and clock gates are no registers.
+proc port_registers {} {
+  set found [dict create]
+  set ends {}
+  foreach port [all_inputs] {
+    lappend ends {*}[find_timing_paths -from $port -path_delay max -endpoint_path_count 1 \
+      -group_path_count 1000000 -unique_paths_to_endpoint]
+  }
+  foreach port [all_outputs] {
+    lappend ends {*}[find_timing_paths -to $port -path_delay max -endpoint_path_count 1 \
+      -group_path_count 1000000 -unique_paths_to_endpoint]
+  }
+  foreach end $ends {
+    set launch  [get_property $end startpoint_clock]
+    set capture [get_property $end endpoint_clock]
+    if {$launch eq "" || $capture eq "" || [get_name $launch] ne [get_name $capture]} {
+      continue
+    }
+    set start [get_property $end startpoint]
+    set pin [expr {[get_property $start direction] eq "input" && ![is_port $start] ? $start
+      : [get_property $end endpoint_clock_pin]}]
+    if {$pin eq "" || [is_port $pin]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [clock_gate $cell]} {
+      continue
+    }
+    dict set found [get_full_name $pin] [list $pin [get_name $capture]]
+  }
+  return $found
+}
+
+proc is_port {pin} {
+  $pin is_top_level_port
+}
+
+set window_registers [port_registers]
+
+# Arrivals are taken without derates from here on, as the mean was,
+# because setup and hold already carry the OCV
+unset_timing_derate
+
+set window_failed 0
+set window_lines {}
+foreach clock [dict keys $port_means] {
+  lassign [dict get $port_means $clock] mean sinks reference
+  set count 0
+  set farthest 0.0
+  set farthest_name "none"
+  set outside {}
+  dict for {name entry} $window_registers {
+    lassign $entry pin register_clock
+    if {$register_clock ne $clock} {
+      continue
+    }
+    incr count
+    set arrival [clock_arrival $pin $clock]
+    if {$arrival eq ""} {
+      error "flat_timing: no arrival of $clock at port register $name"
+    }
+    set gap [expr {abs($arrival - $mean)}]
+    if {$gap > $farthest} {
+      set farthest $gap
+      set farthest_name $name
+    }
+    if {$gap > $window} {
+      lappend outside [list $gap $name $arrival]
+    }
+  }
+  set state [expr {[llength $outside] ? "FAIL" : "PASS"}]
+  if {[llength $outside]} {
+    set window_failed 1
+  }
+  lappend window_lines [format "%s: %d port registers, farthest %.1f ps from the engine's mean %.1f ps (%d registers), window %.1f ps, %d outside, %s; farthest %s, reference %s" \
+    $clock $count $farthest $mean $sinks $window [llength $outside] $state $farthest_name $reference]
+  set handle [open $report a]
+  puts $handle "\nPort registers of $clock against the engine's mean arrival of [format %.1f $mean] ps, window $window ps"
+  foreach item [lrange [lsort -real -decreasing -index 0 $outside] 0 19] {
+    lassign $item gap name arrival
+    puts $handle [format "  outside %8.1f ps %6.1f ps off  %s" $arrival $gap $name]
+  }
+  close $handle
+}
+if {![dict size $port_means]} {
+  error "flat_timing: the constraints took no port reference from engine_port_edge"
+}
+foreach line $window_lines {
+  puts "flat_timing: $mode $corner $line"
+}
+
+# ---------------------------------------------------------------
 #  Clock arrivals
 # ---------------------------------------------------------------
-# Arrivals are taken without derates, because setup and hold already
-# carry the OCV. The SRAMs count among the registers, and clock gates
-# are no sinks of the tree, so they are left out.
+# The SRAMs count among the registers, and clock gates are no sinks of
+# the tree, so they are left out.
 if {$arrivals} {
-  unset_timing_derate
   set arrival_file $out_dir/arrivals_$corner.csv
   set handle [open $arrival_file w]
   puts $handle "corner,group,kind,pin,arrival_ps"
@@ -154,22 +318,16 @@ if {$arrivals} {
 
   dict for {name pin} $sinks {
     set cell [get_cells -of_objects $pin]
-    set gate 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[get_property $output is_clock]} {
-        set gate 1
-      }
-    }
-    if {$gate} {
+    if {[clock_gate $cell]} {
       continue
     }
-    with_output_to_variable text {report_arrival -digits 3 $pin}
-    if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    set arrival [clock_arrival $pin $clock_name]
+    if {$arrival eq ""} {
       continue
     }
     set group [expr {[regexp {^(u_search\d+)/} $name -> instance] ? $instance : "engine"}]
     set kind [expr {[get_property $cell ref_name] in [dict get $manifest macros] ? "macro" : "register"}]
-    puts $handle [format "%s,%s,%s,%s,%.3f" $corner $group $kind $name [expr {($early + $late) / 2.0}]]
+    puts $handle [format "%s,%s,%s,%s,%.3f" $corner $group $kind $name $arrival]
   }
   close $handle
   puts "flat_timing: clock arrivals in $arrival_file"
@@ -187,6 +345,9 @@ if {$hold_wns < 0} {
 }
 if {[llength $missing]} {
   lappend failures parasitics
+}
+if {$window_failed} {
+  lappend failures "port window"
 }
 set verdict [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "PASS"}]
 puts [format "flat_timing: %-5s %-2s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps, %s" \
