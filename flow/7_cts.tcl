@@ -67,8 +67,9 @@ global_route -start_incremental
 # latest, and then the engine's register trees at their roots, where
 # they leave the branches to the partitions, one buffer a round, while
 # the partitions' mean lies more than 15 ps after the engine's. An
-# engine later than the partitions is left as built, and the clock
-# report holds the offset to 50 ps.
+# engine later than the partitions is left as built unless the level
+# sets a trim cell, which delays the partitions towards the engine
+# (below), and the clock report holds the offset to 50 ps.
 proc reaches_partition {net} {
   global partition_cell
   foreach iterm [$net getITerms] {
@@ -114,13 +115,14 @@ proc register_roots {net} {
   return $roots
 }
 
-# Partitions' register arrivals in the slow corner, by clock pin
-proc partition_arrivals {} {
-  lassign [clock_sinks SS] registers blocks
+# Partitions' register arrivals, by clock pin, in the slow corner unless
+# another is named
+proc partition_arrivals {{corner SS}} {
+  lassign [clock_sinks $corner] registers blocks
   set arrivals [dict create]
   dict for {name figures} $blocks {
     lassign $figures arrival slew
-    dict set arrivals $name/clk_core [expr {$arrival + [partition_insertion SS $slew]}]
+    dict set arrivals $name/clk_core [expr {$arrival + [partition_insertion $corner $slew]}]
   }
   return $arrivals
 }
@@ -183,6 +185,57 @@ if {$level eq "knn_engine"} {
     incr round
   }
   puts [format "cts: %d delay stages, partitions %.1f ps behind the engine's registers" $round $offset]
+
+  # With a trim cell set, an engine later than the partitions gets each
+  # partition delayed towards its own mean, because every register on a
+  # port path must lie within 30 ps of it at every corner, and scan_en
+  # reaches all of them. The engine is late by its deeper tree, which is
+  # all cells, so it is much later at SS than at FF, and a delay stage
+  # adds to a partition at FF what the engine's tree takes there for the
+  # same time at SS. Each round therefore gives each partition the stage,
+  # a delay or a trim stage or none, that leaves the smaller of its
+  # largest offsets from the engine's mean at SS and FF.
+  set round 0
+  while {[info exists clock_trim_cell] && $round < 10} {
+    set engine [dict create]
+    set offsets [dict create]
+    foreach corner {SS FF} {
+      dict set engine $corner [mean [dict values [lindex [clock_sinks $corner] 0]]]
+      dict for {pin arrival} [partition_arrivals $corner] {
+        dict lappend offsets $pin [expr {$arrival - [dict get $engine $corner]}]
+      }
+    }
+    set scale [expr {[dict get $engine FF] / [dict get $engine SS]}]
+    set inserted 0
+    dict for {pin offset} $offsets {
+      lassign $offset slow fast
+      set best ""
+      set least [expr {max(abs($slow), abs($fast))}]
+      foreach cell [list $clock_trim_cell $clock_delay_cell] step [list $clock_trim_step $clock_delay_step] {
+        set worst [expr {max(abs($slow + $step), abs($fast + $scale * $step))}]
+        if {$worst < $least} {
+          set best $cell
+          set least $worst
+        }
+      }
+      if {$best ne ""} {
+        insert_buffer -buffer_cell $best -load_pins [get_pins [delay_point $pin]] \
+          -buffer_name partition_trim_$round -net_name partition_trim_$round
+        incr inserted
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+    route_again
+    incr round
+  }
+  foreach corner {SS FF} {
+    set arrivals [partition_arrivals $corner]
+    puts [format "cts: %d partition trim rounds, %s partitions %.1f to %.1f ps, engine's registers %.1f ps" \
+      $round $corner [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+      [mean [dict values [lindex [clock_sinks $corner] 0]]]]
+  }
 }
 
 # ---------------------------------------------------------------

@@ -5,7 +5,8 @@
 # is. The copy takes the released files and then, in order, the patches
 # of releases 1.1 to 1.3 and release 1.4's own: rtl.patch (the lane and
 # walker fixes and the revision register), layout.patch (release 1.3's
-# outline) and spares.patch (the spare stage's settings). Its sign-off
+# outline), spares.patch (the spare stage's settings) and clock.patch
+# (the partitions' clock trimmed to the engine's). Its sign-off
 # configurations, record and pending list replace the copy's after the
 # patches. In the copy both levels are laid out anew from synthesis as
 # knn_search and knn_engine, with the spare stage after the stitch. make
@@ -16,7 +17,8 @@
 
 R14_DIR     := build/release_1.4
 R14_SRC     := $(R14_DIR)/src
-R14_PATCHES := $(ECO13_PATCHES) $(wildcard release_1.4/rtl.patch release_1.4/layout.patch release_1.4/spares.patch)
+R14_PATCHES := $(ECO13_PATCHES) $(wildcard release_1.4/rtl.patch release_1.4/layout.patch release_1.4/spares.patch \
+  release_1.4/clock.patch)
 R14_CONFIGS := $(sort $(wildcard release_1.4/*.toml))
 R14_PINS    := release_1.4/search_pins.tcl release_1.4/engine_pins.tcl
 R14_RECORD  := release_1.4/signoff.csv
