@@ -26,7 +26,7 @@ changes listed below (specification, section 17).
 Item                             Release 1.4 against release 1.3
 ===============================  ==================================================
 Outline, pins, bumps             unchanged; both abstracts equal release 1.3's in
-                                 size, pins and obstructions (run 78)
+                                 size, pins and obstructions (run 86)
 Register map                     REVISION added at 0x024, read-only, reads
                                  0x00000014 (Interface Specification, section 6.5)
 Register port and streams        unchanged, release 1.3's behaviour under resets
@@ -36,8 +36,9 @@ Partitions and engine            new GDS, netlists, SPEF, Liberty and LEF, with
                                  spare cell groups in every level
 Scan                             40 chains as before, the spare flops linked into
                                  them (section 7)
-Clock tree                       new, engine registers 44.1 ps after the
-                                 partitions' at SS (section 4)
+Clock tree                       new, partitions' clocks delayed to the
+                                 engine's registers, 2.7 ps apart at SS
+                                 (section 4)
 Constraints                      unchanged
 ===============================  ==================================================
 
@@ -106,14 +107,14 @@ technology set-up script and its listing of the Liberty, LEF and GDS
 files of the kit that were used, with the cell lists and checksums. The
 listing names no SLVT view or cell. ``vt_report.txt`` counts the
 threshold voltages of the delivered netlists and GDS, summarized below
-for the GDS of release 1.4 (run 78), spares included.
+for the GDS of release 1.4 (run 86), spares included.
 
 =============================  ========  =======  =======  ========
 Level                          Cells     RVT      LVT      SLVT
 =============================  ========  =======  =======  ========
 ``knn_search``, each           29,516    81.4%    18.6%    0
-``knn_engine`` alone           14,400    89.8%    10.2%    0
-whole strip                    132,464   82.3%    17.7%    0
+``knn_engine`` alone           14,430    89.3%    10.7%    0
+whole strip                    132,494   82.2%    17.8%    0
 =============================  ========  =======  =======  ========
 
 3 Outline and pins
@@ -143,7 +144,7 @@ south    ``out_``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  149   
 The two clocks are asynchronous to each other, and the crossings are
 synchronized inside the strip. Each clock drives a tree of its own from
 the pin. The mean arrival of ``clk_core`` at the registers of the engine
-is listed below for release 1.4 (flat timing of run 78, without
+is listed below for release 1.4 (flat timing of run 86, without
 derates), beside release 1.3's figures, which the constraints' mean
 arrival gave for the layout of run 13. Release 1.4's ``clk_reg`` arrival
 was not measured apart. The timing views carry each clock's insertion
@@ -152,7 +153,7 @@ delay at each corner, and integration takes it from them.
 ======================  ==========  ==========  ==========  ==========
 Clock, release          Frequency   SS          TT          FF
 ======================  ==========  ==========  ==========  ==========
-``clk_core``, 1.4       800 MHz     417.6 ps    291.0 ps    219.3 ps
+``clk_core``, 1.4       800 MHz     411.3 ps    286.4 ps    215.3 ps
 ``clk_core``, 1.3       800 MHz     370.0 ps    261.0 ps    199.3 ps
 ``clk_reg``, 1.3        100 MHz     107.0 ps    75.4 ps     57.6 ps
 ======================  ==========  ==========  ==========  ==========
@@ -168,12 +169,15 @@ the insertion delay from the output budgets and adds it to the input
 budgets.
 
 Over all registers and SRAMs of release 1.4's strip the ``clk_core``
-arrival spreads from 357.6 to 424.0 ps at SS, that is 66.4 ps of skew,
-and the skew is 39.2 ps at TT and 27.6 ps at FF (run 78, against 34.0,
+arrival spreads from 384.7 to 437.4 ps at SS, that is 52.7 ps of skew,
+and the skew is 41.3 ps at TT and 35.9 ps at FF (run 86, against 34.0,
 27.0 and 28.1 ps on release 1.3). The engine's registers are clocked
-44.1 ps after the partitions' mean at SS (4.8 ps on release 1.3), within
-the limit of 50 ps. The latest arrivals rest on the typical SRAM views
-and are estimates.
+2.7 ps after the partitions' mean at SS (4.8 ps on release 1.3), within
+the limit of 50 ps, and flat timing, which counts the port budgets from
+the engine's mean as the views do, finds every register of the strip on
+a port path within 26.1 ps of that mean at every corner and mode, the
+partitions' chain ends and the scan flops behind ``scan_en`` included.
+The latest arrivals rest on the typical SRAM views and are estimates.
 
 5 Port timing
 =============
@@ -303,8 +307,8 @@ section 9).
 ==================  ======  ========  ======================  ======================
 Level               Share   Limit     VDD drop                VSS drop
 ==================  ======  ========  ======================  ======================
-partition           0.5%    3.5 mV    0.284% (run 78), est.   0.313% (run 78), est.
-engine grid         2.5%    17.5 mV   2.329% (run 78), est.   2.235% (run 78), est.
+partition           0.5%    3.5 mV    0.284% (run 86), est.   0.313% (run 86), est.
+engine grid         2.5%    17.5 mV   2.329% (run 86), est.   2.235% (run 86), est.
 ==================  ======  ========  ======================  ======================
 
 The IR analysis of the engine feeds each rail through the bump pads
@@ -329,7 +333,7 @@ VSS pads                   39
 =========================  ==================================
 
 The strip of release 1.4 draws 237.7 mW on the bench workload at TT in
-the functional mode, 48.9 mW of it in each partition (run 78), against
+the functional mode, 48.9 mW of it in each partition (run 86), against
 236.6 mW in release 1.3 (run 52). These figures are estimates (section
 9).
 

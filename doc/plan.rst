@@ -405,8 +405,10 @@ of the early partitions until every partition's registers lie within
 15 ps of the latest. Stages are then added at the roots of the engine's
 register trees while the partitions' mean arrival lies more than 15 ps
 after the engine's. An engine later than the partitions is left as
-built, and the clock report holds the offset to 50 ps. Both steps are taken on global routes (run 004, Engine
-clock balance and routing).
+built, and the clock report holds the offset to 50 ps. Release 1.4's
+layout instead delays each partition towards a later engine (section
+17.9). The steps are taken on global routes (run 004, Engine clock
+balance and routing).
 
 The clock report of flat timing (section 11.6) reads the insertion delay
 and skew below at SS on the routed strip.
@@ -442,6 +444,14 @@ of each corner. The flow therefore reads the constraints again after the
 tree, with ``clock_tree_built`` set. Every register on a port path must
 lie within 30 ps of the mean arrival. In the routed layouts the farthest
 lies 8.7 ps from it in the partition and 12.1 ps in the engine at SS.
+
+Flat timing of the strip (section 11.6) counts the engine's port budgets
+from the same mean, that of the engine's own registers, and not from the
+mean over the strip. It holds every register of the strip on a port path
+to the 30 ps window around that mean at every corner and mode: the
+engine's registers at its ports, the partitions' last flops of chains 8
+to 39, and in the shift mode every scan flop, since ``scan_en`` reaches
+them all. Clock gates and SRAMs are no registers here.
 
 8.2 Register clock and crossings
 --------------------------------
@@ -1146,8 +1156,9 @@ the rest, listed below.
   ``out_valid``, ``out_last``, ``reg_ack``, and the partitions'
   ``qry_ready``, ``res_valid``, ``res_last`` and ``busy``).
 * Flat timing over the hierarchy at every corner and mode, with the port
-  budgets, the 30 ps window of port registers, the skew and the insertion
-  delay of section 8.1.
+  budgets counted from the mean arrival at the engine's registers, the
+  30 ps window of every port register of the strip around that mean, the
+  skew and the insertion delay of section 8.1.
 * Utilization, the Vt mix and the absence of SLVT at each level.
 * From release 1.1, the same four-state reset simulation on the routed
   netlists, from the power-on of the Interface Specification, section
@@ -2039,7 +2050,7 @@ requirement of sections 1 to 11 is unchanged.
 Release 1.4 is built in a copy of the project, in the way of section
 14.1. The released files are copied, and the patches below are applied
 in order. The first three give release 1.3's sources and the last
-three are release 1.4's own.
+four are release 1.4's own.
 
 =====  ================================  =========================================================
 Order  Patch                             Change
@@ -2051,6 +2062,8 @@ Order  Patch                             Change
 5      ``release_1.4/layout.patch``      release 1.3's outline and pins kept (section 17.7)
 6      ``release_1.4/spares.patch``      the spare stage in the flow and the plan's settings
                                          (sections 17.4, 17.5)
+7      ``release_1.4/clock.patch``       the partitions' clock trimmed to the engine's (section
+                                         17.9)
 =====  ================================  =========================================================
 
 The RTL patch changes the files below. ``make r14-rtl-diff`` compares
@@ -2371,7 +2384,8 @@ well, because repair and hold buffers later fill rows that hold few
 cells at this stage, such as the SRAM pin channels. A stretch's end is
 sampled as well, because port buffers stand at the ends of rows. The
 counts of release 1.4's layouts (run 78, ``5_spares.rpt`` and the spare
-check on the final DEF files) are listed below.
+check on the final DEF files; the engine's final figures from run 86)
+are listed below.
 
 ============================  ===========  ===========
 Figure                        Partition    Engine
@@ -2385,8 +2399,8 @@ Spare cells                   1,200        1,292
 Spare area                    114.8 um2    123.0 um2
 Function cells' area, placed  4,064 um2    1,782 um2
 Spare share at 5_spares       2.75%        6.46%
-Spare share, final            2.62%        5.51%
-Reach, final                  14.6 um      13.2 um
+Spare share, final            2.62%        5.50%
+Reach, final                  14.6 um      13.1 um
 ============================  ===========  ===========
 
 The settings hold the plan's figures once, and the check reads them
@@ -2475,20 +2489,20 @@ them, because the selectors' reset nets span the north band on any
 spare. Four hold buffers at SRAM pins connect to no kept cell and are
 reported as not judged.
 
-On release 1.4's routed engine (run 78, ``make check-spares-cover``) the
-change's 65 anchored cells are laid within 12.5 um of their anchors in
+On release 1.4's routed engine (run 86, ``make check-spares-cover``) the
+change's 65 anchored cells are laid within 12.7 um of their anchors in
 18 groups, with a largest output wire of 55.1 um, a largest input wire
-of 56.8 um and a median input wire of 2.5 um. The spares used are listed
-below.
+of 57.6 um and a median input wire of 2.5 um (12.5 um and 56.8 um on
+run 78's engine). The spares used are listed below.
 
 =======  =====
 Kind     Used
 =======  =====
-nor2     34
-inv      16
+nor2     33
+inv      15
 buf      11
-and2     7
-nand2    2
+and2     9
+nand2    1
 ao22     2
 or2      1
 =======  =====
@@ -2591,8 +2605,9 @@ tree the worst engine path in both runs is ``u_search0`` to
 slack follows the latency that the tree gives the partition's clock pin
 and moves by about 15 ps from one tree to the next. The engine therefore
 does not keep 20 ps of setup margin after the tree, and the margin is
-judged after routing. Release 1.4's routed engine ends with +54 ps in
-the flow's report and +84.1 ps at sign-off (run 78).
+judged after routing. Release 1.4's routed engine ended with +54 ps in
+the flow's report and +84.1 ps at sign-off (run 78), and with the
+partitions' clock trimmed (section 17.9) +63.3 ps at sign-off (run 86).
 
 17.5.3 Check
 ''''''''''''
@@ -2612,16 +2627,16 @@ and lays that change's cells onto the spares (section 17.4.5).
 routed engine, and ``make check-spares-cover-selftest`` expects the same
 change to fail with a reach of 8 um.
 
-The checks on release 1.4's final layouts (run 78) gave the results
+The checks on release 1.4's final layouts (run 86) gave the results
 below.
 
 =============================================  ===================================================
 Check                                          Result
 =============================================  ===================================================
 Spare check, partition                         PASS, 75 groups, reach 14.6 um, 2.62%
-Spare check, engine                            PASS, 76 groups, reach 13.2 um, 5.51%
+Spare check, engine                            PASS, 76 groups, reach 13.1 um, 5.50%
 Spare check self-test                          both bad copies caught
-Cover of release 1.3 on the routed engine      PASS, 65 of 65 anchored cells within 12.5 um
+Cover of release 1.3 on the routed engine      PASS, 65 of 65 anchored cells within 12.7 um
 Cover self-test, reach of 8 um                 fails as it must, cells without a spare
 Metal revision bits                            4 pairs, each TIEHI beside its TIELO, every bit
                                                settable (``make check-revision-flips``)
@@ -2704,32 +2719,35 @@ written by ``make r14-pins``), which ``layout.patch`` sources in the
 floorplan instead of the pin placer. ``make check-lef`` compares the
 partition's and the strip's abstracts with release 1.3's, which the
 same checkout builds, and lists any difference in size, pins, pin shapes
-and obstructions. It found none (run 78), and its self-test, an
+and obstructions. It found none (runs 78 and 86), and its self-test, an
 abstract with one pin renamed, must differ.
 
 The results are compared with release 1.3 below. Release 1.3's figures
 come from run 52 (the layouts that run 76 rebuilt byte for byte), release
-1.4's from run 78.
+1.4's from run 86, whose engine has the partitions' clock trimmed to its
+own (section 17.9).
 
 ==========================================  ========================  ========================
-Figure                                      Release 1.3 (run 52)      Release 1.4 (run 78)
+Figure                                      Release 1.3 (run 52)      Release 1.4 (run 86)
 ==========================================  ========================  ========================
 Setup slack at SS, sign-off                 +65.5 ps partition,       +50.8 ps partition,
-                                            +108.5 ps engine          +84.1 ps engine
-Setup slack at SS, flat                     +53.6 ps                  +19.3 ps
-Hold slack, sign-off, worst corner          +10.3 ps, +9.1 ps         +9.5 ps, +9.2 ps
-Hold slack, flat                            +9.3 ps                   +9.5 ps
-Clock insertion at SS, latest pin           387.3 ps                  424.0 ps
-Skew over the strip at SS, TT, FF           34.0, 27.0, 28.1 ps       66.4, 39.2, 27.6 ps
+                                            +108.5 ps engine          +63.3 ps engine
+Setup slack at SS, flat                     +53.6 ps                  +37.3 ps
+Hold slack, sign-off, worst corner          +10.3 ps, +9.1 ps         +9.5 ps, +10.5 ps
+Hold slack, flat                            +9.3 ps                   +10.4 ps
+Clock insertion at SS, latest pin           387.3 ps                  437.4 ps
+Skew over the strip at SS, TT, FF           34.0, 27.0, 28.1 ps       52.7, 41.3, 35.9 ps
 Skew inside a partition at SS               20.0 ps                   20.6 ps
-Engine registers against the partitions     4.8 ps                    44.1 ps
+Engine registers against the partitions     4.8 ps                    2.7 ps
+Farthest port register of the strip from    not checked               26.1 ps
+the engine's mean, every corner and mode
 Static IR drop, partition (VDD, VSS)        0.289%, 0.269%            0.284%, 0.313%
 Static IR drop, engine grid (VDD, VSS)      2.320%, 2.226%            2.329%, 2.235%
-RVT share, partition, engine, strip         77.0%, 87.9%, 78.1%       81.4%, 89.8%, 82.3%
+RVT share, partition, engine, strip         77.0%, 87.9%, 78.1%       81.4%, 89.3%, 82.2%
 Logic cells synthesized, partition, engine  25,223, 8,471             25,356, 8,497
-Placed cells, partition, engine's own       28,174, 12,931            29,516, 14,400
+Placed cells, partition, engine's own       28,174, 12,931            29,516, 14,430
 Spare cells, partition, engine              0, 0                      1,200, 1,292
-Placed instances of the strip               125,627                   132,464, 126,372 without
+Placed instances of the strip               125,627                   132,494, 126,402 without
                                                                       spares
 Partition utilization, floorplan, placed,   54.0%, 54.7%, 55.9%       54.1%, 55.5%, 56.8%
 routed
@@ -2737,20 +2755,19 @@ Power on the workload                       48.7 mW per partition,    48.9 mW pe
                                             236.6 mW engine           237.7 mW engine
 ==========================================  ========================  ========================
 
-The engine's registers arrive later against the partitions than in
-release 1.3 (417.6 ps mean at SS against 361.9 ps, while the partitions'
-registers stay near 366 to 381 ps), which raises the strip's skew and
-the offset of the engine's registers and costs flat setup slack. Both
-stay within their limits (100 ps and 50 ps). The spare flops arrive with
-the function's registers of the engine (417.3 ps mean). The cause in the
-engine's tree was not established.
+The engine's registers arrive later than in release 1.3 (411.3 ps mean
+at SS against 361.9 ps), because the tree builder balances them against
+the partitions' timing views, and the partitions' clocks are delayed to
+meet them (section 17.9). The strip's skew and insertion therefore stay
+above release 1.3's, within their limits (100 ps and 595 ps).
 
 17.8 Verification
 -----------------
 
 The sign-off command judges both levels with the locked limits, and
 ``make signoff`` runs every script that release 1.3's target runs: flat
-timing at every corner and mode, the clock report, scan shift through
+timing at every corner and mode with the window of port registers
+(section 17.9), the clock report, scan shift through
 all 40 chains, the four-state reset simulation of the RTL and of the
 routed netlists with their self-tests, the equivalence proofs, the
 TILE_CYCLES proof, the Vt report, the floorplan check, the hand-off with
@@ -2781,3 +2798,54 @@ which holds the faults of section 15.1 and which ``make signoff``
 builds in the project's own folder, with release 1.4's partition in
 each instance. The testbench with all twelve tests, its coverage and
 the sign-off draw of mutants run on the copy's sources at both levels.
+
+17.9 Clock balance and port window
+----------------------------------
+
+The tree builder balances the engine's registers against the
+partitions' timing views, whose clock tree paths run to a partition's
+latest register at the slew of its pin. On the first layout of release
+1.4 (run 78) it reached the partitions' clock pins in two levels and
+the engine's registers in ten, which left the engine's registers
+44.1 ps after the partitions' mean at SS and about 12 ps at FF. The
+balance of section 8.1 moves only an early engine, and flat timing then
+counted the port budgets from the mean over the whole strip and held no
+register to the window. Counted from the engine's mean, as section 8.1
+asks, the partitions' last flops of chains 8 to 39 lay up to 52.2 ps
+from it in the functional mode and the scan flops up to 60.0 ps in the
+shift mode (run 82).
+
+``release_1.4/clock.patch`` sets a trim cell (BUFx6f, about 16 ps at SS)
+beside the delay cell (BUFx4, about 30 ps), and the clock tree stage then
+delays each partition towards a later engine on global routes. Delay
+stages and the engine's tree are all cells, so a stage adds about half
+as much at FF as at SS, as the engine's lateness does, and a partition
+balanced at SS lies late at FF. Each round therefore gives each
+partition the stage, a delay or a trim stage or none, that leaves the
+smaller of its largest offsets from the engine's mean at SS and FF, with
+a stage's delay at FF scaled by the ratio of the engine's mean arrivals.
+On release 1.4 two rounds placed a BUFx4 stage ahead of the driver of
+each partition's clock pin and a BUFx6f stage ahead of ``u_search1``'s.
+The routed strip reads as below (run 86, flat timing without derates).
+
+==================================================  ==========  ==========  ==========
+Figure                                              SS          TT          FF
+==================================================  ==========  ==========  ==========
+Engine's registers, mean arrival                    411.3 ps    286.4 ps    215.3 ps
+Partitions' registers, mean arrival                 398.5 to    286.8 to    220.2 to
+                                                    425.6 ps    300.6 ps    230.0 ps
+Farthest port register from the engine's mean,      19.6 ps     19.6 ps     20.0 ps
+functional mode (240 registers)
+Farthest port register, shift mode (21,754)         26.1 ps     23.8 ps     23.0 ps
+Skew over the strip                                 52.7 ps     41.3 ps     35.9 ps
+Engine against the partitions' mean                 2.7 ps      5.1 ps      9.4 ps
+==================================================  ==========  ==========  ==========
+
+The latest clock pin of the strip is reached at 437.4 ps at SS, against
+the limit of 595 ps. The window leaves 3.9 ps at the farthest scan flop,
+a register of ``u_search1``, which the stage's estimate on global routes
+put about 10 ps earlier than the routed layout has it. ``clk_reg``
+reaches only the register port, whose 48 port registers lie within
+1.6 ps of its mean at SS. A trial that had the tree builder ignore the
+sinks' insertion delays (run 83) built a shallower tree but left the
+engine unbalanced behind its clock gates, and was dropped.

@@ -1179,8 +1179,16 @@ under ``build/release_1.4/``, and builds release 1.3's layouts and
 release 1.2's engine in the project's own folder for the scripts that
 compare with them. Run 78 did so at commit 222d20e and wrote the
 record rows, and run 79 applied the release bars on the same build.
-The README lists its status, its figures against the targets and its
-limits, and the run record *Release 1.4, the strip laid out anew with
-spares* holds the runs, the digests and the comparison with release 1.3.
+Flat timing then gained the 30 ps window of port registers around the
+engine's mean clock arrival, which run 78's layout missed by up to
+60.0 ps, because the tree left the engine's registers 44.1 ps after the
+partitions' at SS. The partitions' clock pins are now delayed to meet
+the engine (specification, section 17.9), and run 86 at commit d736237
+built and signed off the new layout, whose partition is run 78's byte
+for byte. The README lists its status, its figures against the targets
+and its limits. The run records *Release 1.4, the strip laid out anew
+with spares* and *Release 1.4, the port window of flat timing and the
+partitions' clock* hold the runs, the digests and the comparison with
+release 1.3.
 ``make handoff`` collects its views under
 ``build/release_1.4/build/handoff/``.

@@ -17,6 +17,8 @@ release 1.1 engine, "port" the register port reset test on the
 strip, "eco21" the release 2.1 engine, the ECO on the grade's routed
 engine (slacks at 1.111 ns), "ci" the test command of a clean clone,
 and "1.4" marks the levels of release 1.4, laid out anew in its copy.
+"all older" stands for releases 1.0, 1.2, 1.3 and 2.0 in one row, with
+release 1.3's flat slacks.
 
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
 Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  DRC    Area, utilization  Record
@@ -102,4 +104,13 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 79   both 1.4     release         +51, +84 s   0         +10, +9 s   0         0      56.8%, 84,594 um2  015
 80   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
 81   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                015
+82   both 1.4     flat timing     +38 flat     0         n/a         n/a       n/a    56.8%, 84,594 um2  016
+83   knn_engine   flat timing     +23 flat     0         +10 flat    0         n/a    trial, dropped     016
+84   knn_engine   flat timing     +18 flat     0         +10 flat    0         n/a    trial              016
+85   knn_engine   flat timing     +37 flat     0         +10 flat    0         n/a    trial, kept        016
+86   both 1.4     sign-off        +51, +63 s   0         +10, +10 s  0         0      56.8%, 84,594 um2  016
+87   grade 2.1    sign-off        +50, +62 s   0         +11, +10 s  0         0      56.7%, 84,594 um2  016
+88   both 1.4     release         +51, +63 s   0         +10, +10 s  0         0      56.8%, 84,594 um2  016
+89   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                016
+90   all older    flat timing     +54 flat     0         +9 flat     n/a       n/a    n/a                016
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
