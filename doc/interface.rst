@@ -705,8 +705,9 @@ up with.
 A reset of clk_core alone has the effects below.
 
 * The tile in progress is abandoned. ``in_ready`` is low and beats are not
-  taken. The source may withdraw an offered beat. An offered record is withdrawn, ``out_valid`` falls without a
-  transfer, and the rest of the tile's records never appear.
+  taken. The source may withdraw an offered beat. An offered record is
+  withdrawn, ``out_valid`` falls without a transfer, and the rest of the
+  tile's records never appear.
 * The partitions are cleared.
 * ORIGIN_X, ORIGIN_Y, ORIGIN_Z, CELL_SHIFT and K return to their reset
   values and STATUS reads 0.

@@ -191,6 +191,6 @@ signoff-levels: backend gds $(ENGINE_DIR)/final.gds check-bumps $(ENGINE_CHECKS)
 # Both levels are rebuilt first, the ECO is applied, and the own
 # scripts follow the sign-off command, one after the other
 ifeq ($(CURRENT),)
-signoff: backend gds signoff-levels check-reset check-scan check-vt flat-timing clock-report check-floorplan \
-         handoff handoff-selftest $(ENGINE_SCRIPTS)
+signoff: backend gds signoff-levels check-reset check-scan check-vt flat-timing flat-timing-selftest \
+         clock-report clock-report-selftest check-floorplan handoff handoff-selftest $(ENGINE_SCRIPTS)
 endif
