@@ -199,7 +199,20 @@ Run 89 ran the test command (``.ci/run``) on a clean clone of commit
 716da6a with an empty HOME, beside run 88, and passed in 1,385 s
 (``ci: release 1.4 exit 0, release 2.1 exit 0``). CI runs no layout past
 the partition's placement, so flat timing and the clock stage are not
-part of it.
+part of it. Run 91 ran it again on a clean clone of commit a3f023f,
+which holds the documents of this record, and passed in 1,327 s.
+
+Run 92 ran ``make flat-timing-selftest clock-report-selftest`` in the
+copies of runs 86 and 87 at commit aecbf6c, because ``make signoff`` did
+not call these targets until that commit. On both builds the window
+case failed on the port window alone (the register behind ``in_valid``
+56.9 ps and 55.8 ps from the engine's mean, one register outside), the
+tight case failed setup and hold, and the clock report's bad arrivals
+failed, as they must::
+
+    flat_timing: func SS clk_core: 240 port registers, farthest 56.9 ps from the engine's mean 411.3 ps (2909 registers), window 30.0 ps, 1 outside, FAIL
+    flat-timing-selftest: 2 passed, 0 failed
+    clock-report-selftest: 2 passed, 0 failed
 
 Not run
 -------

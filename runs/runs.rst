@@ -113,4 +113,6 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 88   both 1.4     release         +51, +63 s   0         +10, +10 s  0         0      56.8%, 84,594 um2  016
 89   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                016
 90   all older    flat timing     +54 flat     0         +9 flat     n/a       n/a    n/a                016
+91   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                016
+92   both 1.4     selftests       n/a          n/a       n/a         n/a       n/a    n/a                016
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======

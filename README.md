@@ -41,8 +41,11 @@ and every project script passed, among them flat timing with the port
 window, the proofs of the routed netlists with their spares, the timed
 simulation, the port reset test, REVISION with each metal bit moved to
 its TIEHI, the spare check and cover, and the comparison of both
-abstracts with release 1.3's. The release bars (run 88, commit 716da6a, which holds run 86's record
-rows) gave SIGNOFF PASS with 28 and 29 passed. The table's figures
+abstracts with release 1.3's. The self-tests of flat timing and the
+clock report, which `make signoff` calls from commit aecbf6c on, ran on
+its build apart (run 92) and caught their bad inputs. The release bars
+(run 88, commit 716da6a, which holds run 86's record rows) gave SIGNOFF
+PASS with 28 and 29 passed. The table's figures
 come from run 86. The partition's layout is that of run 78 byte for
 byte; the engine's is the same up to detailed placement and laid out
 again from the clock tree on. Release 1.3 is judged by `make
@@ -63,7 +66,7 @@ SIGNOFF PASS at `knn_search` (27 checks passed) and `knn_engine_eco21`
 (run 65, commit ec6f562) gave SIGNOFF PASS with 28 and 30 passed. Run 87
 (`make -k grade-signoff` from a clean checkout of commit d736237) built
 it again byte for byte and passed in full, flat timing's port window
-included. The table's figures come from run 63, the port window's from
+included (its self-tests in run 92). The table's figures come from run 63, the port window's from
 run 87. Release 2.0 is still judged by `make grade-signoff-2.0` and
 is not signed off in full (`grade_900/pending_2.0`).
 
