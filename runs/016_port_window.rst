@@ -200,7 +200,10 @@ Run 89 ran the test command (``.ci/run``) on a clean clone of commit
 (``ci: release 1.4 exit 0, release 2.1 exit 0``). CI runs no layout past
 the partition's placement, so flat timing and the clock stage are not
 part of it. Run 91 ran it again on a clean clone of commit a3f023f,
-which holds the documents of this record, and passed in 1,327 s.
+which holds the documents of this record, and passed in 1,327 s, and
+run 93 on a clean clone of commit 0551569, after the self-tests joined
+``make signoff``, passed in 1,303 s. The commit after it adds this line
+and the table's row only.
 
 Run 92 ran ``make flat-timing-selftest clock-report-selftest`` in the
 copies of runs 86 and 87 at commit aecbf6c, because ``make signoff`` did

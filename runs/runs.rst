@@ -115,4 +115,5 @@ Run  Level        Stage reached   WNS          TNS (ns)  Hold        Overflow  D
 90   all older    flat timing     +54 flat     0         +9 flat     n/a       n/a    n/a                016
 91   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                016
 92   both 1.4     selftests       n/a          n/a       n/a         n/a       n/a    n/a                016
+93   ci           CI              n/a          n/a       n/a         n/a       n/a    n/a                016
 ===  ===========  ==============  ===========  ========  ==========  ========  =====  =================  ======
